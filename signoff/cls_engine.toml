@@ -1,0 +1,39 @@
+include = "signoff/cls_engine.limits.toml"
+design = "designs/cls_engine.json"
+
+[files]
+synth = "build/cls_engine/1_synth.v"
+odb = "build/cls_engine/5_repair.odb"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cls_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cls_engine/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cls_engine/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cls_engine/mbist.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"

@@ -1,0 +1,153 @@
+=========================
+Coati-CLS design review
+=========================
+
+Before design work began, the plan was checked against concrete cases worked
+step by step: area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept. Each is
+listed below with its fix and the test or run that covers it. Rows S1 to S3 are
+cases found after the plan was fixed, in the wake logic, MBIST and the commit
+path, and were checked the same way.
+
+Severity is high where a result is wrong, a key or commit is lost or hangs, or a
+budget cannot be met. It is medium where the fault needs test access or an
+unusual sequence of software.
+
+Tests are runs of the top-level testbench, named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - With the bank taken from pointer bits, the path of one flow could sit
+       mostly in one bank. One flow then needed up to 17 cycles per key, and a
+       staged write to that bank never found an idle cycle.
+     - high
+     - A node of level L is stored in bank L mod 4 and the pointer names the
+       row, so every walk visits the banks in turn. Dispatch waits for a free
+       first-bank slot. An update write that has waited 16 cycles goes ahead of
+       the contexts. The specification states the capacity of each bank.
+     - test=workload (one flow on a worst-case path and mixed keys, each with a
+       commit running, cycles_per_key at most 8), test=updates (the commit
+       completes)
+   * - R2
+     - If every destination node on a worst-case path held a rule list, a walk
+       made 8 list reads. At one key per 8 cycles the rule banks were busy in
+       every cycle, so a staged rule write never found one and the commit hung.
+     - high
+     - Only leaves point to rules. The table builder pushes inherited rules
+       into the leaf's list of up to four and refuses a rule set that needs
+       more. A walk makes one rule read. The rule banks sit under the same
+       arbiter and age rule as the node banks.
+     - test=updates (nested destination prefixes at every level, a rule commit
+       under load), test=workload
+   * - R3
+     - A context released when its match register loaded, and its action read
+       followed 3 to 7 cycles later. The engine's drain reached the sequencer
+       after about 2 cycles, so the next commit's first action write could land
+       first and the old key returned the new action.
+     - high
+     - Each match carries its generation bit through the spine, the crossbar
+       and the action read. The top counts old-generation matches up to the
+       action read. The next commit is accepted only when every engine is
+       drained and the count is zero.
+     - test=action_race (the last old key and three other engines on one
+       action bank while the next commit rewrites that entry, the result
+       carries the old action)
+   * - R4
+     - With the clock-gate enable made inside the engine, a lone key was taken
+       on the one open edge but busy could only rise on the next, gated edge.
+       The gate also closed on the edge that loaded a match, so the top took
+       the same match in every cycle. It was closed during reset, so the
+       engine left reset with unknown state, and a swap could reach an engine
+       that had gated itself off.
+     - high
+     - Every enable is made in the free-running top. A wake flag is set when
+       the top takes a key for the engine or issues an update, swap or BIST
+       command, and held until the engine's registered busy is seen. Gates are
+       open through reset and the reset pipe, and the minimum reset length
+       counts those cycles. Signals across a gated boundary are levels or
+       valid/ready pairs.
+     - test=wake (one key into each engine after 100 idle cycles, one result
+       within 62 cycles), test=updates (a commit with three engines idle),
+       test=resets (four-state run from X at the minimum reset length), idle
+       power against the 15% limit
+   * - R5
+     - ``clk_axi`` was divided inside the block and no port carried it. A
+       master dividing the root itself landed on the opposite phase half the
+       time, and an output launched at 0 and captured at 1.111 ns kept 81 ps
+       after the 1,000 ps budget and 30 ps uncertainty, against about 250 ps of
+       latency, clock-to-Q and wire. A core reset that reset the divider
+       stopped or moved ``clk_axi`` in mid-transfer.
+     - high
+     - ``clk_axi`` is forwarded on ``axi_aclk`` (west edge) as a generated
+       clock at the port, and the AXI4-Lite budgets count from it. The divider
+       keeps toggling through ``rst_n`` alone, and its phase is set only while
+       both resets are asserted.
+     - func and capture timing of the ``axi_`` ports against ``axi_aclk``,
+       test=axi (master clocked from ``axi_aclk``), test=resets (``rst_n``
+       alone at its minimum length in each cycle of an AXI read)
+   * - R6
+     - A TAP start during traffic switched the collars a few cycles later, so
+       a context decoded March data as a node and returned a result. A start
+       during a commit left a half-written tree for a later swap. An AXI start
+       soon after a TAP start restarted the controller, and the TAP read the
+       other run's fail bits.
+     - medium
+     - A start is accepted only with ingress closed, the engines and action
+       pipeline empty and no commit in progress. One master owns a run, a
+       refused start sets a status bit that both masters read, and the TAP
+       wins a start in the same cycle. After BIST the roots are invalid and
+       keys miss until a commit.
+     - test=bist_tap (starts during the workload and during a commit),
+       test=bist_axi (AXI and TAP starts in the same cycle and 1 to 3 cycles
+       apart), test=bist_fault (a stuck bit sets exactly its fail bit)
+   * - R7
+     - TDO is launched on the falling edge of TCK. A receiver on the next
+       rising edge with the 10 ns output budget needed TDO at the pin at the
+       falling edge itself, which left about -0.3 ns at SS after insertion
+       delay, clock-to-Q and route.
+     - medium
+     - A falling-edge TDO register sits beside the ``tdo`` pin, and the 10 ns
+       budget counts to the next falling edge, with the reason in the
+       constraints. The integration notes ask the chip to capture TDO on the
+       falling edge. The budget itself is unchanged.
+     - tap-mode setup and hold on ``tdo`` at SS and FF, test=tap (TDO changes
+       only after TCK falls)
+   * - S1
+     - The wake flag was cleared when busy read 0. In the cycles just after a
+       handshake busy still showed the state from before it, so the gate
+       closed on a key just taken and the key was lost.
+     - high
+     - After each key, update or match handshake the gate stays open for 3
+       cycles, long enough for the engine's registered busy to show the new
+       work. Wake is never cleared on busy alone.
+     - test=wake (keys taken in every cycle around the last release, and lone
+       keys after idle periods)
+   * - S2
+     - MBIST checked for a commit only at its start. A COMMIT written during
+       the run was accepted, and its swap marked roots valid over tables that
+       the March elements had erased.
+     - high
+     - From acceptance to completion, COMMIT and staging writes return SLVERR.
+       At completion the staging buffer is marked empty and every root is
+       invalid.
+     - test=bist_axi and test=bist_tap (COMMIT during the run returns SLVERR,
+       keys after the run miss until a new commit)
+   * - S3
+     - A COMMIT written while the previous generation was still draining had
+       no defined outcome. Software that took it as accepted staged its next
+       batch over the words that the pending commit had still to read.
+     - medium
+     - COMMIT during the drain returns SLVERR and changes nothing, and
+       STATUS.commit_ready shows when a commit will be taken. Staging writes
+       return SLVERR from commit acceptance until the last staged word is read.
+     - test=updates (COMMIT during the drain returns SLVERR, the batch is then
+       committed and its tree matches the reference model)

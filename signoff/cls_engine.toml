@@ -22,6 +22,16 @@ sdc = ["constraints/cls_engine/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/cls_engine/mbist.sdc"]
 
+# PORTS
+# Every engine port faces a register in the top's spine across a channel of at most 12 um, so each side
+# takes half of the period; clk is driven by the top's clock gate.
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -26,6 +26,27 @@ sdc = ["constraints/coati_cls/mbist.sdc"]
 name = "tap"
 sdc = ["constraints/coati_cls/tap.sdc"]
 
+# CLOCKS
+# In shift mode the divider's gate is held open, so axi_aclk forwards clk at the shift period.
+[[timing.clock]]
+name = "axi_aclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# PORTS
+[[timing.port]]
+name = ["clk", "tck", "rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# The tester or the chip's scan router takes the other half of the period.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,22 @@
+set clk_period 10000
+
+# ORFS reads a copy of this file in its results folder, where SDC_FILE still names the original.
+set constraints [file dirname [info script]]
+if {![file exists $constraints/clocks.sdc] && [info exists ::env(SDC_FILE)]} {
+    set constraints [file dirname $::env(SDC_FILE)]
+}
+
+# CLOCKS AND ENVIRONMENT
+source $constraints/clocks.sdc
+source $constraints/../common/environment.tcl
+
+# MODE
+# Scan shift is a test mode.
+set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes its scan input while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORTS
+source /opt/signoff/sdc.tcl
+source $constraints/boundary.sdc
+source $constraints/scan_ports.sdc

@@ -1,0 +1,9 @@
+# AXI4-LITE PORTS
+# The master runs on the forwarded clock, so both directions count from the edge at the axi_aclk pin.
+set outside [at_mean_arrival axi_aclk]
+set axi_inputs [get_ports {axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp}]
+set_input_delay {*}$outside -max 1000 $axi_inputs
+set_input_delay {*}$outside -min 0 $axi_inputs
+set_output_delay {*}$outside -max 1000 $axi_outputs
+set_output_delay {*}$outside -min 0 $axi_outputs

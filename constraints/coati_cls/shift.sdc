@@ -1,0 +1,30 @@
+set clk_period 10000
+set axi_divided 0
+
+# ORFS reads a copy of this file in its results folder, where SDC_FILE still names the original.
+set constraints [file dirname [info script]]
+if {![file exists $constraints/clocks.sdc] && [info exists ::env(SDC_FILE)]} {
+    set constraints [file dirname $::env(SDC_FILE)]
+}
+
+# CLOCKS AND ENVIRONMENT
+source $constraints/clocks.sdc
+source $constraints/../common/environment.tcl
+
+# MODE
+# Scan shift is a test mode, with the resets taken from the pins.
+set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes its scan input, and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# EXCEPTIONS
+source $constraints/resets.sdc
+source $constraints/crossings.sdc
+
+# PORTS
+source /opt/signoff/sdc.tcl
+source $constraints/key_ports.sdc
+source $constraints/result_ports.sdc
+source $constraints/axi_ports.sdc
+source $constraints/tap_ports.sdc
+source $constraints/scan_ports.sdc

@@ -1,0 +1,111 @@
+// AXI4-Lite slave on clk_axi that hands each access to the register file.
+module cls_axi_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,                // no transfer is taken while the core is in reset
+
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [11:0] axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [11:0] axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [11:0] access_addr,
+  output logic [31:0] access_wdata,
+  output logic [3:0]  access_strb,
+  input  logic        access_error,
+  input  logic [31:0] access_rdata
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ADDRESS AND DATA CHANNELS
+  logic        aw_held;
+  logic        w_held;
+  logic        ar_held;
+  logic [11:0] write_addr;
+  logic [11:0] read_addr;
+  logic        up;
+
+  assign up = rst_n && core_rst_n;
+  assign axi_awready = up && !aw_held;
+  assign axi_wready = up && !w_held;
+  assign axi_arready = up && !ar_held;
+
+  // ACCESS
+  // An access is held for one clk_axi cycle, and the register file executes it at the closing edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_held <= 1'b0;
+      w_held <= 1'b0;
+      ar_held <= 1'b0;
+      access_valid <= 1'b0;
+      access_write <= 1'b0;
+      axi_bvalid <= 1'b0;
+      axi_bresp <= OKAY;
+      axi_rvalid <= 1'b0;
+      axi_rresp <= OKAY;
+      axi_rdata <= 32'd0;
+    end else begin
+      if (axi_awvalid && axi_awready) begin
+        aw_held <= 1'b1;
+        write_addr <= axi_awaddr;
+      end
+      if (axi_wvalid && axi_wready) begin
+        w_held <= 1'b1;
+        access_wdata <= axi_wdata;
+        access_strb <= axi_wstrb;
+      end
+      if (axi_arvalid && axi_arready) begin
+        ar_held <= 1'b1;
+        read_addr <= axi_araddr;
+      end
+
+      if (access_valid) begin
+        access_valid <= 1'b0;
+        if (access_write) begin
+          aw_held <= 1'b0;
+          w_held <= 1'b0;
+          axi_bvalid <= 1'b1;
+          axi_bresp <= access_error ? SLVERR : OKAY;
+        end else begin
+          ar_held <= 1'b0;
+          axi_rvalid <= 1'b1;
+          axi_rresp <= access_error ? SLVERR : OKAY;
+          axi_rdata <= access_rdata;
+        end
+      end else if (aw_held && w_held && !axi_bvalid) begin
+        access_valid <= 1'b1;
+        access_write <= 1'b1;
+      end else if (ar_held && !axi_rvalid) begin
+        access_valid <= 1'b1;
+        access_write <= 1'b0;
+      end
+
+      if (axi_bvalid && axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+      if (axi_rvalid && axi_rready) begin
+        axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  assign access_addr = access_write ? write_addr : read_addr;
+
+endmodule

@@ -1,0 +1,44 @@
+# Coati-CLS build and test entry points. `make ci` is the test command that CI runs.
+
+NUM_CORES ?= 8
+PYTHON ?= python3
+VENV := build/venv
+SIGNOFF_CI := build/signoff-ci
+
+.PHONY: all ci venv model-test bench-engine bench-top early-engine early-top
+
+all: ci
+
+include flow/flow.mk
+
+# PYTHON
+venv: $(VENV)/stamp
+$(VENV)/stamp: model/requirements.txt
+	rm -rf $(VENV)
+	$(PYTHON) -m venv $(VENV)
+	$(VENV)/bin/pip install -q -r model/requirements.txt
+	touch $@
+
+# The model tests also rebuild every case under tests/cases and compare it with the committed files.
+model-test: venv
+	PYTHONPATH=model $(VENV)/bin/python -m pytest -q -p no:cacheprovider tests/model
+
+# SIGNOFF: LOCK, DESIGN AND BENCH
+bench-engine:
+	signoff run signoff/cls_engine.toml --only lock,design,bench --out $(SIGNOFF_CI)/cls_engine_bench
+
+bench-top:
+	signoff run signoff/coati_cls.toml --only lock,design,bench --out $(SIGNOFF_CI)/coati_cls_bench
+
+# SIGNOFF: EARLY CHECKS ON THE PLACED ENGINE AND THE SYNTHESIZED TOP
+early-engine: cls_engine-place
+	signoff run signoff/cls_engine.toml --early build/cls_engine/4_place.odb --out $(SIGNOFF_CI)/cls_engine_early
+
+early-top: coati_cls-synth
+	signoff run signoff/coati_cls.toml --early build/coati_cls/1_synth.v --out $(SIGNOFF_CI)/coati_cls_early
+
+# CI
+CI_STEPS := model-test bench-engine bench-top flow-ci early-engine early-top
+
+ci:
+	bash scripts/run_steps.sh $(CI_STEPS)

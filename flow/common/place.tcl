@@ -1,0 +1,76 @@
+source $::env(FLOW_COMMON)/setup.tcl
+load_design $build_dir/3_pdn.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# SCAN FLOPS
+# Every plain flop becomes its scan twin of the same drive (DFFHQNxN to
+# SDFHxN, both with QN alone). Scan enables go to the scan_en port. Until
+# the chains are stitched in placement order, each scan input takes its own
+# flop's output, which loads QN as a chain neighbour will.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+if {$scan_enable_net eq "NULL"} {
+  set scan_enable_net [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable_net
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(SL|L|R)$} $name -> drive flavour]} {
+    continue
+  }
+  if {[scan_excluded [$inst getName]]} {
+    continue
+  }
+  set pins {}
+  foreach term {D CLK QN} {
+    lappend pins $term [[$inst findITerm $term] getNet]
+  }
+  set inst_name [$inst getName]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour] $inst_name]
+  foreach {term net} $pins {
+    [$scan_inst findITerm $term] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable_net
+  set output [[$scan_inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${inst_name}_qn]
+    [$scan_inst findITerm QN] connect $output
+  }
+  [$scan_inst findITerm SI] connect $output
+  incr swapped
+}
+puts "SCAN swapped $swapped flops"
+global_connect
+
+# TIE CELLS
+# One tie cell a load, renamed so that no tie cell carries the name of the
+# register it feeds and no register pattern in the constraints can match it.
+repair_tie_fanout -separation 2 [tie_cell_port low]
+repair_tie_fanout -separation 2 [tie_cell_port high]
+set tie_count 0
+foreach inst [$block getInsts] {
+  if {[string match TIE*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst rename tie_[incr tie_count]
+  }
+}
+
+# GLOBAL PLACEMENT
+remove_buffers
+buffer_ports -inputs -outputs
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_stage 4_global_place
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 4_place
+
+global_connect
+write_db $build_dir/4_place.odb

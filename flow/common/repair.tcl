@@ -1,0 +1,24 @@
+source $::env(FLOW_COMMON)/setup.tcl
+load_design $build_dir/4_place.odb
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+report_stage 5_repair_design
+
+# TIMING REPAIR
+# Setup is repaired against the slow corner and hold against both. The
+# 10 ps of hold margin covers the difference to flat timing at the top.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 5_repair
+
+global_connect
+write_db $build_dir/5_repair.odb

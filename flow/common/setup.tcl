@@ -1,0 +1,176 @@
+# SESSION
+set design $::env(FLOW_DESIGN)
+set build_dir $::env(FLOW_BUILD)
+set project_dir $::env(PROJECT_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+set_thread_count $thread_count
+source $platform_dir/liberty_suppressions.tcl
+# The kit's fast XOR views carry arcs that the slow ones lack, and each
+# SRAM view is read once a corner under the same library name.
+suppress_message STA 1111
+suppress_message STA 1140
+
+# ROUTING LAYERS
+# The engine is a partition routed up to M6, whose straps carry its supply
+# pins; the top routes signals up to M7 over the engines.
+set max_signal_layer [dict get {cls_engine M6 coati_cls M7} $design]
+proc set_layers {} {
+  global max_signal_layer
+  set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
+  set_global_routing_layer_adjustment M2-$max_signal_layer 0.25
+}
+
+# CELL CHOICE
+# DFFHQx4 has no scan twin; the x1p and xp cells stay out for routability,
+# as the platform keeps them out of synthesis.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+set place_density [dict get {cls_engine 0.62 coati_cls 0.55} $design]
+
+# Flops that stay out of the scan chains: synchronizer stages and the TAP
+set scan_exclude_patterns [dict get {
+  cls_engine {}
+  coati_cls {u_tap.* *_sync.*}
+} $design]
+proc scan_excluded {name} {
+  global scan_exclude_patterns
+  foreach pattern $scan_exclude_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# LIBRARIES
+# The Vt flavours come from the cell LEFs that synthesis loaded, and each
+# macro's Liberty from its master name. The SRAM views are typical only, so
+# the same file serves both corners.
+proc macro_liberty {master corner} {
+  global platform_dir project_dir
+  set kit_view $platform_dir/lib/NLDM/$master.lib
+  if {[file exists $kit_view]} {
+    return $kit_view
+  }
+  set block_view $project_dir/build/$master/abstract/${master}_$corner.lib
+  if {![file exists $block_view]} {
+    error "no Liberty view for macro $master ($block_view)"
+  }
+  return $block_view
+}
+
+proc read_libraries {} {
+  global platform_dir
+  set flavours {}
+  foreach lib [[ord::get_db] getLibs] {
+    if {[regexp {asap7sc7p5t_28_(SL|L|R)_1x} [$lib getName] -> tag]} {
+      lappend flavours ${tag}VT
+    }
+  }
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend macros [$master getName]
+    }
+  }
+
+  global flow_corners
+  if {![info exists flow_corners]} {
+    set flow_corners {slow fast}
+  }
+  define_corners {*}$flow_corners
+  foreach {corner tag} {slow SS fast FF} {
+    if {$corner ni $flow_corners} {
+      continue
+    }
+    foreach flavour $flavours {
+      foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        read_liberty -corner $corner \
+          [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_$release.lib*]
+      }
+    }
+    foreach master [lsort -unique $macros] {
+      read_liberty -corner $corner [macro_liberty $master $corner]
+    }
+  }
+}
+
+# DESIGN LOAD
+proc load_design {odb} {
+  global platform_dir
+  read_db $odb
+  read_libraries
+  read_sdc $::env(FLOW_SDC)
+  source $platform_dir/setRC.tcl
+  if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    set_layers
+  }
+}
+
+# FLOORPLAN HELPERS
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# The tap of the first Vt flavour that synthesis loaded
+proc tap_master_name {} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match TAPCELL_ASAP7_75t_* [$master getName]]} {
+        return [$master getName]
+      }
+    }
+  }
+  error "no tap cell in the loaded libraries"
+}
+
+proc tie_cell_port {kind} {
+  set pattern [dict get {low TIELOx1_ASAP7_75t_* high TIEHIx1_ASAP7_75t_*} $kind]
+  set cell [lindex [get_lib_cells -quiet */$pattern] 0]
+  set pin [dict get {low L high H} $kind]
+  return "[get_name [get_property $cell library]]/[get_name $cell]/$pin"
+}
+
+proc report_stage {name} {
+  global build_dir
+  set report $build_dir/reports/$name.rpt
+  file mkdir [file dirname $report]
+  report_worst_slack -max -digits 1 > $report
+  report_tns -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_design_area >> $report
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pin net} -digits 1 >> $report
+  set channel [open $report]
+  set summary [lrange [split [read $channel] "\n"] 0 2]
+  close $channel
+
+  # Vt shares, SLVT being limited to a quarter of the cells
+  array set count {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match TAPCELL* $master] && [regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+      incr count($flavour)
+    }
+  }
+  set cells [expr {$count(L) + $count(R) + $count(SL)}]
+  set shares [format "cells %d, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+    [expr {100.0 * $count(L) / $cells}] [expr {100.0 * $count(R) / $cells}] [expr {100.0 * $count(SL) / $cells}]]
+  puts "STAGE $name [join $summary {, }], $shares"
+}

@@ -1,0 +1,131 @@
+# PHYSICAL FLOW
+# Targets per level: LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place,
+# LEVEL-repair, and cls_engine-abstract for the views that the top reads.
+# Every stamp recipe runs on each call, and a stage runs again only when the
+# hash of its inputs changes; each stage hashes the stamp of the stage before
+# it, so a changed stage reruns everything after it.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_BUILD := $(CURDIR)/build
+FLOW_SCRIPTS := $(CURDIR)/flow
+
+# Synthesis must not map to DFFHQx4, which has no scan twin.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# CONSTRAINTS
+# Until a level has its own functional SDC, a clock-only one is written to build/.
+# A run can name another file in LEVEL_SDC (cls_engine_SDC=...).
+flow_sdc = $(or $($(1)_SDC),$(if $(wildcard $(CURDIR)/constraints/$(1)/func.sdc),$(CURDIR)/constraints/$(1)/func.sdc,$(FLOW_BUILD)/$(1)/clock.sdc))
+flow_sdc_inputs = $(wildcard $(CURDIR)/constraints/$(1)/*.sdc $(CURDIR)/constraints/common/*) $(call flow_sdc,$(1))
+
+$(FLOW_BUILD)/%/clock.sdc:
+	@mkdir -p $(@D)
+	@printf '%s\n' 'create_clock -name clk -period 1111 [get_ports clk]' \
+	  'set_clock_uncertainty -setup 30 [get_clocks clk]' \
+	  'set_clock_uncertainty -hold 8 [get_clocks clk]' \
+	  'set_timing_derate -early 0.95' 'set_timing_derate -late 1.05' > $@
+
+# SOURCES
+ENGINE_RTL = $(sort $(wildcard $(CURDIR)/rtl/engine/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/common/*.sv))
+TOP_RTL = $(sort $(wildcard $(CURDIR)/rtl/top/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/common/*.sv))
+
+# STAGE RUNNER
+# $(call flow_run,INPUT FILES,OUTPUT FILE,COMMAND): the log goes to logs/ beside the stamp.
+flow_run = @mkdir -p $(@D)/logs; \
+  hash=$$(cat $(1) | sha256sum | cut -c1-64); \
+  if [ -f $@ ] && [ -f $(2) ] && [ "$$hash" = "$$(cat $@)" ]; then \
+    echo "$(notdir $(@D)) $(basename $(@F)): inputs unchanged"; \
+  else \
+    rm -f $@; start=$$(date +%s); \
+    echo "$(notdir $(@D)) $(basename $(@F)): running, log in $(@D)/logs/$(basename $(@F)).log"; \
+    if ( $(3) ) > $(@D)/logs/$(basename $(@F)).log 2>&1; then \
+      echo $$hash > $@; \
+      echo "$(notdir $(@D)) $(basename $(@F)): done in $$(( $$(date +%s) - start )) s"; \
+    else \
+      tail -40 $(@D)/logs/$(basename $(@F)).log; exit 1; \
+    fi; \
+  fi
+
+flow_env = FLOW_DESIGN=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) PROJECT_DIR=$(CURDIR) \
+  FLOW_COMMON=$(FLOW_SCRIPTS)/common FLOW_SDC=$(call flow_sdc,$(1)) FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(NUM_CORES)
+flow_openroad = env $(call flow_env,$(1)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(2)
+
+# The ORFS make must not see this make's command line. Synthesis takes its
+# clock period from the configuration, so the constraints do not enter its hash.
+flow_orfs = rm -rf $(FLOW_BUILD)/$(1)/orfs && \
+  env MAKEFLAGS= MAKELEVEL= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_SCRIPTS)/$(1)/config.mk PROJECT_DIR=$(CURDIR) \
+    WORK_HOME=$(FLOW_BUILD)/$(1)/orfs NUM_CORES=$(NUM_CORES) \
+    SDC_FILE=$(call flow_sdc,$(1)) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+    YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) synth && \
+  cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_synth.odb $(FLOW_BUILD)/$(1)/1_synth.odb && \
+  cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(FLOW_BUILD)/$(1)/1_synth.v && \
+  mkdir -p $(FLOW_BUILD)/$(1)/reports && \
+  cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/1_synth_stat.txt && \
+  grep -E '^ +[0-9]+ .* cells$$' $(FLOW_BUILD)/$(1)/reports/1_synth_stat.txt
+
+.PHONY: flow-force
+flow-force:
+
+# ENGINE
+$(FLOW_BUILD)/cls_engine/synth.stamp: $(call flow_sdc,cls_engine) flow-force
+	$(call flow_run,$(ENGINE_RTL) $(FLOW_SCRIPTS)/cls_engine/config.mk,$(FLOW_BUILD)/cls_engine/1_synth.odb,$(call flow_orfs,cls_engine))
+
+$(FLOW_BUILD)/cls_engine/floorplan.stamp: $(FLOW_BUILD)/cls_engine/synth.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/cls_engine/floorplan.tcl,$(FLOW_BUILD)/cls_engine/2_floorplan.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/cls_engine/floorplan.tcl))
+
+$(FLOW_BUILD)/cls_engine/pdn.stamp: $(FLOW_BUILD)/cls_engine/floorplan.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/cls_engine/pdn.tcl,$(FLOW_BUILD)/cls_engine/3_pdn.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/cls_engine/pdn.tcl))
+
+$(FLOW_BUILD)/cls_engine/place.stamp: $(FLOW_BUILD)/cls_engine/pdn.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/place.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/4_place.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/place.tcl))
+
+$(FLOW_BUILD)/cls_engine/repair.stamp: $(FLOW_BUILD)/cls_engine/place.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/repair.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/5_repair.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/repair.tcl))
+
+# Block views come from the repaired engine, one corner a session, so that
+# the fast view keeps the fast clock-to-output.
+$(FLOW_BUILD)/cls_engine/abstract.stamp: $(FLOW_BUILD)/cls_engine/repair.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/abstract/cls_engine_fast.lib,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl) && env FLOW_CORNER=fast $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl))
+
+# TOP
+# The top reads the engine's views, so a new engine abstract reruns it all.
+$(FLOW_BUILD)/coati_cls/synth.stamp: $(call flow_sdc,coati_cls) $(FLOW_BUILD)/cls_engine/abstract.stamp flow-force
+	$(call flow_run,$(TOP_RTL) $(FLOW_BUILD)/cls_engine/abstract.stamp $(FLOW_SCRIPTS)/coati_cls/config.mk,$(FLOW_BUILD)/coati_cls/1_synth.odb,$(call flow_orfs,coati_cls))
+
+$(FLOW_BUILD)/coati_cls/floorplan.stamp: $(FLOW_BUILD)/coati_cls/synth.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/coati_cls/floorplan.tcl,$(FLOW_BUILD)/coati_cls/2_floorplan.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/coati_cls/floorplan.tcl))
+
+$(FLOW_BUILD)/coati_cls/pdn.stamp: $(FLOW_BUILD)/coati_cls/floorplan.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/coati_cls/pdn.tcl,$(FLOW_BUILD)/coati_cls/3_pdn.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/coati_cls/pdn.tcl))
+
+$(FLOW_BUILD)/coati_cls/place.stamp: $(FLOW_BUILD)/coati_cls/pdn.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/place.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/4_place.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/place.tcl))
+
+$(FLOW_BUILD)/coati_cls/repair.stamp: $(FLOW_BUILD)/coati_cls/place.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/repair.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/5_repair.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/repair.tcl))
+
+# PHONY STAGES
+FLOW_LEVELS := cls_engine coati_cls
+FLOW_STAGES := synth floorplan pdn place repair
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval .PHONY: $(level)-$(stage))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(level)-$(stage): $(FLOW_BUILD)/$(level)/$(stage).stamp)))
+.PHONY: cls_engine-abstract
+cls_engine-abstract: $(FLOW_BUILD)/cls_engine/abstract.stamp
+
+# PICTURES AND CHECKS
+# The picture renders without a display.
+.PHONY: cls_engine-image coati_cls-image cls_engine-check coati_cls-check
+cls_engine-image coati_cls-image: %-image: %-repair
+	env QT_QPA_PLATFORM=offscreen $(call flow_openroad,$*,$(FLOW_SCRIPTS)/common/image.tcl)
+
+cls_engine-check coati_cls-check: %-check: %-place
+	$(call flow_openroad,$*,$(CURDIR)/scripts/check_floorplan.tcl)
+
+# CI gate: the engine through placement, then the checks on the placed design.
+.PHONY: flow-ci
+flow-ci: cls_engine-place
+	$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/ci_checks.tcl)
+	$(call flow_openroad,cls_engine,$(CURDIR)/scripts/check_floorplan.tcl)

@@ -1,6 +1,6 @@
 // Classification engine: key queue, walk contexts, node and rule banks with their BIST collars.
 module cls_engine #(
-  parameter int NUM_CONTEXTS = 6
+  parameter int NUM_CONTEXTS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -2,7 +2,7 @@
 module cls_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,                // no transfer is taken while the core is in reset
+  input  logic        core_rst_n,                // sampled into the ready outputs
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -40,20 +40,35 @@ module cls_axi_slave (
   logic        ar_held;
   logic [11:0] write_addr;
   logic [11:0] read_addr;
-  logic        up;
+  logic        aw_take;
+  logic        w_take;
+  logic        ar_take;
+  logic        write_done;
+  logic        read_done;
+  logic        aw_held_next;
+  logic        w_held_next;
+  logic        ar_held_next;
 
-  assign up = rst_n && core_rst_n;
-  assign axi_awready = up && !aw_held;
-  assign axi_wready = up && !w_held;
-  assign axi_arready = up && !ar_held;
+  assign aw_take = axi_awvalid && axi_awready;
+  assign w_take = axi_wvalid && axi_wready;
+  assign ar_take = axi_arvalid && axi_arready;
+  assign write_done = access_valid && access_write;
+  assign read_done = access_valid && !access_write;
+  assign aw_held_next = (aw_held || aw_take) && !write_done;
+  assign w_held_next = (w_held || w_take) && !write_done;
+  assign ar_held_next = (ar_held || ar_take) && !read_done;
 
   // ACCESS
   // An access is held for one clk_axi cycle, and the register file executes it at the closing edge.
+  // The ready outputs are registers, so core_rst_n, which can change between clk_axi edges, reaches no pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_arready <= 1'b0;
       access_valid <= 1'b0;
       access_write <= 1'b0;
       axi_bvalid <= 1'b0;
@@ -62,29 +77,29 @@ module cls_axi_slave (
       axi_rresp <= OKAY;
       axi_rdata <= 32'd0;
     end else begin
-      if (axi_awvalid && axi_awready) begin
-        aw_held <= 1'b1;
+      aw_held <= aw_held_next;
+      w_held <= w_held_next;
+      ar_held <= ar_held_next;
+      axi_awready <= core_rst_n && !aw_held_next;
+      axi_wready <= core_rst_n && !w_held_next;
+      axi_arready <= core_rst_n && !ar_held_next;
+      if (aw_take) begin
         write_addr <= axi_awaddr;
       end
-      if (axi_wvalid && axi_wready) begin
-        w_held <= 1'b1;
+      if (w_take) begin
         access_wdata <= axi_wdata;
         access_strb <= axi_wstrb;
       end
-      if (axi_arvalid && axi_arready) begin
-        ar_held <= 1'b1;
+      if (ar_take) begin
         read_addr <= axi_araddr;
       end
 
       if (access_valid) begin
         access_valid <= 1'b0;
         if (access_write) begin
-          aw_held <= 1'b0;
-          w_held <= 1'b0;
           axi_bvalid <= 1'b1;
           axi_bresp <= access_error ? SLVERR : OKAY;
         end else begin
-          ar_held <= 1'b0;
           axi_rvalid <= 1'b1;
           axi_rresp <= access_error ? SLVERR : OKAY;
           axi_rdata <= access_rdata;

@@ -58,16 +58,20 @@ module cls_reset_unit (
 
   // GATE OPENING
   // Gates stay open through the reset pipe and two cycles beyond, so every engine flop sees its reset.
+  // reset_open is a register, so that rst_n (straight from the pin in the scan modes) reaches no gate
+  // enable. The count is one short of OPEN_CYCLES to make up for the register.
   logic [2:0] open_count;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      open_count <= 3'(OPEN_CYCLES);
-    end else if (open_count != 3'd0) begin
-      open_count <= open_count - 3'd1;
+      open_count <= 3'(OPEN_CYCLES - 1);
+      reset_open <= 1'b1;
+    end else begin
+      if (open_count != 3'd0) begin
+        open_count <= open_count - 3'd1;
+      end
+      reset_open <= open_count != 3'd0;
     end
   end
-
-  assign reset_open = !core_rst_n || open_count != 3'd0;
 
 endmodule

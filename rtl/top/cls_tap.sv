@@ -162,10 +162,10 @@ module cls_tap #(
 
   // TDO
   // Launched on the falling edge of tck from the register beside the pin, and low outside the shift states.
-  always_ff @(negedge tck or negedge rst_n) begin
-    if (!rst_n) begin
-      tdo <= 1'b0;
-    end else if (state == SHIFT_IR) begin
+  // It has no asynchronous reset, because trst_n cannot meet recovery to the falling edge. trst_n holds
+  // the controller in Test-Logic-Reset, so the first falling edge after it loads 0.
+  always_ff @(negedge tck) begin
+    if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];
     end else if (state == SHIFT_DR) begin
       tdo <= dr_shift[0];

@@ -147,7 +147,8 @@ module coati_cls (
     cls_key_ingress #(
       .STAGES (i % 2 == 1 ? 3 : 2)
     ) u_ingress (
-      .clk              (ingress_clk),
+      .clk              (clk),
+      .spine_clk        (ingress_clk),
       .rst_n            (core_rst_n),
       .ingress_open     (ingress_open),
       .key_valid        (key_valid[i]),
@@ -498,8 +499,9 @@ module coati_cls (
   logic bist_owner;
   logic bist_claim;
 
-  assign bist_can_start = !ingress_open && engine_idle == 4'hF && ingress_empty == 4'hF && action_idle
-                       && !commit_active;
+  // key_ready follows ingress_open one cycle later, so the start also waits for it to fall.
+  assign bist_can_start = !ingress_open && key_ready == 4'h0 && engine_idle == 4'hF && ingress_empty == 4'hF
+                       && action_idle && !commit_active;
 
   cls_bist_controller u_bist_controller (
     .clk            (bist_clk),
@@ -656,9 +658,9 @@ module coati_cls (
   );
 
   // UNIT GROUP GATES
-  // Every enable is made from levels or registered state, and each stays up until its handshakes end.
-  // The ingress gate also opens for a key_valid at the pins, so a key is taken on the first edge.
-  assign ingress_enable = reset_open || key_valid != 4'h0 || ingress_empty != 4'hF;
+  // Every enable is made from registered state, and each stays up until its handshakes end.
+  // The ingress gate opens once a key sits in an input register, in time for its spine stage.
+  assign ingress_enable = reset_open || ingress_empty != 4'hF;
   assign action_enable = reset_open || match_valid != 4'h0 || !action_idle || action_write_valid || res_valid != 4'h0
                       || bist_busy;
   assign update_enable = reset_open || commit_active || access_valid || bist_busy;

@@ -49,8 +49,9 @@ resets are given in the specification (section Resets).
 At power-on the chip asserts ``rst_n`` and ``axi_aresetn`` together, because
 the phase of the divider (and so of ``axi_aclk``) is set only while both are
 asserted. Afterwards either can be asserted alone. ``rst_n`` alone leaves
-``axi_aclk`` running, and the slave holds its ready outputs at 0 until the core
-is out of reset, so the master's accesses wait.
+``axi_aclk`` running, and the slave holds its ready outputs at 0 from the
+assertion until the second ``axi_aclk`` edge after the release, so the master's
+accesses wait.
 
 TAP
 ===
@@ -59,8 +60,10 @@ The block's TAP launches ``tdo`` on the falling edge of ``tck``, as IEEE 1149.1
 requires. The chip must capture the block's TDO on the falling edge of TCK,
 because the 10 ns output budget counts to that edge. ``tdo`` has no enable and
 is 0 outside Shift-IR and Shift-DR, so a chip that shares one TDO pin among
-several TAPs selects the block's TDO with a multiplexer. The instruction
-register is 4 bits wide and resets to IDCODE (32'h1C1A_5001).
+several TAPs selects the block's TDO with a multiplexer. The TDO register has no
+reset, so ``tdo`` is undefined after power-on until the first falling edge of
+``tck``. The instruction register is 4 bits wide and resets to IDCODE
+(32'h1C1A_5001).
 
 Scan
 ====

@@ -70,9 +70,12 @@ Key and result formats
 ======================
 
 A key is taken when key_valid[i] and key_ready[i] are both 1. Key ingress is
-closed (key_ready = 0) unless CTRL.ingress_open = 1. key_ready is 0 in the cycle
-after each key is taken, so a pipeline delivers at most one key every two
-cycles, and it stays 0 while the engine's queue is full.
+closed (key_ready = 0) unless CTRL.ingress_open = 1. key_ready comes from a
+register and follows CTRL.ingress_open one ``clk`` cycle later, so a key can
+still be taken at the first ``clk`` edge after the write that closes ingress.
+key_ready is 0 in the cycle after each key is taken, so a pipeline delivers at
+most one key every two cycles, and it stays 0 while the engine's queue is full.
+It falls at once when ``rst_n`` asserts.
 
 =========  ========  ==========================
 bits       field     walk use
@@ -227,8 +230,8 @@ return rdata = 0. The illegal accesses are:
   read the last staged word, or while BIST runs
 - COMMIT or a write setting CTRL.ingress_open while BIST runs
 - a BIST_CTRL write with [0] = 1 that is refused (it also sets bist_refused)
-- an access that the slave had taken before the core reset was asserted
-  (reads return 0)
+- an access that the slave had taken before the core reset was asserted and
+  that executes while the core is in reset (reads return 0)
 
 A BIST_CTRL write with [0] = 0 returns OKAY and does nothing. While the core is
 in reset the slave takes no access at all.
@@ -239,7 +242,9 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its reset value
 is IDCODE, and Capture-IR loads 4'b0001. TDO is driven from a register clocked on
 the falling edge of ``tck``, beside the ``tdo`` pin. ``tdo`` has no enable and is
-0 outside Shift-IR and Shift-DR.
+0 outside Shift-IR and Shift-DR. The register has no reset, so after power-on
+and after ``trst_n`` asserts ``tdo`` is 0 from the first falling edge of
+``tck``.
 
 ===========  ===========  ======  ===========================================
 instruction  code         DR      use
@@ -377,26 +382,31 @@ reset          interface   what the interface sees
 =============  ==========  ==========================================================
 rst_n          keys        key_ready falls at once. Keys taken before return no
                            result. key_ready stays 0 until the core is out of reset
-                           and software has opened ingress again.
+                           and software has opened ingress again, and rises one
+                           cycle after CTRL.ingress_open.
 rst_n          results     res_valid is 0 from the first edge, and results in flight
                            are lost.
 rst_n          AXI4-Lite   The slave and clk_axi keep running. awready, wready and
-                           arready are 0 until the core is out of reset. An access
-                           the slave had already taken is answered with SLVERR
-                           (rdata 0). CTRL, ROOT_LO, ROOT_HI and the held low half
-                           return to 0, and STATUS shows the reset values.
+                           arready fall at once and stay 0 until at least the
+                           second clk_axi edge after rst_n is released, when the
+                           core is out of reset. An access the slave had already
+                           taken that executes in the reset is answered with
+                           SLVERR (rdata 0), and a waiting response is held.
+                           CTRL, ROOT_LO, ROOT_HI and the held low half return to
+                           0, and STATUS shows the reset values.
 rst_n          TAP         Keeps running. A start request that reaches the core
                            during the reset is dropped, and the BIST status read
                            through the TAP returns to 0.
-axi_aresetn    AXI4-Lite   awready, wready and arready fall at once. bvalid and
-                           rvalid fall at the next clk_axi edge. Transfers taken
-                           are dropped without a response, and an access already
-                           passed to the register file may still take effect.
+axi_aresetn    AXI4-Lite   awready, wready, arready, bvalid and rvalid fall at
+                           once. Transfers taken are dropped without a response,
+                           and an access already passed to the register file may
+                           still take effect.
 axi_aresetn    others      Registers, keys, results, the TAP, and a commit or BIST
                            run in progress are unaffected.
 trst_n         TAP         Test-Logic-Reset with IDCODE selected. A shift in progress
-                           is lost. A start request in flight is either taken or not
-                           (free), and BIST_STATUS shows which.
+                           is lost. tdo is 0 from the next falling edge of tck. A
+                           start request in flight is either taken or not (free),
+                           and BIST_STATUS shows which.
 trst_n         others      Keys, results, AXI4-Lite and a BIST run are unaffected.
 =============  ==========  ==========================================================
 

@@ -242,12 +242,14 @@ Top
 
 The top contains:
 
-- key ingress: an input register at the south pins and one spine stage (two to
-  the north engines), each stage taking a key only when it is empty
+- key ingress: an input register at the south pins on the free-running
+  ``clk`` and one gated spine stage (two to the north engines), each stage
+  taking a key only when it is empty
 - the clock unit at the centre of the die: root buffer, the divide-by-two for
   ``clk_axi``, one clock gate per engine and one per top unit group
-- the reset unit: synchronizers for ``rst_n`` and ``axi_aresetn`` (with a second
-  copy of ``axi_aresetn`` on ``clk`` for the divider phase) and the two-stage
+- the reset unit: synchronizers for ``rst_n`` and ``axi_aresetn``, a second
+  copy of ``axi_aresetn`` on ``clk`` for the divider phase, a second copy of
+  ``rst_n`` on ``clk_axi`` for the AXI4-Lite ready outputs, and the two-stage
   reset pipe to the engines. ``trst_n`` goes to the TAP directly.
 - the wake logic, which makes every clock-gate enable in the free-running top
 - the match spine: one stage from each north engine and two from each south
@@ -470,7 +472,8 @@ Ownership and refusals
 BIST is started from the TAP (BIST_CTRL data register) or from AXI4-Lite
 (BIST_CTRL register). A start is accepted only when:
 
-- key ingress is closed (CTRL.ingress_open = 0)
+- key ingress is closed (CTRL.ingress_open = 0, and key_ready has followed it
+  to 0)
 - every engine and the action pipeline are empty
 - no commit is in progress
 - no BIST run is in progress
@@ -566,16 +569,20 @@ Clock gates
 
 Idle standard-cell power must stay under 15% of full load, so the gates for
 whole engines sit at the root. There is one ICG (``cls_clock_gate``) per engine
-and one per top unit group: key ingress, the action path (match spine, action
-table and result egress), the update sequencer with its staging buffer, and the
-MBIST controller with its command bus. Every enable is made in the free-running
-top, never inside the gated logic. The ingress gate also opens for a key_valid
-at the pins, so a key is taken on the first edge.
+and one per top unit group: the key spine stages, the action path (match spine,
+action table and result egress), the update sequencer with its staging buffer,
+and the MBIST controller with its command bus. Every enable is made in the
+free-running top, never inside the gated logic, and no pin reaches an enable.
+The key input registers run on the free-running ``clk``, so a key is taken on
+the first edge at which it is offered. The ingress gate opens once a key sits in
+an input register, in time for its spine stage.
 
 The wake rule for an engine gate is:
 
-- The gate is open during reset and for 4 cycles after the core reset is
-  released, which covers the 2-stage reset pipe to the engine.
+- The gate is open from the first ``clk`` edge after the core reset asserts
+  until 4 cycles after it is released, which covers the 2-stage reset pipe to
+  the engine. The reset's term in the enable is a register, so ``rst_n``,
+  which comes straight from the pin in the scan modes, reaches no enable.
 - It is open while the top holds a key, update, swap or BIST command for the
   engine.
 - After each key, update or match handshake with the engine it stays open for
@@ -614,27 +621,38 @@ synchronized copy falls at once and rises at the second edge of its clock after
 the pin is released. Flops in scan chains take it as a synchronous reset.
 ``trst_n`` resets the TAP directly, as IEEE 1149.1 expects. No port accepts a
 transfer while the logic behind it is in reset, and a master that raises valid
-in the first cycle after a reset ends waits for ready.
+in the first cycle after a reset ends waits for ready. Each ready output is a
+register ANDed with synchronized copies, on its own clock, of every reset behind
+the port, so it falls as soon as one of them asserts and rises only at an edge
+of its own clock.
 
 - ``rst_n`` resets every top unit on ``clk`` and its gated branches: key
   ingress, the register file (CTRL, ROOT_LO, ROOT_HI and the held low half of a
-  staging word), the match spine and action table, result egress, the
-  sequencer, the MBIST controller and the ``clk`` side of the TAP crossing. The
-  engines follow two cycles later through the reset pipe. Key ingress closes at
-  once. Roots become invalid, the generation bit, STAGE_COUNT, commit_error and
-  the BIST status and fail bits return to 0. Keys, matches, results and commits
-  in flight are lost and return nothing. Every clock gate is open from the
-  assertion until 4 cycles after the release. The AXI4-Lite slave and
-  ``clk_axi`` keep running. The slave holds its ready outputs at 0 while the
-  core is in reset and answers an access it had already taken with SLVERR.
-- ``axi_aresetn`` resets the AXI4-Lite slave alone. Its ready outputs fall at
-  once, its responses are cleared at the next ``clk_axi`` edge, and transfers it
-  had taken are dropped without a response. An access already passed to the
-  register file in that cycle may still take effect. The registers, key
-  traffic, a commit and a BIST run are not affected.
+  staging word), the match spine and action table, result egress, the sequencer,
+  the MBIST controller and the ``clk`` side of the TAP crossing. The engines
+  follow two cycles later through the reset pipe. key_ready falls at once and
+  stays 0 until ingress is opened again. res_valid is 0 from the first ``clk``
+  edge after the assertion. Roots become invalid, the generation bit,
+  STAGE_COUNT, commit_error and the BIST status and fail bits return to 0. Keys,
+  matches, results and commits in flight are lost and return nothing. Every
+  clock gate is open from the first ``clk`` edge after the assertion until 4
+  cycles after the release. The AXI4-Lite slave and ``clk_axi`` keep running.
+  The slave's ready outputs fall at once and stay 0 until at least the second
+  ``clk_axi`` edge after ``rst_n`` is released, which is never before the core's
+  own release. An access the slave had already taken and that executes while the
+  core is in reset is answered with SLVERR. A response already waiting is held
+  until taken.
+- ``axi_aresetn`` resets the AXI4-Lite slave alone. Its ready outputs and
+  axi_bvalid and axi_rvalid fall at once, and transfers it had taken are dropped
+  without a response. An access already passed to the register file in that
+  cycle may still take effect. The registers, key traffic, a commit and a BIST
+  run are not affected.
 - ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the instruction
-  register and clears its copy of the BIST status. A BIST run started from the
-  TAP continues, and its status stays readable.
+  register and clears its copy of the BIST status. The TDO register has no
+  reset, because ``trst_n`` cannot meet recovery to the falling edge. ``tdo``
+  keeps its value until the first falling edge of ``tck`` after the assertion
+  and is 0 from then on. A BIST run started from the TAP continues, and its
+  status stays readable.
 - While ``rst_n`` and ``axi_aresetn`` are both asserted the divider is held, so
   ``clk_axi`` and ``axi_aclk`` stop. They restart in a fixed phase once either
   reset is released. Either reset alone leaves the divider running.
@@ -665,9 +683,9 @@ rst_n with axi_aresetn  clk      the divider phase flop                both toge
 A synchronized copy stays low until the second edge after the release, so a
 reset of one cycle gives every flop behind it at least two reset edges (the
 engines' copy is only delayed by the pipe, not shortened). The gates are forced
-open from the assertion, so the engines see those edges. The release of
-``trst_n`` must meet recovery to the next rising edge of ``tck``, so ``tms`` is
-held at 1 across it.
+open from the first ``clk`` edge after the assertion, so the engines see those
+edges. The release of ``trst_n`` must meet recovery to the next rising edge of
+``tck``, so ``tms`` is held at 1 across it.
 
 Floorplan
 =========
@@ -909,13 +927,14 @@ Idle power
 
 When the router ports are idle, all four engine gates and the unit-group gates
 are closed. What still runs on the free-running clock is the clock unit, the
-reset unit, the wake logic, the register file, the ``clk`` side of the TAP
-crossing, and the AXI4-Lite slave on ``clk_axi``. That is about 300 flops of
-some 11,600 in the block (about 2,300 in each engine and 2,400 at the top), or
-under 3%. With the root buffer and the wires to the gates we estimate idle cell
-power at under 5% of the clock power of 10.1 mW, about 0.5 mW, or 2% of the
-full-load cell power of 30.3 mW. That is well inside the 15% limit, which our
-own script measures from an idle workload.
+reset unit, the wake logic, the register file, the key input registers (114
+flops per pipeline), the ``clk`` side of the TAP crossing, and the AXI4-Lite
+slave on ``clk_axi``. That is about 760 flops of some 11,600 in the block (about
+2,300 in each engine and 2,400 at the top), or under 7%. With the root buffer
+and the wires to the gates we estimate idle cell power at under 10% of the clock
+power of 10.1 mW, about 1.0 mW, or 3% of the full-load cell power of 30.3 mW.
+That is well inside the 15% limit, which our own script measures from an idle
+workload.
 
 Timing
 ======
@@ -951,10 +970,13 @@ tdo out                  tck, falling edge  10 ns           10 ns
 
 At the engine boundary every port faces a spine register of the top across a
 channel of at most 12 um, so the engine's constraints give each side half the
-period (555 ps). Every top port meets a register next to its pin, and the
-ready outputs pass one gate after it. The AXI4-Lite budgets count from the edge
-of ``axi_aclk`` at its pin, so the clock's insertion delay to the west edge
-appears on both sides and cancels. ``tdo`` is launched on the falling edge of
-``tck`` and its budget counts to the next falling edge, where the chip captures
-it. A receiver on the rising edge would leave the launch half period entirely
-outside, which no compliant TAP can meet.
+period (555 ps). Every top port meets a register next to its pin. key_ready, the
+AXI4-Lite ready outputs, axi_bvalid and axi_rvalid pass one AND gate after it,
+whose other inputs are the reset synchronizer outputs of the same clock.
+``rst_n`` and ``axi_aresetn`` reach these outputs only through a synchronizer
+and that gate, so the outputs fall asynchronously and rise from a register. The
+AXI4-Lite budgets count from the edge of ``axi_aclk`` at its pin, so the clock's
+insertion delay to the west edge appears on both sides and cancels. ``tdo`` is
+launched on the falling edge of ``tck`` and its budget counts to the next
+falling edge, where the chip captures it. A receiver on the rising edge would
+leave the launch half period entirely outside, which no compliant TAP can meet.

@@ -86,9 +86,9 @@ $(FLOW_BUILD)/cls_engine/repair.stamp: $(FLOW_BUILD)/cls_engine/place.stamp flow
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/repair.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/5_repair.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/repair.tcl))
 
 # Block views come from the repaired engine, one corner a session, so that
-# the fast view keeps the fast clock-to-output.
+# the fast view keeps the fast clock-to-output. Sign-off also wants a typical view.
 $(FLOW_BUILD)/cls_engine/abstract.stamp: $(FLOW_BUILD)/cls_engine/repair.stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/abstract/cls_engine_fast.lib,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl) && env FLOW_CORNER=fast $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/abstract/cls_engine_fast.lib,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl) && env FLOW_CORNER=typical $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl) && env FLOW_CORNER=fast $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl))
 
 # TOP
 # The top reads the engine's views, so a new engine abstract reruns it all.

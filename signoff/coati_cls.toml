@@ -63,7 +63,7 @@ model = ["models/fakeram7_128x64.sv"]
 [[macro]]
 name = "cls_engine"
 lef = "build/cls_engine/abstract/cls_engine.lef"
-lib = { slow = "build/cls_engine/abstract/cls_engine_slow.lib", fast = "build/cls_engine/abstract/cls_engine_fast.lib" }
+lib = { slow = "build/cls_engine/abstract/cls_engine_slow.lib", typical = "build/cls_engine/abstract/cls_engine_typical.lib", fast = "build/cls_engine/abstract/cls_engine_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -80,7 +80,7 @@ proc read_libraries {} {
     set flow_corners {slow fast}
   }
   define_corners {*}$flow_corners
-  foreach {corner tag} {slow SS fast FF} {
+  foreach {corner tag} {slow SS typical TT fast FF} {
     if {$corner ni $flow_corners} {
       continue
     }

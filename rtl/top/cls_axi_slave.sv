@@ -2,7 +2,7 @@
 module cls_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,                // sampled into the ready outputs
+  input  logic        core_rst_n,                // core reset on clk_axi, holds the ready outputs low
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -48,6 +48,22 @@ module cls_axi_slave (
   logic        aw_held_next;
   logic        w_held_next;
   logic        ar_held_next;
+  logic        aw_open;
+  logic        w_open;
+  logic        ar_open;
+  logic        write_response;
+  logic        read_response;
+  logic        up;
+
+  // READY AND RESPONSE OUTPUTS
+  // Each is a register gated by the reset synchronizer outputs, so it falls as soon as a reset asserts and
+  // rises at a clk_axi edge. A core reset alone holds the ready outputs low but lets a held response out.
+  assign up = rst_n && core_rst_n;
+  assign axi_awready = up && aw_open;
+  assign axi_wready = up && w_open;
+  assign axi_arready = up && ar_open;
+  assign axi_bvalid = rst_n && write_response;
+  assign axi_rvalid = rst_n && read_response;
 
   assign aw_take = axi_awvalid && axi_awready;
   assign w_take = axi_wvalid && axi_wready;
@@ -60,29 +76,28 @@ module cls_axi_slave (
 
   // ACCESS
   // An access is held for one clk_axi cycle, and the register file executes it at the closing edge.
-  // The ready outputs are registers, so core_rst_n, which can change between clk_axi edges, reaches no pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
+      aw_open <= 1'b0;
+      w_open <= 1'b0;
+      ar_open <= 1'b0;
       access_valid <= 1'b0;
       access_write <= 1'b0;
-      axi_bvalid <= 1'b0;
+      write_response <= 1'b0;
       axi_bresp <= OKAY;
-      axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
       axi_rresp <= OKAY;
       axi_rdata <= 32'd0;
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;
-      axi_awready <= core_rst_n && !aw_held_next;
-      axi_wready <= core_rst_n && !w_held_next;
-      axi_arready <= core_rst_n && !ar_held_next;
+      aw_open <= !aw_held_next;
+      w_open <= !w_held_next;
+      ar_open <= !ar_held_next;
       if (aw_take) begin
         write_addr <= axi_awaddr;
       end
@@ -97,26 +112,26 @@ module cls_axi_slave (
       if (access_valid) begin
         access_valid <= 1'b0;
         if (access_write) begin
-          axi_bvalid <= 1'b1;
+          write_response <= 1'b1;
           axi_bresp <= access_error ? SLVERR : OKAY;
         end else begin
-          axi_rvalid <= 1'b1;
+          read_response <= 1'b1;
           axi_rresp <= access_error ? SLVERR : OKAY;
           axi_rdata <= access_rdata;
         end
-      end else if (aw_held && w_held && !axi_bvalid) begin
+      end else if (aw_held && w_held && !write_response) begin
         access_valid <= 1'b1;
         access_write <= 1'b1;
-      end else if (ar_held && !axi_rvalid) begin
+      end else if (ar_held && !read_response) begin
         access_valid <= 1'b1;
         access_write <= 1'b0;
       end
 
-      if (axi_bvalid && axi_bready) begin
-        axi_bvalid <= 1'b0;
+      if (write_response && axi_bready) begin
+        write_response <= 1'b0;
       end
-      if (axi_rvalid && axi_rready) begin
-        axi_rvalid <= 1'b0;
+      if (read_response && axi_rready) begin
+        read_response <= 1'b0;
       end
     end
   end

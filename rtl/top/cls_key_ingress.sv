@@ -4,7 +4,7 @@ module cls_key_ingress #(
 ) (
   input  logic         clk,                // free-running, for the input register at the pins
   input  logic         spine_clk,          // gated, for the spine stages
-  input  logic         rst_n,
+  input  logic         rst_n,              // core reset synchronizer output, asynchronous assertion
   input  logic         ingress_open,
   input  logic         key_valid,
   output logic         key_ready,
@@ -42,18 +42,21 @@ module cls_key_ingress #(
 
   // INPUT REGISTER
   // The input register runs on the free-running clock, so key_valid from the pins reaches no gate
-  // enable. key_ready is a register that equals !input_valid once ingress is open.
+  // enable. key_ready comes from a register that equals !input_valid once ingress is open, gated by the
+  // reset so that it falls as soon as rst_n asserts rather than at the next edge.
   logic input_next;
+  logic accept;
 
   assign input_next = load[0] || (input_valid && !unload[0]);
+  assign key_ready = accept && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-      key_ready <= 1'b0;
+      accept <= 1'b0;
     end else begin
       input_valid <= input_next;
-      key_ready <= ingress_open && !input_next;
+      accept <= ingress_open && !input_next;
     end
   end
 

@@ -9,6 +9,7 @@ module cls_reset_unit (
   output logic core_rst_n,              // top units on clk and its gated branches
   output logic engine_rst_n,            // registered copy for the engines
   output logic axi_rst_n,               // AXI4-Lite slave on clk_axi
+  output logic core_axi_rst_n,          // core reset as seen on clk_axi
   output logic tap_rst_n,               // TAP on tck, asynchronous
   output logic phase_hold,              // both core and AXI resets asserted
   output logic reset_open               // every clock gate open
@@ -31,6 +32,15 @@ module cls_reset_unit (
     .rst_n_in  (axi_aresetn),
     .test_mode (test_mode),
     .rst_n_out (axi_rst_n)
+  );
+
+  // The AXI4-Lite slave holds its ready outputs low through a core reset with this copy, so they change
+  // only at clk_axi edges.
+  cls_reset_sync u_core_axi_sync (
+    .clk       (clk_axi),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_axi_rst_n)
   );
 
   // A second copy on clk sets the divider phase, because clk_axi stops while both resets are held.

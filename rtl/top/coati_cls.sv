@@ -64,23 +64,25 @@ module coati_cls (
   logic       core_rst_n;
   logic       engine_rst_n;
   logic       axi_rst_n;
+  logic       core_axi_rst_n;
   logic       tap_rst_n;
   logic       phase_hold;
   logic       reset_open;
 
   cls_reset_unit u_reset_unit (
-    .clk          (clk),
-    .clk_axi      (clk_axi),
-    .test_mode    (test_mode),
-    .rst_n        (rst_n),
-    .axi_aresetn  (axi_aresetn),
-    .trst_n       (trst_n),
-    .core_rst_n   (core_rst_n),
-    .engine_rst_n (engine_rst_n),
-    .axi_rst_n    (axi_rst_n),
-    .tap_rst_n    (tap_rst_n),
-    .phase_hold   (phase_hold),
-    .reset_open   (reset_open)
+    .clk            (clk),
+    .clk_axi        (clk_axi),
+    .test_mode      (test_mode),
+    .rst_n          (rst_n),
+    .axi_aresetn    (axi_aresetn),
+    .trst_n         (trst_n),
+    .core_rst_n     (core_rst_n),
+    .engine_rst_n   (engine_rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .core_axi_rst_n (core_axi_rst_n),
+    .tap_rst_n      (tap_rst_n),
+    .phase_hold     (phase_hold),
+    .reset_open     (reset_open)
   );
 
   cls_clock_unit u_clock_unit (
@@ -564,7 +566,7 @@ module coati_cls (
   cls_axi_slave u_axi_slave (
     .clk          (clk_axi),
     .rst_n        (axi_rst_n),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (core_axi_rst_n),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awaddr   (axi_awaddr),

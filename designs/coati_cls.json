@@ -1,22 +1,55 @@
 {
   "top": "coati_cls",
-  "files": ["rtl/common/*.sv", "rtl/engine/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/engine/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_aresetn", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "coati_cls_tb",
-    "files": ["tb/coati_cls_tb_case_pkg.sv", "tb/coati_cls_tb_axi.sv", "tb/coati_cls_tb_tap.sv",
-              "tb/coati_cls_tb_keys.sv", "tb/coati_cls_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/coati_cls_tb_case_pkg.sv",
+      "tb/coati_cls_tb_axi.sv",
+      "tb/coati_cls_tb_tap.sv",
+      "tb/coati_cls_tb_keys.sv",
+      "tb/coati_cls_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -28,16 +61,32 @@
       "+test=axi",
       "+test=bist_tap",
       "+test=bist_axi",
-      "+test=bist_fault +stuck_macro=u_engine2.u_rule_bank1 +stuck_bit=5",
+      "+test=bist_fault +stuck_macro=u_engine2.u_rule_bank1. +stuck_bit=5 +fail_bit=21",
       "+test=tap",
       "+test=wake"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/coati_model/walker.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_128x64", "cls_engine"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "cls_engine"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/coati_cls/config.mk", "sdc": ["constraints/coati_cls/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_key", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/coati_cls/config.mk",
+    "sdc": [
+      "constraints/coati_cls/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_key",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -57,7 +57,7 @@
       "+test=latency",
       "+test=updates",
       "+test=action_race",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=axi",
       "+test=bist_tap",
       "+test=bist_axi",

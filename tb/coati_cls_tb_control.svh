@@ -1,0 +1,308 @@
+// AFTER A RESET
+task automatic check_idle_outputs(string label);
+  logic [31:0] status;
+  if ($isunknown({key_ready, res_valid, tdo, axi_aclk, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid})) begin
+    fail($sformatf("%s: control output unknown", label));
+  end
+  if (res_valid !== 4'h0) fail($sformatf("%s: res_valid %b", label, res_valid));
+  if (key_ready !== 4'h0) fail($sformatf("%s: key_ready %b with ingress closed", label, key_ready));
+  axi_read_expect(ID, ID_VALUE, '1, label);
+  axi_read_expect(CTRL, 32'h0, '1, label);
+  axi_read_expect(ROOT_LO, 32'h0, '1, label);
+  axi_read_expect(ROOT_HI, 32'h0, '1, label);
+  axi_read_expect(BIST_FAIL_LO, 32'h0, '1, label);
+  axi_read_expect(BIST_FAIL_HI, 32'h0, '1, label);
+  read_status(status);
+  if (status !== 32'h0000_0002) fail($sformatf("%s: STATUS %h, want only commit_ready", label, status));
+endtask
+
+// Asserts rst_n for its minimum length and watches the ports until the reset pipe has let go.
+task automatic core_reset_checked(bit random_start);
+  int aclk_edges;
+  bit watching;
+
+  if (random_start) #($urandom_range(1000) * period_ns / 1000.0);
+  core_reset_assert();
+  #0.01;
+  if (key_ready !== 4'h0) fail($sformatf("key_ready %b just after rst_n", key_ready));
+  aclk_edges = 0;
+  watching = 1;
+  fork
+    begin
+      @(posedge clk);
+      #0.05;
+      if (res_valid !== 4'h0) fail($sformatf("res_valid %b at the first edge of rst_n", res_valid));
+      repeat (RST_CYCLES - 1) begin
+        @(posedge clk);
+        #0.05;
+      end
+      rst_n = 1'b1;
+      u_keys.flushing = 0;
+      clocks(6);
+      watching = 0;
+    end
+    begin
+      while (watching) begin
+        @(posedge axi_aclk or negedge watching);
+        if (watching) aclk_edges++;
+      end
+    end
+  join
+  if (aclk_edges < 2) fail($sformatf("axi_aclk gave %0d edges through rst_n alone", aclk_edges));
+endtask
+
+// RESETS
+task automatic run_resets();
+  logic [31:0] previous_status;
+  logic [31:0] status;
+  logic [31:0] data;
+  logic [1:0] resp;
+  logic [63:0] out;
+  logic [3:0] captured;
+  int received;
+  int tree;
+
+  // Start from whatever the simulator put in every flop and memory
+  load_case("small");
+  if (load_errors > 0) return;
+  reset_all();
+  check_idle_outputs("first reset");
+  load_through(next_load_end(-1));
+  tree = live_tree;
+  set_ingress(1);
+  pool_batch(tree);
+  feed_pipes = 4'hF;
+  feed_by_file = 0;
+  feeding = 1;
+  clocks(200);
+
+  // rst_n alone in mid-traffic. Keys and an AXI write wait from the first cycle after it, and keys miss
+  // until the last batch is committed again, since the memories keep the tree.
+  repeat (2) begin
+    clocks($urandom_range(60));
+    received = u_keys.received[0];
+    core_reset_checked(1'b1);
+    fork
+      u_axi.write(CTRL, 32'h1, resp);
+      clocks(150);
+    join
+    if (resp !== OKAY) fail($sformatf("CTRL write in the first cycle after rst_n gave %b", resp));
+    read_status(status);
+    if (status[ROOT_VALID] !== 1'b0 || status[GEN] !== 1'b0) fail($sformatf("STATUS %h after rst_n", status));
+    if (u_keys.received[0] == received) fail("no key classified after rst_n");
+    commit_batch(tree);
+    clocks(200);
+  end
+
+  // axi_aresetn alone in mid-traffic, then a read in the first cycle
+  read_status(previous_status);
+  axi_reset();
+  u_axi.read(ID, data, resp);
+  if (resp !== OKAY || data !== ID_VALUE) fail($sformatf("first read after axi_aresetn: %h response %b", data, resp));
+  read_status(status);
+  if ((status & 32'h0000_001F) !== (previous_status & 32'h0000_001F)) fail($sformatf("STATUS %h after axi_aresetn, %h before", status, previous_status));
+  axi_read_expect(CTRL, 32'h1, '1, "CTRL after axi_aresetn alone");
+  clocks(300);
+
+  // trst_n alone in the middle of a shift, then IDCODE from the first tck cycle
+  u_tap.enter_shift_dr();
+  tck_cycles(7);
+  tap_reset();
+  u_tap.shift_dr(32, 64'h0, out);
+  if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %h right after trst_n", out[31:0]));
+  clocks(100);
+
+  // rst_n and axi_aresetn together from a random point
+  clocks($urandom_range(100));
+  #($urandom_range(1000) * period_ns / 1000.0);
+  core_reset_assert();
+  axi_aresetn = 1'b0;
+  clocks(RST_CYCLES);
+  #0.05;
+  rst_n = 1'b1;
+  axi_aresetn = 1'b1;
+  u_keys.flushing = 0;
+  u_axi.read(ID, data, resp);
+  if (resp !== OKAY || data !== ID_VALUE) fail($sformatf("first read after both resets: %h response %b", data, resp));
+  read_status(status);
+  if (status[ROOT_VALID] !== 1'b0 || status[23:16] != 0) fail($sformatf("STATUS %h after both resets", status));
+  set_ingress(1);
+  clocks(200);
+  commit_batch(tree);
+  clocks(200);
+
+  // rst_n alone in each cycle of an AXI read. A read the slave had taken is answered with SLVERR and 0,
+  // any other completes.
+  feeding = 0;
+  u_keys.wait_idle(2000);
+  for (int k = 0; k < 6; k++) begin
+    fork
+      u_axi.read(ID, data, resp);
+      begin
+        repeat (k) @(posedge axi_aclk);
+        #0.05;
+        core_reset_checked(1'b0);
+      end
+    join
+    if (!(resp === OKAY && data === ID_VALUE) && !(resp === SLVERR && data === 32'h0)) begin
+      fail($sformatf("read with rst_n in its cycle %0d: %h response %b", k, data, resp));
+    end
+  end
+  set_ingress(1);
+  commit_batch(tree);
+
+  // All three from a random point, then every port in its first cycle
+  clocks($urandom_range(50));
+  reset_all();
+  fork
+    u_axi.read(ID, data, resp);
+    u_tap.load_ir(u_tap.IR_IDCODE, captured);
+  join
+  if (resp !== OKAY || data !== ID_VALUE) fail($sformatf("first read after all resets: %h response %b", data, resp));
+  if (captured !== 4'b0001) fail($sformatf("IR capture %b", captured));
+  check_idle_outputs("all resets");
+  commit_batch(tree);
+  set_ingress(1);
+  send_batch_keys(tree, 3000);
+endtask
+
+// AXI
+task automatic run_axi();
+  logic [31:0] data;
+  logic [31:0] status;
+  logic [1:0] resp;
+  logic [11:0] unmapped [8] = '{12'h024, 12'h100, 12'h400, 12'h7FC, 12'hC00, 12'hFFC, 12'h005, 12'h802};
+  logic [11:0] write_only [3] = '{COMMIT, BIST_CTRL, STAGE};
+  logic [11:0] read_only [4] = '{ID, STATUS, BIST_FAIL_LO, BIST_FAIL_HI};
+
+  reset_all();
+  check_idle_outputs("reset");
+
+  // Readable registers
+  axi_read_expect(ID, ID_VALUE, '1, "ID");
+  axi_read_expect(CTRL, 32'h0, '1, "CTRL");
+  axi_read_expect(BIST_FAIL_LO, 32'h0, '1, "BIST_FAIL_LO");
+  axi_read_expect(BIST_FAIL_HI, 32'h0, '1, "BIST_FAIL_HI");
+
+  // CTRL and key ingress
+  axi_write(CTRL, 32'hFFFF_FFFF);
+  axi_read_expect(CTRL, 32'h1, '1, "CTRL holds only ingress_open");
+  clocks(10);
+  if (key_ready !== 4'hF) fail($sformatf("key_ready %b with ingress open", key_ready));
+  axi_write(CTRL, 32'h0);
+  axi_read_expect(CTRL, 32'h0, '1, "CTRL");
+  clocks(10);
+  if (key_ready !== 4'h0) fail($sformatf("key_ready %b with ingress closed", key_ready));
+
+  // ROOT registers
+  axi_write(ROOT_LO, 32'h1234_5678);
+  axi_write(ROOT_HI, 32'h9ABC_DEF0);
+  axi_read_expect(ROOT_LO, 32'h1234_5678, '1, "ROOT_LO");
+  axi_read_expect(ROOT_HI, 32'h9ABC_DEF0, '1, "ROOT_HI");
+  axi_write(ROOT_LO, 32'hEDCB_A987);
+  axi_read_expect(ROOT_LO, 32'hEDCB_A987, '1, "ROOT_LO");
+
+  // Staging count
+  stage_word(5, 64'h0123_4567_89AB_CDEF, OKAY, "stage word 5");
+  read_status(status);
+  if (status[23:16] != 8'd6) fail($sformatf("stage_count %0d after word 5, want 6", status[23:16]));
+  stage_word(2, 64'h0, OKAY, "stage word 2");
+  read_status(status);
+  if (status[23:16] != 8'd6) fail($sformatf("stage_count %0d after word 2, want 6", status[23:16]));
+  stage_word(127, 64'h0, OKAY, "stage word 127");
+  read_status(status);
+  if (status[23:16] != 8'd128) fail($sformatf("stage_count %0d after word 127, want 128", status[23:16]));
+
+  // Illegal reads and writes
+  foreach (unmapped[i]) begin
+    u_axi.read(unmapped[i], data, resp);
+    if (resp !== SLVERR) fail($sformatf("read of unmapped %h gave %b", unmapped[i], resp));
+    axi_write_expect(unmapped[i], 32'hFFFF_FFFF, SLVERR, "write to an unmapped address");
+  end
+  foreach (write_only[i]) begin
+    u_axi.read(write_only[i], data, resp);
+    if (resp !== SLVERR || data !== 32'h0) fail($sformatf("read of write-only %h gave %h response %b", write_only[i], data, resp));
+  end
+  foreach (read_only[i]) axi_write_expect(read_only[i], 32'hFFFF_FFFF, SLVERR, "write to a read-only register");
+  axi_read_expect(ID, ID_VALUE, '1, "ID after a write");
+  axi_read_expect(BIST_FAIL_LO, 32'h0, '1, "BIST_FAIL_LO after a write");
+
+  // Partial strobes change nothing
+  for (int s = 0; s < 15; s++) begin
+    u_axi.write_full(ROOT_LO, 32'h5555_5555, 4'(s), 0, 0, 0, resp);
+    if (resp !== SLVERR) fail($sformatf("WSTRB %b gave %b", 4'(s), resp));
+  end
+  u_axi.write_full(CTRL, 32'h1, 4'b0001, 0, 0, 0, resp);
+  if (resp !== SLVERR) fail("CTRL write with WSTRB 0001 accepted");
+  axi_read_expect(ROOT_LO, 32'hEDCB_A987, '1, "ROOT_LO after partial strobes");
+  axi_read_expect(CTRL, 32'h0, '1, "CTRL after a partial strobe");
+
+  // COMMIT with nothing staged, after a reset that clears the count
+  core_reset();
+  axi_write_expect(COMMIT, 32'h1, SLVERR, "COMMIT with nothing staged");
+  read_status(status);
+  if (status[COMMIT_BUSY] || status[ROOT_VALID]) fail($sformatf("STATUS %h after a refused COMMIT", status));
+
+  // Channel order and back-pressure
+  u_axi.write_full(ROOT_LO, 32'h0BAD_F00D, 4'hF, 0, 3, 0, resp);
+  if (resp !== OKAY) fail("AW before W refused");
+  axi_read_expect(ROOT_LO, 32'h0BAD_F00D, '1, "AW before W");
+  u_axi.write_full(ROOT_HI, 32'hFEED_BEEF, 4'hF, 4, 0, 0, resp);
+  if (resp !== OKAY) fail("W before AW refused");
+  axi_read_expect(ROOT_HI, 32'hFEED_BEEF, '1, "W before AW");
+  u_axi.write_full(ROOT_LO, 32'h1357_9BDF, 4'hF, 1, 1, 6, resp);
+  if (resp !== OKAY) fail("write with B held refused");
+  u_axi.write_full(CTRL, 32'h0, 4'hF, 2, 0, 3, resp);
+  if (resp !== OKAY) fail("write with B held refused");
+  for (int d = 0; d < 5; d++) begin
+    u_axi.read_full(ROOT_LO, d, data, resp);
+    if (resp !== OKAY || data !== 32'h1357_9BDF) fail($sformatf("read with R held %0d cycles: %h %b", d, data, resp));
+  end
+  u_axi.read_full(STAGE, 4, data, resp);
+  if (resp !== SLVERR || data !== 32'h0) fail("held read of STAGE");
+endtask
+
+// TAP
+task automatic run_tap();
+  logic [63:0] out;
+  logic [3:0] captured;
+  logic [3:0] others [5] = '{4'b0000, 4'b0010, 4'b0101, 4'b1010, 4'b1110};
+  logic [47:0] status;
+
+  reset_all();
+
+  // IDCODE is the instruction after trst_n and after a TMS reset
+  u_tap.idle(1);
+  u_tap.shift_dr(32, 64'h0, out);
+  if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n %h", out[31:0]));
+  u_tap.load_ir(u_tap.IR_BYPASS, captured);
+  u_tap.reset_by_tms();
+  u_tap.shift_dr(32, 64'h0, out);
+  if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after a TMS reset %h", out[31:0]));
+
+  // IDCODE instruction and the IR capture value
+  u_tap.load_ir(u_tap.IR_IDCODE, captured);
+  if (captured[1:0] !== 2'b01) fail($sformatf("IR capture %b", captured));
+  u_tap.shift_dr(40, 64'hFF_0000_0000, out);
+  if (out[31:0] !== IDCODE_VALUE || out[39:32] !== 8'h00) fail($sformatf("IDCODE shift %h", out[39:0]));
+
+  // BYPASS and unknown instructions delay TDI by one cycle
+  u_tap.load_ir(u_tap.IR_BYPASS, captured);
+  u_tap.shift_dr(33, 64'h1_A5C3_3C5A, out);
+  if (out[32:0] !== {32'hA5C3_3C5A, 1'b0}) fail($sformatf("BYPASS shift %h", out[32:0]));
+  foreach (others[i]) begin
+    u_tap.load_ir(others[i], captured);
+    u_tap.shift_dr(17, 64'h1_6A93, out);
+    if (out[16:0] !== {16'h6A93, 1'b0}) fail($sformatf("instruction %b shift %h, want BYPASS", others[i], out[16:0]));
+  end
+
+  // BIST status after reset
+  u_tap.bist_status(status);
+  if (status[36:0] !== '0 || status[TAP_BUSY] || status[TAP_REFUSED]) fail($sformatf("BIST_STATUS %h after reset", status));
+
+  // A long run of idle and toggling states for the TDO edge monitor
+  u_tap.load_ir(u_tap.IR_BYPASS, captured);
+  u_tap.shift_dr(64, 64'h9249_2492_4924_9249, out);
+  u_tap.idle(4);
+  if (u_tap.tdo_checks < 100) fail($sformatf("only %0d TDO edge checks", u_tap.tdo_checks));
+endtask

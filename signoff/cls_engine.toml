@@ -41,6 +41,11 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# The top's staging buffer stands in the bench that tests the engine where it stands.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

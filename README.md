@@ -72,7 +72,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, and counts:
 
 - `model-test`: the reference model's tests, which also rebuild every case under
   `tests/cases` and compare it with the committed files;
-- `bench-engine`, `bench-top`: `signoff run --only lock,design,bench` on each level;
+- `bench-engine`, `bench-top`: `signoff run --only lock,design,bench,mutants` on each level
+  (mutant survivors are listed in `signoff/pending` until the bench catches enough of them);
 - `flow-ci`: the engine through synthesis, floorplan, power grid and global
   placement, then `flow/common/ci_checks.tcl` (fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply pin)

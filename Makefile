@@ -41,4 +41,4 @@ early-top: coati_cls-synth
 CI_STEPS := model-test bench-engine bench-top flow-ci early-engine early-top
 
 ci:
-	bash scripts/run_steps.sh $(CI_STEPS)
+	ABSTRACT_FROM="repair 5_repair.odb" bash scripts/run_steps.sh $(CI_STEPS)

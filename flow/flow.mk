@@ -30,6 +30,22 @@ $(FLOW_BUILD)/%/clock.sdc:
 ENGINE_RTL = $(sort $(wildcard $(CURDIR)/rtl/engine/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/common/*.sv))
 TOP_RTL = $(sort $(wildcard $(CURDIR)/rtl/top/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/common/*.sv))
 
+# STREAM
+# $(call flow_stream,LEVEL,MACRO LEFS,BLOCK GDS): the DEF of 8_final with the
+# kit's cells and the blocks' GDS, through the platform's layer map. The
+# SRAMs have no layout in the kit and stay black boxes.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ENGINE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+  $(FLOW_BUILD)/cls_engine/abstract/cls_engine.lef
+flow_stream = klayout -b -r $(FLOW_SCRIPTS)/common/stream.py -rd top=$(1) \
+  -rd def_file=$(FLOW_BUILD)/$(1)/8_final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd lefs="$(KIT_LEFS) $(2)" -rd cell_gds="$(KIT_GDS)" -rd block_gds="$(3)" \
+  -rd allow_empty='fakeram.*' -rd out_file=$(FLOW_BUILD)/$(1)/8_final.gds
+
 # STAGE RUNNER
 # $(call flow_run,INPUT FILES,OUTPUT FILE,COMMAND): the log goes to logs/ beside the stamp.
 flow_run = @mkdir -p $(@D)/logs; \
@@ -49,7 +65,8 @@ flow_run = @mkdir -p $(@D)/logs; \
 
 flow_env = FLOW_DESIGN=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) PROJECT_DIR=$(CURDIR) \
   FLOW_COMMON=$(FLOW_SCRIPTS)/common FLOW_SDC=$(call flow_sdc,$(1)) FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=$(NUM_CORES)
+  NUM_CORES=$(NUM_CORES) FLOW_CTS_INPUT=$(word 2,$(CTS_FROM)) \
+  FLOW_ABSTRACT_INPUT=$(word 2,$(ABSTRACT_FROM))
 flow_openroad = env $(call flow_env,$(1)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(2)
 
 # The ORFS make must not see this make's command line. Synthesis takes its
@@ -85,9 +102,30 @@ $(FLOW_BUILD)/cls_engine/place.stamp: $(FLOW_BUILD)/cls_engine/pdn.stamp flow-fo
 $(FLOW_BUILD)/cls_engine/repair.stamp: $(FLOW_BUILD)/cls_engine/place.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/repair.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/5_repair.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/repair.tcl))
 
-# Block views come from the repaired engine, one corner a session, so that
+# The clock tree starts from the database of the stage named here, as the
+# stamp and the database it writes. A stage added between repair and the
+# tree (scan stitching, say scan 5_1_scan.odb) is entered here alone.
+CTS_FROM := scan 5_1_scan.odb
+
+$(FLOW_BUILD)/cls_engine/scan.stamp: $(FLOW_BUILD)/cls_engine/repair.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/scan.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/5_1_scan.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/scan.tcl))
+
+$(FLOW_BUILD)/cls_engine/cts.stamp: $(FLOW_BUILD)/cls_engine/$(word 1,$(CTS_FROM)).stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/cts.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/6_cts.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/cts.tcl))
+
+$(FLOW_BUILD)/cls_engine/route.stamp: $(FLOW_BUILD)/cls_engine/cts.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/route.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/7_route.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/route.tcl))
+
+$(FLOW_BUILD)/cls_engine/final.stamp: $(FLOW_BUILD)/cls_engine/route.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/final.tcl $(FLOW_SCRIPTS)/common/stream.py $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/8_final.gds,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/final.tcl) && $(call flow_stream,cls_engine,$(ENGINE_MACRO_LEFS),))
+
+# Block views come from the routed engine, one corner a session, so that
 # the fast view keeps the fast clock-to-output. Sign-off also wants a typical view.
-$(FLOW_BUILD)/cls_engine/abstract.stamp: $(FLOW_BUILD)/cls_engine/repair.stamp flow-force
+# CI takes them from the repaired engine (ABSTRACT_FROM="repair 5_repair.odb"),
+# which is enough for the early checks of the top.
+ABSTRACT_FROM ?= final 8_final.odb
+
+$(FLOW_BUILD)/cls_engine/abstract.stamp: $(FLOW_BUILD)/cls_engine/$(word 1,$(ABSTRACT_FROM)).stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/abstract/cls_engine_fast.lib,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl) && env FLOW_CORNER=typical $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl) && env FLOW_CORNER=fast $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl))
 
 # TOP
@@ -107,9 +145,22 @@ $(FLOW_BUILD)/coati_cls/place.stamp: $(FLOW_BUILD)/coati_cls/pdn.stamp flow-forc
 $(FLOW_BUILD)/coati_cls/repair.stamp: $(FLOW_BUILD)/coati_cls/place.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/repair.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/5_repair.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/repair.tcl))
 
+$(FLOW_BUILD)/coati_cls/scan.stamp: $(FLOW_BUILD)/coati_cls/repair.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/scan.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/5_1_scan.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/scan.tcl))
+
+$(FLOW_BUILD)/coati_cls/cts.stamp: $(FLOW_BUILD)/coati_cls/$(word 1,$(CTS_FROM)).stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/cts.tcl $(FLOW_SCRIPTS)/coati_cls/clock_tree.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/6_cts.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/cts.tcl))
+
+$(FLOW_BUILD)/coati_cls/route.stamp: $(FLOW_BUILD)/coati_cls/cts.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/route.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/7_route.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/route.tcl))
+
+# The engines' instances take the routed engine's GDS.
+$(FLOW_BUILD)/coati_cls/final.stamp: $(FLOW_BUILD)/coati_cls/route.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/final.tcl $(FLOW_SCRIPTS)/common/stream.py $(FLOW_BUILD)/cls_engine/8_final.gds $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/8_final.gds,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/final.tcl) && $(call flow_stream,coati_cls,$(TOP_MACRO_LEFS),$(FLOW_BUILD)/cls_engine/8_final.gds))
+
 # PHONY STAGES
 FLOW_LEVELS := cls_engine coati_cls
-FLOW_STAGES := synth floorplan pdn place repair
+FLOW_STAGES := synth floorplan pdn place repair scan cts route final
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval .PHONY: $(level)-$(stage))))
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(level)-$(stage): $(FLOW_BUILD)/$(level)/$(stage).stamp)))
 .PHONY: cls_engine-abstract

@@ -3,7 +3,8 @@ design = "designs/cls_engine.json"
 
 [files]
 synth = "build/cls_engine/1_synth.v"
-odb = "build/cls_engine/5_repair.odb"
+odb = "build/cls_engine/8_final.odb"
+gds = "build/cls_engine/8_final.gds"
 
 # MODES
 [[mode]]

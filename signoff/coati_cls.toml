@@ -3,7 +3,8 @@ design = "designs/coati_cls.json"
 
 [files]
 synth = "build/coati_cls/1_synth.v"
-odb = "build/coati_cls/5_repair.odb"
+odb = "build/coati_cls/8_final.odb"
+gds = "build/coati_cls/8_final.gds"
 
 # MODES
 [[mode]]
@@ -63,6 +64,7 @@ model = ["models/fakeram7_128x64.sv"]
 [[macro]]
 name = "cls_engine"
 lef = "build/cls_engine/abstract/cls_engine.lef"
+gds = "build/cls_engine/8_final.gds"
 lib = { slow = "build/cls_engine/abstract/cls_engine_slow.lib", typical = "build/cls_engine/abstract/cls_engine_typical.lib", fast = "build/cls_engine/abstract/cls_engine_fast.lib" }
 
 # SCAN
@@ -71,3 +73,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# Lockup latches hold scan data for half a cycle where a chain changes clock branch or enters an engine.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock branches of a scan chain"

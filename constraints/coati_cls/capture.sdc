@@ -1,4 +1,5 @@
 set clk_period 1111
+set scan_shift 0
 set axi_divided 1
 
 # ORFS reads a copy of this file in its results folder, where SDC_FILE still names the original.

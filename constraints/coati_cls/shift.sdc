@@ -1,4 +1,5 @@
 set clk_period 10000
+set scan_shift 1
 set axi_divided 0
 
 # ORFS reads a copy of this file in its results folder, where SDC_FILE still names the original.

@@ -13,8 +13,10 @@ set rule_height [lindex [size_of [lindex $rule_banks 0]] 1]
 
 # OUTLINE
 # Three macro columns stand at the west edge, away from the pins: two of rule
-# banks (2 x 84 um) and one of node banks (4 x 42 um), both 168 um tall, with
-# 4 um above and below for rows and route escapes, which gives 176 um.
+# banks (2 x 84 um) and one of node banks (4 x 42 um), with 3.4 um above and
+# below for rows and route escapes, which gives 176 um.
+# Stacked banks stand 0.384 um apart. Abutted, the route to the lowest read
+# pin of the upper bank broke M4 spacing to the obstruction of the lower one.
 # Rule columns face each other across one shared pin channel of 8 um. The
 # node column is mirrored so that its pins face the logic column.
 # The logic column holds the cells at 54% once the clock tree and hold
@@ -23,7 +25,8 @@ set rule_height [lindex [size_of [lindex $rule_banks 0]] 1]
 # a tenth, so the column is sized for 1.12 times the synthesized area.
 # Heights snap to 0.192 um, the common pitch of M4 and M6, so that mirrored
 # copies keep pins on track.
-set edge_margin 4.0
+set edge_margin 3.4
+set stack_gap 0.384
 set core_margin 1.08
 set macro_halo 2.0
 set rule_channel 8.0
@@ -32,7 +35,7 @@ set target_utilization 0.54
 set growth 1.12
 
 set snap 0.192
-set column_height [expr {max(4 * $node_height, 2 * $rule_height)}]
+set column_height [expr {max(4 * $node_height + 3 * $stack_gap, 2 * $rule_height + $stack_gap)}]
 set die_height [snap_up [expr {$column_height + 2 * $edge_margin}] $snap]
 
 set cell_area 0.0
@@ -65,7 +68,7 @@ set node_x [expr {$inner_x + $bank_width + $column_gap}]
 
 foreach bank $rule_banks index {0 1 2 3} {
   set column [expr {$index % 2}]
-  set y [expr {$column_y + ($index / 2) * $rule_height}]
+  set y [expr {$column_y + ($index / 2) * ($rule_height + $stack_gap)}]
   if {$column == 0} {
     place_macro -macro_name [$bank getName] -location [list $outer_x $y] -orientation MY
   } else {
@@ -73,7 +76,7 @@ foreach bank $rule_banks index {0 1 2 3} {
   }
 }
 foreach bank $node_banks index {0 1 2 3} {
-  set y [expr {$column_y + $index * $node_height}]
+  set y [expr {$column_y + $index * ($node_height + $stack_gap)}]
   place_macro -macro_name [$bank getName] -location [list $node_x $y] -orientation MY
 }
 
@@ -112,6 +115,7 @@ set_io_pin_constraint -region [edge_span 0.84 0.98] \
   -pin_names [get_ports {match_*}]
 place_pin -pin_name clk -layer M6 -pin_size {0.4 0.064} -force_to_die_boundary \
   -location [list $die_width [expr {[snap_up [expr {$die_height / 2}] 0.064] + 0.016}]]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# Signal pins stay off M6, whose straps run out to the edge as the supply pins.
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 write_db $build_dir/2_floorplan.odb

@@ -9,8 +9,31 @@ file mkdir $views
 # since write_timing_model would add its delay to every arc.
 set ::env(TIMING_VIEW) 1
 set flow_corners $corner
-load_design $build_dir/5_repair.odb
-estimate_parasitics -placement
+
+proc mean_clock_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# ROUTED BLOCK
+# Propagated clocks and the extracted wires give the views the block's own
+# insertion delay, which the top's tree balances against. Views from the
+# repaired block have ideal clocks and serve only the early checks.
+set source $::env(FLOW_ABSTRACT_INPUT)
+if {$source eq "8_final.odb"} {
+  set ::clock_tree_built 1
+  load_design $build_dir/8_final.odb
+  read_spef $build_dir/8_final.spef
+  puts "ABSTRACT $corner mean clock arrival [format %.1f [mean_clock_arrival clk]] ps"
+} else {
+  load_design $build_dir/$source
+  estimate_parasitics -placement
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -27,6 +27,11 @@ proc set_layers {} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 set place_density [dict get {cls_engine 0.62 coati_cls 0.55} $design]
 
+# CLOCK TREE
+# LVT, the flavour of the flops, in BUFx12 strength at every level
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
 # Flops that stay out of the scan chains: synchronizer stages and the TAP
 set scan_exclude_patterns [dict get {
   cls_engine {}

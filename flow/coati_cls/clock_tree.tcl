@@ -1,0 +1,194 @@
+# Clock tree of the top. Every branch below the root (each clock gate and the
+# ungated flops) gets a tree of its own, and the root then delays each branch
+# so that the top's flops and the engines' flops arrive together. The tree
+# builder's own balancing stacks the gated branches on the engines' insertion
+# delay, which put the top's flops 250 to 600 ps after the engines' pins.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ROOT SPLIT
+set root_net [[$block findBTerm clk] getNet]
+set branch_drivers {}
+set free_sinks {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branch_drivers $iterm
+  } else {
+    lappend free_sinks $iterm
+  }
+}
+
+set sum_x 0
+set sum_y 0
+foreach iterm $branch_drivers {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set trunk_x [expr {$sum_x / [llength $branch_drivers]}]
+set trunk_y [expr {$sum_y / [llength $branch_drivers]}]
+
+proc new_buffer {name master_name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# The ungated flops hang on a buffer of their own beside the clock gates.
+set free_net [new_buffer clkbuf_free $clock_buffer $trunk_x $trunk_y $root_net]
+foreach iterm $free_sinks {
+  $iterm disconnect
+  $iterm connect $free_net
+}
+set free_driver [[$block findInst clkbuf_free] findITerm A]
+lappend branch_drivers $free_driver
+
+# The port drives one root buffer at the trunk.
+set trunk_net [odb::dbNet_create $block clk_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm $branch_drivers {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+set root_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_root]
+$root_buffer setLocation $trunk_x $trunk_y
+$root_buffer setPlacementStatus PLACED
+[$root_buffer findITerm A] connect $root_net
+[$root_buffer findITerm Y] connect $trunk_net
+
+# BRANCH TREES
+set branch_nets [list $free_net]
+foreach iterm $branch_drivers {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branch_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+lappend branch_nets [[$block findBTerm tck] getNet]
+# Escaped names of nets inside generate blocks are not found by the tree
+# builder, so every branch net takes a plain name.
+set tree_nets {}
+foreach net $branch_nets {
+  if {[string first "\\" [$net getName]] >= 0} {
+    $net rename clk_branch_[llength $tree_nets]
+  }
+  lappend tree_nets [$net getName]
+}
+puts "CTS branch trees on [join $tree_nets {, }]"
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffer -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# BRANCH DELAYS
+# An engine's flops sit its mean insertion delay behind its clock pin: the
+# middle of the slow view's clock-tree path arcs.
+set engine_view [open [macro_liberty cls_engine slow]]
+set engine_lib [read $engine_view]
+close $engine_view
+if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $engine_lib -> engine_min]
+    || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $engine_lib -> engine_max]} {
+  error "no clock-tree path arcs in the engine's slow view"
+}
+set engine_insertion [expr {($engine_min + $engine_max) / 2.0}]
+puts "CTS engine insertion [format %.1f $engine_insertion] ps (min [format %.1f $engine_min], max [format %.1f $engine_max])"
+
+proc branch_of {iterm} {
+  global branch_drivers
+  while {1} {
+    set net [$iterm getNet]
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    if {[lsearch -exact $branch_drivers $input] >= 0} {
+      return [$inst getName]
+    }
+    set iterm $input
+  }
+}
+
+proc branch_arrivals {} {
+  global engine_insertion
+  estimate_parasitics -placement
+  set sums [dict create]
+  foreach pin [all_registers -clock_pins -clock [get_clocks {clk clk_axi}]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set branch [branch_of $iterm]
+    if {$branch eq ""} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match cls_engine* [[[$iterm getInst] getMaster] getName]]} {
+      set arrival [expr {$arrival + $engine_insertion}]
+    }
+    set entry [expr {[dict exists $sums $branch] ? [dict get $sums $branch] : {0 0.0}}]
+    lassign $entry count total
+    dict set sums $branch [list [incr count] [expr {$total + $arrival}]]
+  }
+  set means [dict create]
+  dict for {branch entry} $sums {
+    lassign $entry count total
+    dict set means $branch [expr {$total / $count}]
+  }
+  return $means
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set delay_master BUFx2_ASAP7_75t_L
+set delay_step 18.0
+set delay_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  set means [branch_arrivals]
+  set target 0.0
+  dict for {branch mean} $means {
+    set target [expr {max($target, $mean)}]
+  }
+  set added 0
+  dict for {branch mean} $means {
+    set count [expr {int(($target - $mean) / $delay_step)}]
+    puts [format "CTS round %d branch %-40s mean %6.1f ps, %d delay buffers" $round $branch $mean $count]
+    if {$count == 0} {
+      continue
+    }
+    set inst [$block findInst $branch]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    lassign [$inst getLocation] x y
+    set net [$input getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [new_buffer clkdly_[incr delay_count] $delay_master $x $y $net]
+    }
+    $input disconnect
+    $input connect $net
+    incr added $count
+  }
+  if {$added == 0} {
+    break
+  }
+}
+puts "CTS $delay_count delay buffers in front of the branches"

@@ -68,6 +68,8 @@ flow_env = FLOW_DESIGN=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) PROJECT_DIR=$(CURDIR) 
   NUM_CORES=$(NUM_CORES) FLOW_CTS_INPUT=$(word 2,$(CTS_FROM)) \
   FLOW_ABSTRACT_INPUT=$(word 2,$(ABSTRACT_FROM))
 flow_openroad = env $(call flow_env,$(1)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(2)
+# $(call flow_hold,LEVEL,INPUT,OUTPUT): hold repair in a session of its own
+flow_hold = env FLOW_HOLD_INPUT=$(2) FLOW_HOLD_OUTPUT=$(3) $(call flow_openroad,$(1),$(FLOW_SCRIPTS)/common/hold.tcl)
 
 # The ORFS make must not see this make's command line. Synthesis takes its
 # clock period from the configuration, so the constraints do not enter its hash.
@@ -111,10 +113,10 @@ $(FLOW_BUILD)/cls_engine/scan.stamp: $(FLOW_BUILD)/cls_engine/repair.stamp flow-
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/scan.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/5_1_scan.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/scan.tcl))
 
 $(FLOW_BUILD)/cls_engine/cts.stamp: $(FLOW_BUILD)/cls_engine/$(word 1,$(CTS_FROM)).stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/cts.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/6_cts.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/cts.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/cts.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/6_cts.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/cts.tcl) && $(call flow_hold,cls_engine,6_1_cts.odb,6_cts.odb))
 
 $(FLOW_BUILD)/cls_engine/route.stamp: $(FLOW_BUILD)/cls_engine/cts.stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/route.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/7_route.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/route.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/route.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(FLOW_SCRIPTS)/common/droute.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/7_route.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/route.tcl) && $(call flow_hold,cls_engine,7_1_groute.odb,7_2_hold.odb) && $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/droute.tcl))
 
 $(FLOW_BUILD)/cls_engine/final.stamp: $(FLOW_BUILD)/cls_engine/route.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/final.tcl $(FLOW_SCRIPTS)/common/stream.py $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/8_final.gds,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/final.tcl) && $(call flow_stream,cls_engine,$(ENGINE_MACRO_LEFS),))
@@ -149,10 +151,10 @@ $(FLOW_BUILD)/coati_cls/scan.stamp: $(FLOW_BUILD)/coati_cls/repair.stamp flow-fo
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/scan.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/5_1_scan.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/scan.tcl))
 
 $(FLOW_BUILD)/coati_cls/cts.stamp: $(FLOW_BUILD)/coati_cls/$(word 1,$(CTS_FROM)).stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/cts.tcl $(FLOW_SCRIPTS)/coati_cls/clock_tree.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/6_cts.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/cts.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/cts.tcl $(FLOW_SCRIPTS)/coati_cls/clock_tree.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/6_cts.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/cts.tcl) && $(call flow_hold,coati_cls,6_1_cts.odb,6_cts.odb))
 
 $(FLOW_BUILD)/coati_cls/route.stamp: $(FLOW_BUILD)/coati_cls/cts.stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/route.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/7_route.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/route.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/route.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(FLOW_SCRIPTS)/common/droute.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/7_route.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/route.tcl) && $(call flow_hold,coati_cls,7_1_groute.odb,7_2_hold.odb) && $(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/droute.tcl))
 
 # The engines' instances take the routed engine's GDS.
 $(FLOW_BUILD)/coati_cls/final.stamp: $(FLOW_BUILD)/coati_cls/route.stamp flow-force
@@ -180,3 +182,11 @@ cls_engine-check coati_cls-check: %-check: %-place
 flow-ci: cls_engine-place
 	$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/ci_checks.tcl)
 	$(call flow_openroad,cls_engine,$(CURDIR)/scripts/check_floorplan.tcl)
+
+# BUMPS
+# The top's power sources for sign-off, written from its grid. The file is
+# committed and regenerated whenever the grid or the outline changes.
+.PHONY: coati_cls-bumps
+coati_cls-bumps: coati_cls-pdn
+	env BUMPS_ODB=$(FLOW_BUILD)/coati_cls/3_pdn.odb BUMPS_OUT=$(CURDIR)/signoff/coati_cls_power.toml \
+	  openroad -exit -no_init -no_splash $(CURDIR)/scripts/bumps.tcl

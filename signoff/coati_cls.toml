@@ -1,4 +1,4 @@
-include = "signoff/coati_cls.limits.toml"
+include = ["signoff/coati_cls.limits.toml", "signoff/coati_cls_power.toml"]
 design = "designs/coati_cls.json"
 
 [files]

@@ -13,9 +13,9 @@ set rule_height [lindex [size_of [lindex $rule_banks 0]] 1]
 
 # OUTLINE
 # Three macro columns stand at the west edge, away from the pins: two of rule
-# banks (2 x 84 um) and one of node banks (4 x 42 um), with 3.4 um above and
-# below for rows and route escapes, which gives 176 um.
-# Stacked banks stand 0.384 um apart. Abutted, the route to the lowest read
+# banks (2 x 84 um) and one of node banks (4 x 42 um), with 4 um above and
+# below for rows and route escapes, which gives 176.6 um.
+# Stacked banks stand 0.192 um apart. Abutted, the route to the lowest read
 # pin of the upper bank broke M4 spacing to the obstruction of the lower one.
 # Rule columns face each other across one shared pin channel of 8 um. The
 # node column is mirrored so that its pins face the logic column.
@@ -25,8 +25,8 @@ set rule_height [lindex [size_of [lindex $rule_banks 0]] 1]
 # a tenth, so the column is sized for 1.12 times the synthesized area.
 # Heights snap to 0.192 um, the common pitch of M4 and M6, so that mirrored
 # copies keep pins on track.
-set edge_margin 3.4
-set stack_gap 0.384
+set edge_margin 4.0
+set stack_gap 0.192
 set core_margin 1.08
 set macro_halo 2.0
 set rule_channel 8.0

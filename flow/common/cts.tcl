@@ -119,19 +119,16 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_stage 6_cts_tree
 
-# TIMING REPAIR
-# Setup at the slow corner, hold at both. The SRAM pins need about 50 ps of
-# hold at every corner; the 15 ps margin covers flat timing at the top and
-# the difference between placement estimates and extraction.
+# SETUP REPAIR
+# Hold follows in a session of the fast corner alone (hold.tcl).
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
 
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -digits 1
-report_stage 6_cts
+report_stage 6_1_cts_setup
 
 global_connect
-write_db $build_dir/6_cts.odb
+write_db $build_dir/6_1_cts.odb

@@ -28,58 +28,15 @@ report_clock_skew -digits 1
 report_stage 7_global_route
 
 # TIMING REPAIR ON GLOBAL ROUTES
+# Hold follows in a session of the fast corner alone (hold.tcl).
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage 7_global_route_repair
 
-# ANTENNAS
-# Repair only where the technology has antenna rules; the ASAP7 LEF has none.
-set antenna_layers 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer hasDefaultAntennaRule]} {
-    incr antenna_layers
-  }
-}
-if {$antenna_layers > 0} {
-  repair_antennas -iterations 5
-  check_placement -verbose
-} else {
-  puts "ROUTE no antenna rules in the technology LEF"
-}
-
-# DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/7_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $build_dir/reports/7_route_drc.rpt]} {
-  set report [open $build_dir/reports/7_route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "ROUTE detailed-route violations $violations"
-write_db $build_dir/7_route_detailed.odb
-check_antennas
-
-# FILL
-# Plain fill cells, no decaps, so that no cell shape lands beside a routed
-# wire. Each Vt flavour in the rows needs fill of its own implant.
-set fillers {}
-foreach flavour {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-check_placement -verbose
 global_connect
-
-write_db $build_dir/7_route.odb
-write_def $build_dir/7_route.def
+write_db $build_dir/7_1_groute.odb

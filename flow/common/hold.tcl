@@ -1,0 +1,25 @@
+source $::env(FLOW_COMMON)/setup.tcl
+
+# FAST CORNER ALONE
+# With both corners loaded, a generated clock takes the slow corner's source
+# latency at the fast one too, and the clocks behind the AXI divider and the
+# forwarded axi_aclk then showed about 100 ps of hold misses that a session
+# of one corner does not see. Setup was repaired at the slow corner before.
+set ::clock_tree_built 1
+set flow_corners fast
+load_design $build_dir/$::env(FLOW_HOLD_INPUT)
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# HOLD REPAIR
+# The SRAM pins need about 50 ps of hold at every corner; the 15 ps margin
+# covers flat timing at the top and the difference between placement
+# estimates and extraction.
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage [file rootname $::env(FLOW_HOLD_OUTPUT)]_fast
+
+global_connect
+write_db $build_dir/$::env(FLOW_HOLD_OUTPUT)

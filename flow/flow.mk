@@ -148,7 +148,7 @@ $(FLOW_BUILD)/coati_cls/repair.stamp: $(FLOW_BUILD)/coati_cls/place.stamp flow-f
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/repair.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/5_repair.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/repair.tcl))
 
 $(FLOW_BUILD)/coati_cls/scan.stamp: $(FLOW_BUILD)/coati_cls/repair.stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/scan.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/5_1_scan.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/scan.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/scan.tcl $(FLOW_BUILD)/cls_engine/scan_chains.txt $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/5_1_scan.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/scan.tcl))
 
 $(FLOW_BUILD)/coati_cls/cts.stamp: $(FLOW_BUILD)/coati_cls/$(word 1,$(CTS_FROM)).stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/cts.tcl $(FLOW_SCRIPTS)/coati_cls/clock_tree.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/6_cts.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/cts.tcl) && $(call flow_hold,coati_cls,6_1_cts.odb,6_cts.odb))
@@ -190,3 +190,12 @@ flow-ci: cls_engine-place
 coati_cls-bumps: coati_cls-pdn
 	env BUMPS_ODB=$(FLOW_BUILD)/coati_cls/3_pdn.odb BUMPS_OUT=$(CURDIR)/signoff/coati_cls_power.toml \
 	  openroad -exit -no_init -no_splash $(CURDIR)/scripts/bumps.tcl
+
+# SCAN SHIFT
+# A pattern through every chain of the final netlists, the top's with the
+# engine's linked under it.
+.PHONY: cls_engine-scan-shift coati_cls-scan-shift
+cls_engine-scan-shift: cls_engine-final
+	$(CURDIR)/scripts/scan_shift/run.sh cls_engine
+coati_cls-scan-shift: cls_engine-final coati_cls-final
+	$(CURDIR)/scripts/scan_shift/run.sh coati_cls

@@ -1,0 +1,137 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+level=${1:-}
+stage=${2:-final}
+case $level in
+  cls_engine) chain_count=8 ;;
+  coati_cls) chain_count=32 ;;
+  *) echo "usage: $0 cls_engine|coati_cls [final|scan]" >&2; exit 2 ;;
+esac
+case $stage in
+  final|scan) ;;
+  *) echo "usage: $0 cls_engine|coati_cls [final|scan]" >&2; exit 2 ;;
+esac
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${SCAN_BUILD:-$root/build}
+work=${SCAN_WORK:-$build/$level/scan_shift}
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+chains=${SCAN_CHAINS_FILE:-$build/$level/scan_chains.txt}
+start=$(date +%s)
+
+fail() {
+  echo "SCAN SHIFT FAIL $level: $*"
+  exit 1
+}
+
+mkdir -p "$work"
+rm -f "$work"/response.hex "$work"/*.log
+[ -f "$chains" ] || fail "no chain list $chains"
+
+# NETLISTS
+# The final netlists by default, or netlists written from each level's
+# database after stitching. SCAN_ENGINE_NETLIST and SCAN_TOP_NETLIST name others.
+netlist_of() {
+  local design=$1
+  if [ "$stage" = final ]; then
+    netlist=$build/$design/8_final.v
+    return
+  fi
+  [ -f "$build/$design/5_1_scan.odb" ] || fail "no database $build/$design/5_1_scan.odb"
+  netlist=$work/$design.v
+  env SCAN_ODB="$build/$design/5_1_scan.odb" SCAN_NETLIST="$netlist" \
+    openroad -exit -no_init -no_splash -threads 1 "$here/write_netlist.tcl" \
+    > "$work/write_$design.log" 2>&1 || fail "write_verilog of $design failed, see $work/write_$design.log"
+}
+
+if [ -n "${SCAN_ENGINE_NETLIST:-}" ]; then
+  netlists=("$SCAN_ENGINE_NETLIST")
+else
+  netlist_of cls_engine
+  netlists=("$netlist")
+fi
+defines=(-DSCAN_CHAINS=$chain_count)
+if [ "$level" = coati_cls ]; then
+  if [ -n "${SCAN_TOP_NETLIST:-}" ]; then
+    netlists+=("$SCAN_TOP_NETLIST")
+  else
+    netlist_of coati_cls
+    netlists+=("$netlist")
+  fi
+  defines+=(-DSCAN_TOP)
+fi
+for netlist in "${netlists[@]}"; do
+  [ -f "$netlist" ] || fail "no netlist $netlist"
+done
+
+# CELL MODELS
+# Logic, flops and latches come from the typical Liberty of every Vt flavour.
+# Yosys leaves out the clock gates, whose models are written here, and the
+# physical cells, which get empty modules.
+liberty_reads=""
+for flavour in LVT RVT SLVT; do
+  for family in AO_${flavour}_TT_nldm_211120.lib.gz INVBUF_${flavour}_TT_nldm_220122.lib.gz \
+      OA_${flavour}_TT_nldm_211120.lib.gz SIMPLE_${flavour}_TT_nldm_211120.lib.gz \
+      SEQ_${flavour}_TT_nldm_220123.lib; do
+    file=$platform/lib/NLDM/asap7sc7p5t_$family
+    [ -f "$file" ] || fail "no Liberty $file"
+    liberty_reads+="read_liberty -ignore_miss_func -ignore_miss_dir $file; "
+  done
+done
+TMPDIR=/tmp yosys -q -l "$work/cells.log" -p "$liberty_reads write_verilog -noattr $work/cells.v" \
+  > /dev/null 2>&1 || fail "Yosys could not write the cell models, see $work/cells.log"
+
+{
+  for gate in $(grep -ho 'cell *( *ICG[A-Za-z0-9_]*' "$platform"/lib/NLDM/asap7sc7p5t_SEQ_*_TT_nldm_220123.lib \
+      | sed 's/.*(\s*//' | sort -u); do
+    echo "module $gate (input CLK, input ENA, input SE, output GCLK);"
+    echo "  reg open;"
+    echo "  always @* if (!CLK) open = ENA | SE;"
+    echo "  assign GCLK = CLK & open;"
+    echo "endmodule"
+  done
+  for cell in $(grep -hoE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "${netlists[@]}" | sort -u); do
+    echo "module $cell ();"
+    echo "endmodule"
+  done
+} > "$work/extra_cells.v"
+
+# CHAIN TRACE
+# The netlists are traced from each scan output back to its scan input, which
+# counts the flops and checks a lockup latch at every change of clock branch
+# and in front of every engine.
+verdict=PASS
+python3 "$here/trace.py" "$level" "$chains" "$work/cells.v" "${netlists[@]}" > "$work/trace.log" 2>&1 \
+  || verdict=FAIL
+grep -v "lockup latches at this level" "$work/trace.log" || true
+
+# SIMULATION
+cycles=$(python3 "$here/chains.py" stimulus "$chains" "$work/stimulus.hex") || fail "no stimulus"
+models=("$root"/models/*.sv)
+sources=("$here/shift_tb.sv" "$work/cells.v" "$work/extra_cells.v" "${models[@]}" "${netlists[@]}")
+arguments=(+cycles=$cycles +stimulus="$work/stimulus.hex" +response="$work/response.hex")
+if [ "${SCAN_SIMULATOR:-verilator}" = icarus ]; then
+  iverilog -g2012 -o "$work/shift.vvp" "${defines[@]}" "${sources[@]}" \
+    > "$work/compile.log" 2>&1 || fail "Icarus failed, see $work/compile.log"
+  vvp -n "$work/shift.vvp" "${arguments[@]}" \
+    > "$work/simulation.log" 2>&1 || fail "the simulation stopped, see $work/simulation.log"
+else
+  # The C++ compiler takes four times as long with optimisation, and the run
+  # itself is well under a second either way.
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module shift_tb -Mdir "$work/obj" \
+    "${defines[@]}" "${sources[@]}" > "$work/compile.log" 2>&1 || fail "Verilator failed, see $work/compile.log"
+  "$work/obj/Vshift_tb" "${arguments[@]}" \
+    > "$work/simulation.log" 2>&1 || fail "the simulation stopped, see $work/simulation.log"
+fi
+[ -f "$work/response.hex" ] || fail "the simulation wrote no response"
+
+# CHAINS
+echo "netlists: ${netlists[*]}"
+python3 "$here/chains.py" check "$level" "$chains" "$work/stimulus.hex" "$work/response.hex" \
+  > "$work/shift.log" 2>&1 || verdict=FAIL
+cat "$work/shift.log"
+echo "SCAN SHIFT $verdict $level in $(( $(date +%s) - start )) s"
+[ $verdict = PASS ]

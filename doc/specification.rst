@@ -595,6 +595,30 @@ The wake rule for an engine gate is:
 Signals across a gated boundary are levels or valid/ready pairs, never
 one-cycle pulses.
 
+Clock trees
+-----------
+
+Each engine's tree is built by the tree builder from its clock pin with
+``BUFx12f`` buffers, the wires estimated on M5. The SRAM clock pins leave the
+clock net before the tree is built and then hang on a buffer of their own, fed
+from the net above the nearest leaf buffer, so that they are clocked with the
+registers around them.
+
+The top cannot use the builder's own balancing, which stacks every gated branch
+on the engines' insertion delay. We build one tree per branch instead: one below
+each of the nine clock gates and one for the ungated flops, which move to a
+buffer of their own beside the gates. The port drives one root buffer there,
+and delay buffers in front of each branch bring its mean arrival to that of the
+latest branch. For an engine branch, the arrival counts to the engine's flops,
+that is the pin's arrival plus the middle of the slow view's insertion delay
+(117 to 203 ps). The engines' pins are therefore clocked about 160 ps before the
+top's flops, and the skew across the hierarchy is the spread within a branch
+plus half the engines' own spread.
+
+Hold is repaired in a session with only the fast corner loaded. With both
+corners loaded, the generated AXI clocks take the slow corner's source latency
+at the fast corner too, which showed false hold misses of about 100 ps.
+
 Modes
 -----
 
@@ -719,10 +743,12 @@ shared channel and cross the inner rule column and the node column to the logic.
 The channel takes only buffers that repair adds, because a placed cluster there
 would block the via stacks from the bank pins.
 
-Both column kinds are 168 um tall (2 x 84 and 4 x 42). With 4 um above and below
-for rows and route escapes, and heights snapped to 0.192 um (the common pitch of
-M4 and M6, so that mirrored copies keep their pins on track), the engine is
-176.064 um tall. The core margin is 1.08 um on every side. The logic column is
+Stacked banks stand 0.192 um apart, because the route to the lowest read pin of
+an upper bank broke M4 spacing to an abutted bank below. The node column is then
+4 x 42 + 3 x 0.192 = 168.576 um tall and the rule columns 168.192 um. With 4 um
+above and below for rows and route escapes, and heights snapped to 0.192 um (the
+common pitch of M4 and M6, so that mirrored copies keep their pins on track), the
+engine is 176.64 um tall. The core margin is 1.08 um on every side. The logic column is
 sized so that the cells sit at 54% once the clock tree and hold buffers are in,
 which add about 12% to the synthesized area.
 
@@ -735,12 +761,12 @@ which add about 12% to the synthesized area.
    rule banks, 4 x 16.72 x 84                            5,618 um\ :sup:`2`
    macro region, 3 x 16.72 + 8 + 2 + 2                   62.16 um
    core margins, 2 x 1.08                                2.16 um
-   height, 168 + 2 x 4, snapped                          176.064 um
+   height, 168.576 + 2 x 4, snapped                      176.64 um
    cell area, 22,000 x 0.11 um\ :sup:`2`                 2,420 um\ :sup:`2`
    with tree and hold buffers, x 1.12                    2,710 um\ :sup:`2`
    logic column, 2,710 / (0.54 x 173.9)                  28.9 um
    engine width, 62.16 + 2.16 + 28.9, snapped            93.3 um
-   engine area, 93.3 x 176.064                           16,430 um\ :sup:`2`
+   engine area, 93.3 x 176.64                            16,480 um\ :sup:`2`
    ====================================================  ==================
 
 We take 0.11 um\ :sup:`2` per cell, from about 10% flops (``DFFHQNx1``,
@@ -749,7 +775,9 @@ near 0.08 um\ :sup:`2`. The first synthesis gave 2,249 um\ :sup:`2` of cells
 (2,260 flops among about 18,400 cells), which gives a logic column of 26.8 um
 and an engine of 91.2 x 176.064 um. The first cut of 100 um would hold those
 cells at 41%. The flow computes the outline from the synthesized area in the
-same way, and the figure is fixed at RTL freeze. Utilization is measured by our
+same way. At RTL freeze the synthesized engine (``NUM_CONTEXTS = 8``, 20,927
+cells) has 2,569 um\ :sup:`2` of cells, which gives a logic column of 30.5 um
+and the fixed engine outline of 95.04 x 176.64 um (16,788 um\ :sup:`2`). Utilization is measured by our
 own script as standard-cell area over the core less macros and their halos.
 
 Top and die
@@ -789,9 +817,11 @@ the buses that run along it:
 - The vertical layers M3, M5 and M7 give 45/0.036 + 45/0.048 + 45/0.064 = 2,890
   tracks, about 1,445 after power straps and pin access, so the cut is 48% full.
 
-The die is 1.152 + 176.064 + 12 + 176.064 + 1.08 = 366.66 um tall after
-snapping. With the engines of the first synthesis it is
-1.152 + 91.2 + 45.12 + 91.2 + 1.08 = 229.77 um wide (84,250 um\ :sup:`2`).
+The die height is the two engines, the channel and the margins, snapped to the
+row height, and its width the two engines, the spine and the margins. With the
+engines fixed at RTL freeze (95.04 x 176.64 um) the channel snaps down to
+11.904 um, and the die is 237.438 x 367.47 um (87,251 um\ :sup:`2`). This outline
+is a goal of the sign-off configuration (``die_area_um2``).
 
 Channels
 --------
@@ -976,7 +1006,10 @@ whose other inputs are the reset synchronizer outputs of the same clock.
 ``rst_n`` and ``axi_aresetn`` reach these outputs only through a synchronizer
 and that gate, so the outputs fall asynchronously and rise from a register. The
 AXI4-Lite budgets count from the edge of ``axi_aclk`` at its pin, so the clock's
-insertion delay to the west edge appears on both sides and cancels. ``tdo`` is
+insertion delay to the west edge appears on both sides and cancels. The scan
+ports are timed against half the ``clk`` period of each mode. Outside scan shift
+nothing samples the scan outputs at the ``clk`` period, so setup to them is timed
+in shift mode only, and their hold checks stay in every mode. ``tdo`` is
 launched on the falling edge of ``tck`` and its budget counts to the next
 falling edge, where the chip captures it. A receiver on the rising edge would
 leave the launch half period entirely outside, which no compliant TAP can meet.

@@ -53,16 +53,18 @@ place_macro -macro_name u_engine3 -location [list $east_x $north_y] -orientation
 # so the column leaves a 14 um channel on each side, where the crossbar
 # sits. Banks alternate between facing west and east, so each side channel
 # reaches two banks. SRAM pins are on M4 alone, so their corners snap to its
-# pitch.
+# pitch. Stacked banks stand 0.192 um apart, as in the engines, so that the
+# route to an upper bank's lowest read pin keeps M4 spacing to the bank below.
 set macro_halo 2.0
+set stack_gap 0.192
 set result_strip 12.0
 set bank_pitch 0.048
 set action_banks [macros_of fakeram_256x64]
 lassign [size_of [lindex $action_banks 0]] bank_width bank_height
 set column_x [snap_up [expr {($spine_x0 + $spine_x1 - $bank_width) / 2}] 0.054]
-set column_base [snap_up [expr {$die_height - $core_margin - $result_strip - 4 * $bank_height}] $bank_pitch]
+set column_base [snap_up [expr {$die_height - $core_margin - $result_strip - 4 * $bank_height - 3 * $stack_gap}] $bank_pitch]
 foreach bank $action_banks index {0 1 2 3} {
-  set y [expr {$column_base + $index * $bank_height}]
+  set y [expr {$column_base + $index * ($bank_height + $stack_gap)}]
   set orient [expr {$index % 2 == 0 ? "R0" : "MY"}]
   place_macro -macro_name [$bank getName] -location [list $column_x $y] -orientation $orient
 }

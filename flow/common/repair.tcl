@@ -4,6 +4,10 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
+# The engine's reset reaches 2,500 flops. With the default fanout its tree had
+# 60 to 90 loads a buffer, 300 ps slews and 50 ps more delay once extracted
+# than the global-route estimate, which missed setup by 46 ps.
+set_max_fanout 24 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 report_stage 5_repair_design

@@ -30,8 +30,11 @@ report_stage 7_global_route
 # TIMING REPAIR ON GLOBAL ROUTES
 # Hold follows in a session of the fast corner alone (hold.tcl).
 global_route -start_incremental
+# Extraction read up to 54 ps worse than the global-route estimate on the
+# first routed engine, so setup is repaired here with a 20 ps margin.
+set_max_fanout 24 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt

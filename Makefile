@@ -10,6 +10,7 @@ SIGNOFF_CI := build/signoff-ci
 all: ci
 
 include flow/flow.mk
+include scripts/signoff.mk
 
 # PYTHON
 venv: $(VENV)/stamp

@@ -1,0 +1,379 @@
+# Run in sta from the project root, one mode and one corner a session, e.g.
+#   env FLAT_MODE=func FLAT_CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc give_up {message} {
+  global mode corner
+  puts "FLAT FAIL $mode $corner: $message"
+  exit 1
+}
+
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER SS]
+set engine_signoff [setting ENGINE_SIGNOFF build/signoff/cls_engine]
+set top_signoff [setting TOP_SIGNOFF build/signoff/coati_cls]
+set engine_netlist [setting ENGINE_NETLIST $engine_signoff/layout/final.v]
+set top_netlist [setting TOP_NETLIST $top_signoff/layout/final.v]
+set report_dir [setting FLAT_REPORTS build/own/flat]
+set without_parasitics [expr {[setting FLAT_NO_SPEF 0] eq "1"}]
+set hierarchy_skew_limit 100e-12
+set engine_skew_limit 80e-12
+set engines {u_engine0 u_engine1 u_engine2 u_engine3}
+
+if {$corner ni {SS FF}} {
+  give_up "corner must be SS or FF"
+}
+set sdc constraints/coati_cls/$mode.sdc
+set inputs [list "engine netlist" $engine_netlist "top netlist" $top_netlist "mode SDC" $sdc]
+# ASAP7 has one set of extraction rules, so a single SPEF in the folder serves every corner.
+proc parasitics_file {folder} {
+  global corner
+  set files [glob -nocomplain $folder/parasitics/*.spef]
+  if {[llength $files] == 1 && ![file exists $folder/parasitics/$corner.spef]} {
+    puts "FLAT NOTE: [lindex $files 0] is the only extraction and serves $corner"
+    return [lindex $files 0]
+  }
+  return $folder/parasitics/$corner.spef
+}
+set engine_spef [parasitics_file $engine_signoff]
+set top_spef [parasitics_file $top_signoff]
+if {!$without_parasitics} {
+  lappend inputs "engine parasitics" $engine_spef "top parasitics" $top_spef
+}
+foreach {what path} $inputs {
+  if {![file readable $path]} {
+    give_up "no $what at $path"
+  }
+}
+if {![info exists ::env(FLOW_HOME)]} {
+  give_up "FLOW_HOME is not set"
+}
+file mkdir $report_dir
+
+# LIBRARIES
+# Every Vt flavour of the kit at this corner, in the releases that the flow reads, and the SRAMs'
+# typical views, which the SDC derates.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach flavour {RVT LVT SLVT} {
+  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_$release.lib*]
+    if {[llength $found] != 1} {
+      give_up "[llength $found] Liberty files for $family $flavour $corner"
+    }
+    lappend libraries [lindex $found 0]
+  }
+}
+lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_128x64.lib
+
+# The ICG's falling arc carries a condition that disables its default arc, so a gate held open by
+# scan_en would pass no rising edge and leave its registers untimed in shift mode. A copy of each
+# sequential view without that condition is read instead.
+set patched {}
+foreach library $libraries {
+  if {[string match *_SEQ_* [file tail $library]]} {
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} {
+      give_up "no conditional ICG arc in $library"
+    }
+    set library $report_dir/${mode}_${corner}_[file tail $library]
+    set channel [open $library w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+  lappend patched $library
+}
+suppress_msg 1111 1140 1212
+foreach library $patched {
+  read_liberty $library
+}
+
+# NETLISTS
+# The top instantiates cls_engine, which the engine's netlist defines, so the design links flat.
+read_verilog $engine_netlist
+read_verilog $top_netlist
+if {[catch {link_design coati_cls} message]} {
+  give_up "the netlists do not link: $message"
+}
+foreach engine $engines {
+  if {[get_cells -quiet $engine] eq ""} {
+    give_up "no instance $engine in the top netlist"
+  }
+  if {[llength [get_cells -quiet $engine/*]] == 0} {
+    give_up "$engine is not linked to the engine netlist"
+  }
+}
+
+# PARASITICS
+# Read once for the port budgets that the SDC takes from the mean clock arrival, and again after the
+# SDC, since loads that it sets later are timed wrongly until the parasitics are read anew.
+proc read_parasitics {} {
+  global engines engine_spef top_spef
+  foreach engine $engines {
+    if {[catch {read_spef -path $engine $engine_spef} message]} {
+      give_up "read_spef $engine_spef for $engine stopped: $message"
+    }
+  }
+  if {[catch {read_spef $top_spef} message]} {
+    give_up "read_spef $top_spef stopped: $message"
+  }
+}
+
+if {$without_parasitics} {
+  puts "FLAT WARNING $mode $corner: FLAT_NO_SPEF=1 leaves every net without parasitics, so this session cannot pass"
+} else {
+  read_parasitics
+}
+
+# CONSTRAINTS
+# Every set_max_transition that reaches clock paths is noted as the SDC is read: -clock_path, or a
+# clock with neither -clock_path nor -data_path.
+set clock_slew_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  global clock_slew_limits
+  set words {}
+  foreach word $args {
+    if {![string match -* $word]} {
+      lappend words $word
+    }
+  }
+  if {("-clock_path" in $args || "-data_path" ni $args) && [llength $words] == 2} {
+    sta::parse_clk_cell_port_args [lindex $words 1] clocks cells ports
+    foreach clock $clocks {
+      lappend clock_slew_limits [get_name $clock] [lindex $words 0]
+    }
+  }
+  uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+
+# With the tree built, the port budgets take their reference pins and the clocks are propagated.
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  give_up "read_sdc $sdc stopped: $message"
+}
+set_propagated_clock [all_clocks]
+if {!$without_parasitics} {
+  read_parasitics
+}
+
+# SLACK
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+set name ${mode}_$corner
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/$name.setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/$name.hold.rpt
+report_clock_skew -setup -digits 1 > $report_dir/$name.skew.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/$name.skew.rpt
+
+# ANNOTATION
+# OpenSTA does not join a level's parasitics to the next at a block pin, so a net across an engine's
+# edge keeps only the side of its driver. Such nets are counted apart, since the top's own sign-off
+# times them with the engine's view; any other driver short of parasitics fails.
+proc scope {pin} {
+  global engines
+  foreach engine $engines {
+    if {[string match $engine/* $pin]} {
+      return $engine
+    }
+  }
+  return top
+}
+
+# A driver counts at the boundary only if every load that it misses lies on the other side.
+set unannotated 0
+set boundary 0
+proc count_driver {} {
+  global driver crossing unannotated boundary
+  if {$driver ne ""} {
+    if {$crossing == 1} {
+      incr boundary
+    } else {
+      incr unannotated
+    }
+  }
+  set driver ""
+}
+
+if {!$without_parasitics} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set channel [open $report_dir/$name.parasitics.rpt w]
+  puts $channel $annotation
+  close $channel
+  set section ""
+  set driver ""
+  set crossing 0
+  set sections 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line -> partial]} {
+      count_driver
+      set section [expr {$partial eq "" ? "none" : "partial"}]
+      incr sections
+    } elseif {[regexp {^  (\S+)$} $line -> load]} {
+      if {$driver eq "" || $section ne "partial"} {
+        give_up "cannot read report_parasitic_annotation: $line"
+      }
+      if {[scope $load] eq [scope $driver]} {
+        set crossing 0
+      } elseif {$crossing == -1} {
+        set crossing 1
+      }
+    } elseif {[regexp {^ (\S+)$} $line -> pin]} {
+      count_driver
+      set driver $pin
+      set crossing [expr {$section eq "partial" ? -1 : 0}]
+    } elseif {[string trim $line] ne ""} {
+      give_up "cannot read report_parasitic_annotation: $line"
+    }
+  }
+  count_driver
+  if {$sections != 2} {
+    give_up "report_parasitic_annotation gave $sections sections, not 2"
+  }
+}
+
+# SKEW
+# The spread of the late clock arrival at the flip-flop clock pins of clk and clk_axi, timed as one
+# family, over the whole hierarchy and within each engine. Clock gates are no sinks, and the SRAMs'
+# clock pins are reported apart, since their tree may be skewed on purpose.
+proc arrival_spread {arrivals} {
+  if {[llength $arrivals] == 0} {
+    return {}
+  }
+  set sorted [lsort -real -index 0 $arrivals]
+  set earliest [lindex $sorted 0]
+  set latest [lindex $sorted end]
+  return [list [llength $arrivals] [sta::time_ui_sta [expr {[lindex $latest 0] - [lindex $earliest 0]}]] \
+    [lindex $earliest 1] [lindex $latest 1]]
+}
+
+set skew_clocks [get_clocks -quiet {clk clk_axi}]
+set skew_clock [join [lsort [lmap clock $skew_clocks {get_name $clock}]] +]
+set arrivals {}
+set macro_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock $skew_clocks] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e9} {
+    continue
+  }
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend macro_arrivals [list $arrival [get_full_name $pin]]
+  } else {
+    lappend arrivals [list $arrival [get_full_name $pin]]
+  }
+}
+set spread [arrival_spread $arrivals]
+if {$spread eq ""} {
+  give_up "no register clock pin of $skew_clock has an arrival"
+}
+lassign $spread sink_count skew earliest latest
+set engine_skews {}
+set engine_skew_worst 0.0
+foreach engine $engines {
+  set engine_spread [arrival_spread [lsearch -all -inline -glob -index 1 $arrivals $engine/*]]
+  if {$engine_spread eq ""} {
+    give_up "no register clock pin of $skew_clock in $engine has an arrival"
+  }
+  lassign $engine_spread count engine_skew
+  lappend engine_skews "$engine [ps $engine_skew] ps over $count"
+  set engine_skew_worst [expr {max($engine_skew_worst, $engine_skew)}]
+}
+set macro_spread [arrival_spread [concat $arrivals $macro_arrivals]]
+
+# CLOCK SLEW
+# Every pin of the clock network: tree buffers, gates, muxes, register and macro clock pins.
+set clock_pins 0
+set slew_worst 0.0
+set slew_worst_pin ""
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  incr clock_pins
+  set slew [sta::time_ui_sta [get_property $pin slew_max]]
+  if {$slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_worst_pin [get_full_name $pin]
+  }
+}
+
+# A clock-path limit, if the SDC sets one, binds every clock-network pin; with several, the lowest.
+set slew_over 0
+set slew_limit ""
+if {[llength $clock_slew_limits] > 0} {
+  set slew_limit [sta::time_ui_sta [tcl::mathfunc::min {*}[dict values $clock_slew_limits]]]
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] && [sta::time_ui_sta [get_property $pin slew_max]] > $slew_limit} {
+      incr slew_over
+    }
+  }
+  set slew_rule "limit [ps $slew_limit] ps from set_max_transition on [lsort -unique [dict keys $clock_slew_limits]]"
+} else {
+  set slew_rule "the SDC sets no clock-path transition limit in this mode, so slew is only reported"
+}
+
+# VERDICT
+puts [format "FLAT %s %s setup WNS %s ps TNS %s ps, hold WNS %s ps TNS %s ps" $mode $corner \
+  [ps $setup] [ps $setup_tns] [ps $hold] [ps $hold_tns]]
+puts [format "FLAT %s %s skew of %s %s ps over %d flip-flops, within engines %s; %s ps with %d SRAM clock pins" \
+  $mode $corner $skew_clock [ps $skew] $sink_count [join $engine_skews ", "] [ps [lindex $macro_spread 1]] \
+  [llength $macro_arrivals]]
+puts "FLAT $mode $corner earliest $earliest latest $latest"
+if {!$without_parasitics} {
+  puts "FLAT $mode $corner parasitics: $unannotated drivers short of them, $boundary nets across an engine edge annotated on one side"
+}
+puts [format "SLEW %s %s worst %s ps at %s, %d clock-network pins, %d over (%s)" $mode $corner \
+  [ps $slew_worst] $slew_worst_pin $clock_pins $slew_over $slew_rule]
+set channel [open $report_dir/$name.tsv w]
+puts $channel [join [list $mode $corner [ps $setup] [ps $setup_tns] [ps $hold] [ps $hold_tns] [ps $skew] \
+  [ps $engine_skew_worst] [ps $slew_worst] [expr {$slew_limit eq "" ? "none" : [ps $slew_limit]}] $slew_over \
+  $unannotated $without_parasitics] "\t"]
+close $channel
+
+set failures {}
+if {$without_parasitics} {
+  lappend failures "no parasitics (FLAT_NO_SPEF=1)"
+}
+if {$unannotated > 0} {
+  lappend failures "$unannotated drivers without full parasitics, see $report_dir/$name.parasitics.rpt"
+}
+if {$setup < 0} {
+  lappend failures "setup WNS [ps $setup] ps"
+}
+if {$hold < 0} {
+  lappend failures "hold WNS [ps $hold] ps"
+}
+if {$skew > $hierarchy_skew_limit} {
+  lappend failures "skew [ps $skew] ps over [ps $hierarchy_skew_limit] ps across the hierarchy"
+}
+if {$engine_skew_worst > $engine_skew_limit} {
+  lappend failures "skew [ps $engine_skew_worst] ps over [ps $engine_skew_limit] ps within an engine"
+}
+if {$clock_pins == 0} {
+  lappend failures "no clock-network pin found"
+}
+if {$slew_over > 0} {
+  lappend failures "$slew_over clock-network pins over [ps $slew_limit] ps of slew"
+}
+if {[llength $failures] > 0} {
+  give_up [join $failures ", "]
+}
+puts "FLAT PASS $mode $corner"

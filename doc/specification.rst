@@ -775,9 +775,13 @@ near 0.08 um\ :sup:`2`. The first synthesis gave 2,249 um\ :sup:`2` of cells
 (2,260 flops among about 18,400 cells), which gives a logic column of 26.8 um
 and an engine of 91.2 x 176.064 um. The first cut of 100 um would hold those
 cells at 41%. The flow computes the outline from the synthesized area in the
-same way. At RTL freeze the synthesized engine (``NUM_CONTEXTS = 8``, 20,927
-cells) has 2,569 um\ :sup:`2` of cells, which gives a logic column of 30.5 um
-and the fixed engine outline of 95.04 x 176.64 um (16,788 um\ :sup:`2`). Utilization is measured by our
+same way, except that it takes the free area exactly: the core less the union
+of the banks and their halos (10,023 um\ :sup:`2`, halos that overlap counted
+once), and the growth measured on the first routed engine, 1.06 times the
+synthesized cell area. At RTL freeze the synthesized engine
+(``NUM_CONTEXTS = 8``, 20,927 cells) has 2,569 um\ :sup:`2` of cells, so the
+core must offer 2,569 x 1.06 / 0.54 = 5,043 um\ :sup:`2` of free area, and the
+fixed engine outline is 88.512 x 176.64 um (15,635 um\ :sup:`2`). Utilization is measured by our
 own script as standard-cell area over the core less macros and their halos.
 
 Top and die
@@ -819,8 +823,8 @@ the buses that run along it:
 
 The die height is the two engines, the channel and the margins, snapped to the
 row height, and its width the two engines, the spine and the margins. With the
-engines fixed at RTL freeze (95.04 x 176.64 um) the channel snaps down to
-11.904 um, and the die is 237.438 x 367.47 um (87,251 um\ :sup:`2`). This outline
+engines fixed at RTL freeze (88.512 x 176.64 um) the channel snaps down to
+11.904 um, and the die is 224.424 x 367.47 um (82,469 um\ :sup:`2`). This outline
 is a goal of the sign-off configuration (``die_area_um2``).
 
 Channels

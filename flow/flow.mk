@@ -68,8 +68,16 @@ flow_env = FLOW_DESIGN=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) PROJECT_DIR=$(CURDIR) 
   NUM_CORES=$(NUM_CORES) FLOW_CTS_INPUT=$(word 2,$(CTS_FROM)) \
   FLOW_ABSTRACT_INPUT=$(word 2,$(ABSTRACT_FROM))
 flow_openroad = env $(call flow_env,$(1)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(2)
-# $(call flow_hold,LEVEL,INPUT,OUTPUT): hold repair in a session of its own
-flow_hold = env FLOW_HOLD_INPUT=$(2) FLOW_HOLD_OUTPUT=$(3) $(call flow_openroad,$(1),$(FLOW_SCRIPTS)/common/hold.tcl)
+# $(call flow_hold,LEVEL,INPUT,OUTPUT): hold repair at the fast corner, one
+# session a mode: functional, then the test modes in which BIST and scan
+# paths are live (and the TAP's at the top).
+flow_hold_modes = func mbist shift $(if $(filter coati_cls,$(1)),tap)
+flow_hold = in=$(2); for mode in $(call flow_hold_modes,$(1)); do \
+    out=$$( [ $$mode = $(lastword $(call flow_hold_modes,$(1))) ] && echo $(3) || echo $(basename $(3))_$$mode.odb ); \
+    env FLOW_HOLD_INPUT=$$in FLOW_HOLD_OUTPUT=$$out FLOW_HOLD_SDC=$(CURDIR)/constraints/$(1)/$$mode.sdc \
+      $(call flow_openroad,$(1),$(FLOW_SCRIPTS)/common/hold.tcl) || exit 1; \
+    in=$$out; \
+  done
 
 # The ORFS make must not see this make's command line. Synthesis takes its
 # clock period from the configuration, so the constraints do not enter its hash.
@@ -118,7 +126,10 @@ $(FLOW_BUILD)/cls_engine/cts.stamp: $(FLOW_BUILD)/cls_engine/$(word 1,$(CTS_FROM
 $(FLOW_BUILD)/cls_engine/route.stamp: $(FLOW_BUILD)/cls_engine/cts.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/route.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(FLOW_SCRIPTS)/common/droute.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/7_route.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/route.tcl) && $(call flow_hold,cls_engine,7_1_groute.odb,7_2_hold.odb) && $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/droute.tcl))
 
-$(FLOW_BUILD)/cls_engine/final.stamp: $(FLOW_BUILD)/cls_engine/route.stamp flow-force
+$(FLOW_BUILD)/cls_engine/eco.stamp: $(FLOW_BUILD)/cls_engine/route.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/extract.tcl $(FLOW_SCRIPTS)/common/eco.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/7_3_eco.odb,env FLOW_EXTRACT_INPUT=7_route.odb FLOW_EXTRACT_OUTPUT=7_route.spef $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/extract.tcl) && $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/eco.tcl))
+
+$(FLOW_BUILD)/cls_engine/final.stamp: $(FLOW_BUILD)/cls_engine/eco.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/final.tcl $(FLOW_SCRIPTS)/common/stream.py $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/8_final.gds,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/final.tcl) && $(call flow_stream,cls_engine,$(ENGINE_MACRO_LEFS),))
 
 # Block views come from the routed engine, one corner a session, so that
@@ -157,12 +168,15 @@ $(FLOW_BUILD)/coati_cls/route.stamp: $(FLOW_BUILD)/coati_cls/cts.stamp flow-forc
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/route.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(FLOW_SCRIPTS)/common/droute.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/7_route.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/route.tcl) && $(call flow_hold,coati_cls,7_1_groute.odb,7_2_hold.odb) && $(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/droute.tcl))
 
 # The engines' instances take the routed engine's GDS.
-$(FLOW_BUILD)/coati_cls/final.stamp: $(FLOW_BUILD)/coati_cls/route.stamp flow-force
+$(FLOW_BUILD)/coati_cls/eco.stamp: $(FLOW_BUILD)/coati_cls/route.stamp flow-force
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/extract.tcl $(FLOW_SCRIPTS)/common/eco.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/7_3_eco.odb,env FLOW_EXTRACT_INPUT=7_route.odb FLOW_EXTRACT_OUTPUT=7_route.spef $(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/extract.tcl) && $(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/eco.tcl))
+
+$(FLOW_BUILD)/coati_cls/final.stamp: $(FLOW_BUILD)/coati_cls/eco.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/final.tcl $(FLOW_SCRIPTS)/common/stream.py $(FLOW_BUILD)/cls_engine/8_final.gds $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/8_final.gds,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/final.tcl) && $(call flow_stream,coati_cls,$(TOP_MACRO_LEFS),$(FLOW_BUILD)/cls_engine/8_final.gds))
 
 # PHONY STAGES
 FLOW_LEVELS := cls_engine coati_cls
-FLOW_STAGES := synth floorplan pdn place repair scan cts route final
+FLOW_STAGES := synth floorplan pdn place repair scan cts route eco final
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval .PHONY: $(level)-$(stage))))
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(level)-$(stage): $(FLOW_BUILD)/$(level)/$(stage).stamp)))
 .PHONY: cls_engine-abstract

@@ -92,13 +92,14 @@ foreach {macro keepout} $keepouts {
 
 # UTILIZATION
 # Cell area over the core less the macros and their halos, clipped to the core
-set free_area [expr {double([$core dx]) * [$core dy]}]
+# (overlapping halos counted once).
+set clipped {}
 foreach {macro keepout} $keepouts {
   lassign $keepout x0 y0 x1 y1
-  set dx [expr {min($x1, [$core xMax]) - max($x0, [$core xMin])}]
-  set dy [expr {min($y1, [$core yMax]) - max($y0, [$core yMin])}]
-  set free_area [expr {$free_area - max(0, $dx) * max(0, $dy)}]
+  lappend clipped [list [expr {double(max($x0, [$core xMin]))}] [expr {double(max($y0, [$core yMin]))}] \
+    [expr {double(min($x1, [$core xMax]))}] [expr {double(min($y1, [$core yMax]))}]]
 }
+set free_area [expr {double([$core dx]) * [$core dy] - [union_area $clipped]}]
 set utilization [expr {$cell_area / $free_area}]
 puts [format "FLOORPLAN utilization %.1f%% of %.0f um2" [expr {100 * $utilization}] [expr {$free_area / 1e6}]]
 if {$utilization > $utilization_max} {

@@ -6,6 +6,12 @@ synth = "build/cls_engine/1_synth.v"
 odb = "build/cls_engine/8_final.odb"
 gds = "build/cls_engine/8_final.gds"
 
+# OUTLINE
+# Fixed at RTL freeze: 88.512 x 176.64 um, from 54% utilization of the engines.
+[[goal]]
+figure = "die_area_um2"
+max = 15635.0
+
 # MODES
 [[mode]]
 name = "func"
@@ -46,6 +52,12 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine has no reset synchronizer or test mux of its own; the top's reset unit takes the pin's reset in test mode, and the port keeps the engine's pin list as the specification gives it"
 
 # SCAN
 [[inserted]]

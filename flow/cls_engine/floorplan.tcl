@@ -19,10 +19,9 @@ set rule_height [lindex [size_of [lindex $rule_banks 0]] 1]
 # pin of the upper bank broke M4 spacing to the obstruction of the lower one.
 # Rule columns face each other across one shared pin channel of 8 um. The
 # node column is mirrored so that its pins face the logic column.
-# The logic column holds the cells at 54% once the clock tree and hold
-# buffers are in. Scan swap, buffer removal and repair left the placed area
-# within 2% of the synthesized one, and the tree and hold repair add about
-# a tenth, so the column is sized for 1.12 times the synthesized area.
+# The width holds the cells at 54% of the core less the banks and their
+# halos once the clock tree and hold buffers are in. The first routed engine
+# ended at 1.06 times the synthesized cell area.
 # Heights snap to 0.192 um, the common pitch of M4 and M6, so that mirrored
 # copies keep pins on track.
 set edge_margin 4.0
@@ -32,7 +31,7 @@ set macro_halo 2.0
 set rule_channel 8.0
 set column_gap 2.0
 set target_utilization 0.54
-set growth 1.12
+set growth 1.06
 
 set snap 0.192
 set column_height [expr {max(4 * $node_height + 3 * $stack_gap, 2 * $rule_height + $stack_gap)}]
@@ -45,11 +44,33 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-set logic_height [expr {$die_height - 2 * $core_margin}]
-set logic_width [expr {$cell_area * $growth / ($target_utilization * $logic_height)}]
-set macro_span [expr {3 * $bank_width + $rule_channel + $column_gap}]
-set die_width [snap_up [expr {2 * $core_margin + $macro_span + $macro_halo + $logic_width}] $snap]
-puts "OUTLINE cell area [format %.0f $cell_area] um2, logic column [format %.1f $logic_width] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
+# Banks and halos, clipped to the core, as the columns below place them
+set core_height [expr {$die_height - 2 * $core_margin}]
+set column_y [expr {($die_height - $column_height) / 2}]
+set outer_x $core_margin
+set inner_x [expr {$outer_x + $bank_width + $rule_channel}]
+set node_x [expr {$inner_x + $bank_width + $column_gap}]
+set keepouts {}
+foreach x [list $outer_x $inner_x] {
+  foreach index {0 1} {
+    set y [expr {$column_y + $index * ($rule_height + $stack_gap)}]
+    lappend keepouts [list $x $y [expr {$x + $bank_width}] [expr {$y + $rule_height}]]
+  }
+}
+foreach index {0 1 2 3} {
+  set y [expr {$column_y + $index * ($node_height + $stack_gap)}]
+  lappend keepouts [list $node_x $y [expr {$node_x + $bank_width}] [expr {$y + $node_height}]]
+}
+set clipped {}
+foreach box $keepouts {
+  lassign $box x0 y0 x1 y1
+  lappend clipped [list [expr {max($x0 - $macro_halo, $core_margin)}] [expr {max($y0 - $macro_halo, $core_margin)}] \
+    [expr {$x1 + $macro_halo}] [expr {min($y1 + $macro_halo, $die_height - $core_margin)}]]
+}
+set keepout_area [union_area $clipped]
+set core_width [expr {($cell_area * $growth / $target_utilization + $keepout_area) / $core_height}]
+set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $snap]
+puts "OUTLINE cell area [format %.0f $cell_area] um2, banks and halos [format %.0f $keepout_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -61,11 +82,6 @@ set_layers
 # Pins of every bank are on its west edge in R0. The outer rule column is
 # mirrored and the inner one is not, so both face the shared channel; the
 # node column is mirrored to face the logic.
-set column_y [expr {($die_height - $column_height) / 2}]
-set outer_x $core_margin
-set inner_x [expr {$outer_x + $bank_width + $rule_channel}]
-set node_x [expr {$inner_x + $bank_width + $column_gap}]
-
 foreach bank $rule_banks index {0 1 2 3} {
   set column [expr {$index % 2}]
   set y [expr {$column_y + ($index / 2) * ($rule_height + $stack_gap)}]
@@ -113,8 +129,9 @@ set_io_pin_constraint -region [edge_span 0.52 0.84] \
   -pin_names [get_ports {rst_n test_mode scan_en scan_in[*] scan_out[*] bist_* gen drained busy}]
 set_io_pin_constraint -region [edge_span 0.84 0.98] \
   -pin_names [get_ports {match_*}]
-place_pin -pin_name clk -layer M6 -pin_size {0.4 0.064} -force_to_die_boundary \
-  -location [list $die_width [expr {[snap_up [expr {$die_height / 2}] 0.064] + 0.016}]]
+# The clock pin sits at the middle of the edge on M4 like the others. On M6
+# its wire from the top broke the rect-only rule and shorted to the engine.
+set_io_pin_constraint -region [edge_span 0.49 0.51] -pin_names [get_ports clk]
 # Signal pins stay off M6, whose straps run out to the edge as the supply pins.
 place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 

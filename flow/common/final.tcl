@@ -1,6 +1,6 @@
 source $::env(FLOW_COMMON)/setup.tcl
 set ::clock_tree_built 1
-load_design $build_dir/7_route.odb
+load_design $build_dir/7_3_eco.odb
 
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.

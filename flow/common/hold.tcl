@@ -7,19 +7,21 @@ source $::env(FLOW_COMMON)/setup.tcl
 # of one corner does not see. Setup was repaired at the slow corner before.
 set ::clock_tree_built 1
 set flow_corners fast
+set ::env(FLOW_SDC) $::env(FLOW_HOLD_SDC)
 load_design $build_dir/$::env(FLOW_HOLD_INPUT)
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # HOLD REPAIR
-# The SRAM pins need about 50 ps of hold at every corner; the 15 ps margin
+# One session a mode: the BIST paths into the SRAMs are held off in
+# functional mode and live in the test modes. The SRAM pins need about 50 ps of hold at every corner; the 15 ps margin
 # covers flat timing at the top and the difference between placement
 # estimates and extraction.
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_stage [file rootname $::env(FLOW_HOLD_OUTPUT)]_fast
+report_stage [file rootname $::env(FLOW_HOLD_OUTPUT)]_[file rootname [file tail $::env(FLOW_HOLD_SDC)]]_fast
 
 global_connect
 write_db $build_dir/$::env(FLOW_HOLD_OUTPUT)

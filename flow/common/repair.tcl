@@ -8,7 +8,11 @@ estimate_parasitics -placement
 # 60 to 90 loads a buffer, 300 ps slews and 50 ps more delay once extracted
 # than the global-route estimate, which missed setup by 46 ps.
 set_max_fanout 24 [current_design]
+# Case analysis on the test pins keeps repair off their nets, which left the
+# scan enable driving 2,563 scan flops straight from its port (25 ns slew).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_stage 5_repair_design
 

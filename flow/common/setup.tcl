@@ -129,6 +129,36 @@ proc size_of {inst} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+# Area covered by a list of boxes {x0 y0 x1 y1}, overlaps counted once
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }

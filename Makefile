@@ -31,12 +31,14 @@ bench-engine:
 bench-top:
 	signoff run signoff/coati_cls.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/coati_cls_bench
 
-# SIGNOFF: EARLY CHECKS ON THE PLACED ENGINE AND THE SYNTHESIZED TOP
+# SIGNOFF: EARLY CHECKS ON THE PLACED ENGINE AND THE STITCHED TOP
 early-engine: cls_engine-place
 	signoff run signoff/cls_engine.toml --early build/cls_engine/4_place.odb --out $(SIGNOFF_CI)/cls_engine_early
 
-early-top: coati_cls-synth
-	signoff run signoff/coati_cls.toml --early build/coati_cls/1_synth.v --out $(SIGNOFF_CI)/coati_cls_early
+# The top's early run takes its stitched database, where the scan outputs
+# that its constraints name are driven.
+early-top: coati_cls-scan
+	signoff run signoff/coati_cls.toml --early build/coati_cls/5_1_scan.odb --out $(SIGNOFF_CI)/coati_cls_early
 
 # CI
 CI_STEPS := model-test bench-engine bench-top flow-ci early-engine early-top

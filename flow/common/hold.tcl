@@ -14,10 +14,11 @@ estimate_parasitics -placement
 
 # HOLD REPAIR
 # One session a mode: the BIST paths into the SRAMs are held off in
-# functional mode and live in the test modes. The SRAM pins need about 50 ps of hold at every corner; the 15 ps margin
-# covers flat timing at the top and the difference between placement
-# estimates and extraction.
-repair_timing -hold -hold_margin 15
+# functional mode and live in the test modes. The SRAM pins need about 50 ps
+# of hold at every corner. The 20 ps margin covers flat timing at the top and
+# the difference between placement estimates and extraction, where 15 ps
+# left three scan inputs 3 ps short.
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

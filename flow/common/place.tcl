@@ -60,6 +60,28 @@ foreach inst [$block getInsts] {
 # GLOBAL PLACEMENT
 remove_buffers
 buffer_ports -inputs -outputs
+
+# buffer_ports skips inputs under case analysis (the test pins, bist_mode),
+# which sign-off wants buffered like every other switching port.
+set case_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk tck}} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    incr case_count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+      -buffer_name input_case_$case_count -net_name input_case_${case_count}_net
+  }
+}
+puts "PLACE $case_count inputs under case analysis buffered"
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement

@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow at the commit named, at the SS corner with both
-corners loaded for hold, 5% OCV, 10% on the SRAM views, 30 ps setup and 8 ps hold
-uncertainty, and ideal clocks (no tree yet). Slack and TNS are in ps. Overflow is
-the global router's total overflow on the repaired database, from a scratch
-session (its log is kept only for the second trials); no run has reached
-detailed routing, so there is no DRC count yet. Area is the die outline.
+Each row is one run of the flow at the commit named, at the SS corner, with 5%
+OCV, 10% on the SRAM views, 30 ps setup and 8 ps hold uncertainty. Slack and TNS
+are in ps. Up to the repair stage the clocks are ideal and hold is read with both
+corners loaded; routed runs give the figures of the flow's final report
+(extracted), or of ``signoff run`` where the row says so. Overflow is the global
+router's total overflow. DRC is the detailed router's marker count, or
+sign-off's DRC verdict. Area is the die outline.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +68,53 @@ and ``coati_cls_placement.png`` beside this file, from ``make LEVEL-image``. The
 worst-path excerpts in the records come from ``scripts/worst_paths.tcl`` on the
 repaired database, and the overflow from ``global_route`` on the same database in a
 scratch session.
+   * - `engine-route-1 <engine_route_1.rst>`_
+     - b135cc4
+     - cls_engine
+     - detailed route (fill failed)
+     - +5.0 (global route)
+     - 0
+     - n/a
+     - 0
+     - 6 router markers
+     - 95.04 x 176.064
+   * - `engine-route-2 <engine_route_2.rst>`_
+     - 5709655
+     - cls_engine
+     - final
+     - -46.5
+     - -2,532.6
+     - +6.9
+     - 0
+     - 0 router markers
+     - 95.04 x 176.64
+   * - `top-cts-1 <top_cts_1.rst>`_
+     - 5709655 (scratch)
+     - coati_cls
+     - clock tree, global route
+     - +11.6 (global route)
+     - 0
+     - +14.9 (FF alone)
+     - 0
+     - not run
+     - 237.438 x 366.39
+   * - `engine-signoff-1 <engine_signoff_1.rst>`_
+     - 8a32787
+     - cls_engine
+     - sign-off
+     - +5.6
+     - 0
+     - -2.9
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `top-route-1 <top_route_1.rst>`_
+     - 8a32787
+     - coati_cls
+     - sign-off
+     - -237.1 (shift), met in func
+     - -697.6
+     - -39.4
+     - 0
+     - pass
+     - 224.424 x 367.47

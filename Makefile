@@ -24,12 +24,12 @@ $(VENV)/stamp: model/requirements.txt
 model-test: venv
 	PYTHONPATH=model $(VENV)/bin/python -m pytest -q -p no:cacheprovider tests/model
 
-# SIGNOFF: LOCK, DESIGN, BENCH AND MUTANTS
+# SIGNOFF: LOCK, DESIGN, BENCH, COVERAGE AND MUTANTS
 bench-engine:
-	signoff run signoff/cls_engine.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/cls_engine_bench
+	signoff run signoff/cls_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/cls_engine_bench
 
 bench-top:
-	signoff run signoff/coati_cls.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/coati_cls_bench
+	signoff run signoff/coati_cls.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/coati_cls_bench
 
 # SIGNOFF: EARLY CHECKS ON THE PLACED ENGINE AND THE STITCHED TOP
 early-engine: cls_engine-place

@@ -15,7 +15,11 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=updates", "+test=action_race",
+                 "+test=resets +verilator+rand+reset+2 +verilator+seed+5", "+test=axi", "+test=bist_tap", "+test=bist_axi",
+                 "+test=bist_fault +stuck_macro=u_engine2.u_rule_bank1. +stuck_bit=5 +fail_bit=21",
+                 "+test=bist_fault +stuck_macro=u_engine0.u_rule_bank2. +stuck_bit=100 +fail_bit=6",
+                 "+test=wake"]
   },
   "spec": "doc/specification.rst",
   "model": "model/coati_model/walker.py",

@@ -62,6 +62,7 @@
       "+test=bist_tap",
       "+test=bist_axi",
       "+test=bist_fault +stuck_macro=u_engine2.u_rule_bank1. +stuck_bit=5 +fail_bit=21",
+      "+test=bist_fault +stuck_macro=u_engine0.u_rule_bank2. +stuck_bit=100 +fail_bit=6",
       "+test=tap",
       "+test=wake"
     ]

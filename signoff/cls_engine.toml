@@ -65,3 +65,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "cls_walk_context"
+text = ["end else if (root_rule) begin"]
+reason = "the root decodes at level 0, where a leaf or fallback jumps to level 8 and a path ends by level 4, so the root never points at a rule list"

@@ -54,6 +54,51 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# CROSSINGS
+# In capture mode the reset synchronizers pass the pins straight through, and
+# the tester holds both resets steady through the capture cycles.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers; the tester holds the resets steady around the capture pulses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_unit.u_core_sync.chain", "u_reset_unit.u_core_axi_sync.chain"]
+reason = "the core reset asserts at once and is released through two-flop synchronizers on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+to = ["u_reset_unit.u_axi_sync.chain", "u_reset_unit.u_phase_sync.chain"]
+reason = "the AXI4-Lite reset asserts at once and is released through two-flop synchronizers on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_request", "u_tap.status_ack", "u_tap_bridge.start_ack", "u_tap_bridge.status_request"]
+reason = "request and acknowledge of the handshake between tck and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_bridge.status_hold"]
+to = ["u_tap.status"]
+reason = "the bridge holds the status word steady from its request until the acknowledge; the TAP loads it only on its synchronized request"
+
+# MERGED REGISTERS
+# Synthesis merges registers that always hold equal values: the four engines' copies of the BIST command
+# bus, the action banks' BIST address counters and the controller's state bits, which it also recodes.
+[[retimed]]
+registers = ["engine_bist_addr*", "engine_bist_clear*", "engine_bist_mode*", "engine_bist_pattern*", "engine_bist_select*", "engine_bist_valid*", "engine_bist_write*", "bist_action_select*", "bist_engine_select*", "u_action_table.count*", "u_bist_controller.state*"]
+reason = "Yosys merges equal registers and recodes the BIST controller's state machine"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -74,14 +119,27 @@ gds = "build/cls_engine/8_final.gds"
 lib = { slow = "build/cls_engine/abstract/cls_engine_slow.lib", typical = "build/cls_engine/abstract/cls_engine_typical.lib", fast = "build/cls_engine/abstract/cls_engine_fast.lib" }
 
 # SCAN
+# The engines' scan inputs are tied in the RTL and driven by the lockup latches of the chains in the
+# layout. The engines ignore them outside shift, so they are held at 0 for the comparison.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "cls_engine/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
+reason = "scan flops are swapped in and the chains stitched after placement, with lockup latches into the engines"
 
 # Lockup latches hold scan data for half a cycle where a chain changes clock branch or enters an engine.
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock branches of a scan chain"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "cls_walk_context"
+text = ["end else if (root_rule) begin"]
+reason = "the root decodes at level 0, where a leaf or fallback jumps to level 8 and a path ends by level 4, so the root never points at a rule list"
+
+[[coverage.exclude]]
+module = "cls_bist_controller"
+text = ["default: begin"]
+reason = "after rst_n the state register takes only the seven named codes, so no input reaches the eighth code that the default arm serves"

@@ -50,6 +50,7 @@ module coati_cls_tb;
   logic rst_n = 1'b0;
   logic axi_aresetn = 1'b0;
   logic trst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   initial begin
     realtime high_time;
@@ -112,7 +113,7 @@ module coati_cls_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .axi_aresetn (axi_aresetn),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (32'h0),
     .scan_out    (scan_out),
@@ -308,6 +309,58 @@ module coati_cls_tb;
     clocks(4);
   endtask
 
+  // AXI READY THROUGH RESETS
+  // awready, wready and arready fall as soon as rst_n or axi_aresetn asserts, and rise no earlier than the
+  // second axi_aclk edge after both are released. In the scan modes the resets come straight from the pins, and
+  // the ready outputs may rise with the release.
+  int aclk_since_reset = 0;
+
+  always @(posedge axi_aclk) if (rst_n && axi_aresetn) aclk_since_reset++;
+
+  always @(negedge rst_n or negedge axi_aresetn) begin
+    aclk_since_reset = 0;
+    #0.01;
+    if (u_keys.armed && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+      fail($sformatf("AXI ready %b just after a reset asserted", {axi_awready, axi_wready, axi_arready}));
+    end
+  end
+
+  always @(posedge clk) begin
+    #0.3;
+    if (u_keys.armed && !test_mode && (!rst_n || !axi_aresetn || aclk_since_reset < 2) && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+      fail($sformatf("AXI ready %b in reset or %0d axi_aclk edges after it", {axi_awready, axi_wready, axi_arready}, aclk_since_reset));
+    end
+  end
+
+  realtime bvalid_time = -1.0;              // last rise of axi_bvalid
+
+  always @(posedge axi_bvalid) bvalid_time = $realtime;
+
+  // RESULT HOLD
+  // res_hit, res_tag and res_action change only at an edge that raises res_valid, or at the first clk edge
+  // after rst_n asserts, which may still load a result that res_valid then drops.
+  logic [3:0]   held_hit;
+  logic [31:0]  held_tag;
+  logic [255:0] held_action;
+  realtime      reset_time = -1.0;
+
+  always @(negedge rst_n) reset_time = $realtime;
+
+  always @(posedge clk) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #0.3;
+    for (int p = 0; p < 4; p++) begin
+      if (u_keys.armed && res_valid[p] !== 1'b1 && !(reset_time < edge_time && edge_time - reset_time < period_ns)
+          && {res_hit[p], res_tag[8*p +: 8], res_action[64*p +: 64]} !== {held_hit[p], held_tag[8*p +: 8], held_action[64*p +: 64]}) begin
+        fail($sformatf("pipeline %0d result fields changed with res_valid %b", p, res_valid[p]));
+      end
+    end
+    held_hit = res_hit;
+    held_tag = res_tag;
+    held_action = res_action;
+  end
+
   // AXI HELPERS
   task automatic axi_write_expect(logic [11:0] addr, logic [31:0] data, logic [1:0] want, string what);
     logic [1:0] resp;
@@ -492,6 +545,7 @@ module coati_cls_tb;
   `include "coati_cls_tb_traffic.svh"
   `include "coati_cls_tb_control.svh"
   `include "coati_cls_tb_bist.svh"
+  `include "coati_cls_tb_directed.svh"
 
   // RUN SELECTION
   initial begin

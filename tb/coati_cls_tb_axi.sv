@@ -57,6 +57,8 @@ module coati_cls_tb_axi (
   endtask
 
   // WRITE
+  // Address, data and strobes are inverted while their valid is low, so the slave must take them at the
+  // handshake. The same holds for the read address.
   // aw_delay and w_delay hold back each valid by whole cycles, so either channel can lead.
   // b_delay holds bready low for that many cycles after both channels are taken.
   task automatic write_full(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
@@ -85,10 +87,10 @@ module coati_cls_tb_axi (
     next_edge();
     while (!b_done && cycles < LIMIT) begin
       awvalid = !aw_done && cycles >= aw_delay;
-      awaddr = addr;
+      awaddr = awvalid ? addr : ~addr;
       wvalid = !w_done && cycles >= w_delay;
-      wdata = data;
-      wstrb = strb;
+      wdata = wvalid ? data : ~data;
+      wstrb = wvalid ? strb : ~strb;
       bready = aw_done && w_done && b_wait == 0;
       sample();
       aw_seen = awvalid && awready;
@@ -107,7 +109,10 @@ module coati_cls_tb_axi (
       cycles++;
     end
     awvalid = 1'b0;
+    awaddr = ~addr;
     wvalid = 1'b0;
+    wdata = ~data;
+    wstrb = ~strb;
     bready = 1'b0;
     if (!b_done) fail($sformatf("write %h: no response in %0d cycles (aw %0d w %0d)", addr, LIMIT, aw_done, w_done));
     writes++;
@@ -142,7 +147,7 @@ module coati_cls_tb_axi (
     next_edge();
     while (!r_done && cycles < LIMIT) begin
       arvalid = !ar_done;
-      araddr = addr;
+      araddr = arvalid ? addr : ~addr;
       rready = ar_done && r_wait == 0;
       sample();
       if (rvalid && !ar_done) fail($sformatf("read %h: R before AR", addr));
@@ -161,6 +166,7 @@ module coati_cls_tb_axi (
       cycles++;
     end
     arvalid = 1'b0;
+    araddr = ~addr;
     rready = 1'b0;
     if (!r_done) fail($sformatf("read %h: no data in %0d cycles", addr, LIMIT));
     reads++;

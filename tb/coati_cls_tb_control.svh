@@ -51,6 +51,101 @@ task automatic core_reset_checked(bit random_start);
   if (aclk_edges < 2) fail($sformatf("axi_aclk gave %0d edges through rst_n alone", aclk_edges));
 endtask
 
+// Holds rst_n and axi_aresetn together for some clk cycles and counts the clk edges from the release to the
+// first axi_aclk edge.
+task automatic divider_hold(int hold, output int restart);
+  int edges;
+  bit watching;
+
+  @(posedge clk);
+  #0.05;
+  core_reset_assert();
+  axi_aresetn = 1'b0;
+  @(posedge clk);
+  #0.05;
+  edges = 0;
+  watching = 1;
+  fork
+    begin
+      clocks(hold);
+      watching = 0;
+    end
+    begin
+      while (watching) begin
+        @(posedge axi_aclk or negedge watching);
+        if (watching) edges++;
+      end
+    end
+  join
+  if (edges != 0) fail($sformatf("axi_aclk gave %0d edges with rst_n and axi_aresetn held", edges));
+
+  #0.05;
+  rst_n = 1'b1;
+  axi_aresetn = 1'b1;
+  u_keys.flushing = 0;
+  restart = 0;
+  do begin
+    @(posedge clk);
+    #0.01;
+    restart++;
+  end while (axi_aclk !== 1'b1 && restart < 20);
+endtask
+
+// Asserts rst_n in each cycle before the action read of a lone key on every pipeline. The key is lost,
+// and the result fields keep the last result.
+task automatic reset_at_result(int k);
+  int latency;
+  int sent;
+  longint handshake;
+
+  set_ingress(1);
+  clocks(60);
+  u_keys.push(2, k);
+  u_keys.wait_idle(300);
+  latency = u_keys.latency_last[2];
+  for (int d = latency - 6; d < latency; d++) begin
+    set_ingress(1);
+    clocks(60);
+    sent = u_keys.sent[2];
+    for (int p = 0; p < 4; p++) u_keys.push(p, k);
+    while (u_keys.sent[2] == sent) @(posedge clk);
+    handshake = u_keys.handshake_cycle[2];
+    while (u_keys.cycle < handshake + d) @(posedge clk);
+    #0.05;
+    core_reset_assert();
+    core_reset_release();
+    clocks(60);
+  end
+endtask
+
+// In capture mode rst_n reaches the core without its synchronizer, so a reset across a single clk edge is
+// the whole reset. key_ready must stay 0 after it until ingress is opened again.
+task automatic capture_mode_reset();
+  set_ingress(1);
+  clocks(10);
+  if (key_ready !== 4'hF) fail($sformatf("key_ready %b with ingress open before the capture-mode reset", key_ready));
+  @(posedge clk);
+  #0.05;
+  test_mode = 1'b1;
+  clocks(2);
+  #0.05;
+  core_reset_assert();
+  @(posedge clk);
+  #0.05;
+  rst_n = 1'b1;
+  u_keys.flushing = 0;
+  repeat (8) begin
+    #0.01;
+    if (key_ready !== 4'h0) fail($sformatf("key_ready %b after a one-edge reset in capture mode", key_ready));
+    @(posedge clk);
+    #0.05;
+  end
+  test_mode = 1'b0;
+  clocks(4);
+  if (key_ready !== 4'h0) fail($sformatf("key_ready %b after capture mode", key_ready));
+  axi_read_expect(CTRL, 32'h0, '1, "CTRL after a one-edge reset in capture mode");
+endtask
+
 // RESETS
 task automatic run_resets();
   logic [31:0] previous_status;
@@ -61,6 +156,7 @@ task automatic run_resets();
   logic [3:0] captured;
   int received;
   int tree;
+  int restart [2];
 
   // Start from whatever the simulator put in every flop and memory
   load_case("small");
@@ -112,6 +208,11 @@ task automatic run_resets();
   if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %h right after trst_n", out[31:0]));
   clocks(100);
 
+  // rst_n and axi_aresetn held together stop axi_aclk, which restarts in a fixed phase
+  divider_hold(5, restart[0]);
+  divider_hold(6, restart[1]);
+  if (restart[0] != restart[1]) fail($sformatf("axi_aclk restarted %0d and %0d clk edges after the resets", restart[0], restart[1]));
+
   // rst_n and axi_aresetn together from a random point
   clocks($urandom_range(100));
   #($urandom_range(1000) * period_ns / 1000.0);
@@ -148,6 +249,12 @@ task automatic run_resets();
       fail($sformatf("read with rst_n in its cycle %0d: %h response %b", k, data, resp));
     end
   end
+
+  // rst_n around the action read
+  reset_at_result(pool[0]);
+
+  // rst_n for one clk edge in capture mode
+  capture_mode_reset();
   set_ingress(1);
   commit_batch(tree);
 
@@ -260,9 +367,159 @@ task automatic run_axi();
   end
   u_axi.read_full(STAGE, 4, data, resp);
   if (resp !== SLVERR || data !== 32'h0) fail("held read of STAGE");
+
+  commit_errors();
+endtask
+
+// COMMIT ERRORS
+task automatic check_after_error(string label, logic [31:0] earlier);
+  logic [31:0] status;
+  read_status(status);
+  if (status[COMMIT_ERROR] !== 1'b1 || status[COMMIT_BUSY] || status[23:16] != 0) fail($sformatf("%s: STATUS %h", label, status));
+  if (status[GEN] !== earlier[GEN] || status[ROOT_VALID] !== earlier[ROOT_VALID]) fail($sformatf("%s: STATUS %h, %h before", label, status, earlier));
+  axi_write_expect(COMMIT, 32'h1, SLVERR, $sformatf("%s: COMMIT with the buffer marked empty", label));
+endtask
+
+// The short batch writes its entries, and the last entry alone then completes the tree.
+task automatic commit_errors();
+  logic [31:0] earlier;
+  int last;
+  int words;
+
+  load_case("small");
+  if (load_errors > 0) return;
+  committed = -1;
+  last = next_load_end(-1);
+  words = batch_words[last];
+  if (words < 3 || batch_word(last, words - 2) >> 62 != 2'b10) begin
+    fail("the first load of case small must end in an action entry");
+    return;
+  end
+  load_through(last - 1);
+
+  // A batch that ends inside its last entry
+  read_status(earlier);
+  for (int w = 0; w < words - 1; w++) stage_word(w, batch_word(last, w), OKAY, "stage a short batch");
+  write_root(batch_root(last));
+  commit_start(live_tree, 200);
+  commit_wait(live_tree, 1'b1);
+  check_after_error("batch ending inside an entry", earlier);
+
+  // A reserved target
+  stage_word(0, 64'hC000_0000_0000_0000, OKAY, "stage a reserved target");
+  commit_start(live_tree, 200);
+  commit_wait(live_tree, 1'b1);
+  check_after_error("reserved target", earlier);
+
+  stage_word(0, batch_word(last, words - 2), OKAY, "stage the last entry");
+  stage_word(1, batch_word(last, words - 1), OKAY, "stage the last entry");
+  commit_start(last, 200);
+  commit_wait(last, 1'b0);
+  committed = last;
+  set_ingress(1);
+  send_batch_keys(last, 3000);
+
+  // Errors with a tree live leave it in place
+  read_status(earlier);
+  stage_word(0, 64'h4000_0000_0000_0000, OKAY, "stage a rule entry");
+  stage_word(1, 64'h0, OKAY, "stage a rule entry");
+  commit_start(live_tree, 200);
+  commit_wait(live_tree, 1'b1);
+  check_after_error("rule entry without its second word", earlier);
+  stage_word(0, 64'hC000_0000_0000_0000, OKAY, "stage a reserved target");
+  commit_start(live_tree, 200);
+  commit_wait(live_tree, 1'b1);
+  check_after_error("reserved target on a live tree", earlier);
+  send_batch_keys(last, 3000);
 endtask
 
 // TAP
+function automatic logic [63:0] tms_path(string path);
+  logic [63:0] bits;
+  bits = '0;
+  for (int i = 0; i < path.len(); i++) bits[i] = path[i] == "1";
+  return bits;
+endfunction
+
+// From Run-Test/Idle, two bits of the instruction, Pause-IR twice, two more bits, Pause-IR, Update-IR.
+task automatic tap_split_ir(logic [3:0] instruction);
+  logic [63:0] tdi_bits;
+  logic [63:0] out;
+  tdi_bits = '0;
+  tdi_bits[4] = instruction[0];
+  tdi_bits[5] = instruction[1];
+  tdi_bits[10] = instruction[2];
+  tdi_bits[11] = instruction[3];
+  u_tap.leave_reset();
+  u_tap.walk(16, tms_path("1100010010010110"), tdi_bits, out);
+  if (out[15:0] !== 16'h0010) fail($sformatf("split IR shift gave TDO %b, want the capture 0001 in Shift-IR alone", out[15:0]));
+endtask
+
+// IDCODE through Capture-DR straight to Exit1-DR, Pause-DR, then two halves with a pause between them.
+task automatic tap_split_dr();
+  string path;
+  logic [63:0] out;
+  logic [63:0] want;
+  path = "101010";
+  for (int i = 0; i < 15; i++) path = {path, "0"};
+  path = {path, "1010"};
+  for (int i = 0; i < 15; i++) path = {path, "0"};
+  path = {path, "110"};
+  want = '0;
+  want[21:6] = IDCODE_VALUE[15:0];
+  want[40:25] = IDCODE_VALUE[31:16];
+  u_tap.leave_reset();
+  u_tap.walk(path.len(), tms_path(path), 64'h0000_0155_5555_5540, out);
+  if (out[42:0] !== want[42:0]) fail($sformatf("split IDCODE shift gave TDO %h, want %h", out[42:0], want[42:0]));
+endtask
+
+// BIST_STATUS crosses to tck through synchronizers with the word held until the acknowledge, so a capture
+// in Capture-DR shows nothing that happened in the core after the rising tck edge two cycles before it.
+// Each trial clears the status with rst_n, then has an AXI start refused close to that edge.
+task automatic status_lag(int trials);
+  realtime fall;
+  realtime event_time;
+  logic [63:0] tms_bits;
+  logic [63:0] out;
+  logic [3:0] captured;
+  logic [1:0] resp;
+  int checked;
+
+  tms_bits = '0;
+  tms_bits[0] = 1'b1;
+  tms_bits[50] = 1'b1;
+  tms_bits[51] = 1'b1;
+  checked = 0;
+  u_tap.load_ir(u_tap.IR_BIST_STATUS, captured);
+  for (int i = 0; i < trials; i++) begin
+    core_reset();
+    set_ingress(1);
+    tck_cycles(16 + i % 7);
+    @(negedge tck);
+    #1;
+    fall = $realtime + 19.0;
+    fork
+      u_tap.walk(53, tms_bits, 64'h0, out);
+      begin
+        #(fall + 10.5 + 0.75 * (i % 16) - $realtime);
+        u_axi.write(BIST_CTRL, 32'h1, resp);
+        event_time = bvalid_time;
+      end
+    join
+    if (resp !== SLVERR) fail($sformatf("BIST start with ingress open gave %b", resp));
+    if (event_time > fall + 10.5 && event_time < fall + 29.5) begin
+      checked++;
+      if (out[3 + TAP_REFUSED] !== 1'b0) begin
+        fail($sformatf("BIST_STATUS captured at %0.1f ns shows a refusal made at %0.1f ns", fall + 50.0, event_time));
+      end
+    end
+  end
+  if (checked < trials / 2) fail($sformatf("only %0d of %0d refusals fell between the two edges", checked, trials));
+  u_tap.bist_status(out[47:0]);
+  if (out[TAP_REFUSED] !== 1'b1) fail("BIST_STATUS never showed the refusal");
+  set_ingress(0);
+endtask
+
 task automatic run_tap();
   logic [63:0] out;
   logic [3:0] captured;
@@ -296,9 +553,19 @@ task automatic run_tap();
     if (out[16:0] !== {16'h6A93, 1'b0}) fail($sformatf("instruction %b shift %h, want BYPASS", others[i], out[16:0]));
   end
 
+  // Instruction and data shifts split by pauses
+  tap_split_ir(u_tap.IR_BYPASS);
+  u_tap.shift_dr(33, 64'h1_3C5A_A5C3, out);
+  if (out[32:0] !== {32'h3C5A_A5C3, 1'b0}) fail($sformatf("BYPASS after a split IR shift %h", out[32:0]));
+  tap_split_ir(u_tap.IR_IDCODE);
+  tap_split_dr();
+
   // BIST status after reset
   u_tap.bist_status(status);
   if (status[36:0] !== '0 || status[TAP_BUSY] || status[TAP_REFUSED]) fail($sformatf("BIST_STATUS %h after reset", status));
+
+  // Status events close to a capture
+  status_lag(24);
 
   // A long run of idle and toggling states for the TDO edge monitor
   u_tap.load_ir(u_tap.IR_BYPASS, captured);

@@ -114,6 +114,17 @@ module coati_cls_tb_tap (
     cycle(1'b0, 1'b0, bit_out);
   endtask
 
+  // Any path through the controller, one TMS and TDI bit per cycle, bit 0 first.
+  task automatic walk(input int length, input logic [63:0] tms_bits, input logic [63:0] tdi_bits,
+                      output logic [63:0] tdo_bits);
+    bit bit_out;
+    tdo_bits = '0;
+    for (int i = 0; i < length; i++) begin
+      cycle(tms_bits[i], tdi_bits[i], bit_out);
+      tdo_bits[i] = bit_out;
+    end
+  endtask
+
   // BIST REGISTERS
   task automatic bist_start();
     logic [3:0] captured;

@@ -188,6 +188,78 @@ task automatic load_with_traffic(int e, bit one_pipe, bit probe_staging);
   u_keys.wait_idle(3000);
 endtask
 
+// The keys of batch b, with a copy of every third one whose first nibble the root sends to a miss. The
+// copies are added to the case as keys of batch b that miss under every tree.
+task automatic pool_root_misses(int b);
+  logic [63:0] root;
+  logic [127:0] line;
+  int nibble;
+  int originals [$];
+
+  root = batch_root(b);
+  nibble = -1;
+  for (int v = 15; v >= 0; v--) begin
+    if (root[63:62] == 2'b01 && !root[46 + v] && (root[45:30] & ((32'h2 << v) - 1)) == 0) nibble = v;
+  end
+  pool_batch(b);
+  if (nibble < 0) begin
+    fail($sformatf("the root of batch %0d sends no first nibble to a miss", b));
+    return;
+  end
+  originals = pool;
+  pool.delete();
+  foreach (originals[i]) begin
+    pool.push_back(originals[i]);
+    if (i % 3 == 0 && key_count < MAX_KEYS) begin
+      line = key_lines[originals[i]];
+      line[103:100] = 4'(nibble);
+      key_lines[key_count] = line;
+      expect_lines[key_count] = '0;
+      pool.push_back(key_count);
+      key_count++;
+    end
+  end
+endtask
+
+// SWAP BEHIND A WRITE
+// One-entry commits under the live root that write a node of the live tree again with its own value, taking
+// the four node banks in turn. With every context walking, the write often still waits for its bank when the
+// swap arrives, and the engine then holds the keys in its queue until the write is done.
+task automatic swap_behind_write(int commits);
+  int node_batch [4];
+  int node_word [4];
+  int w;
+  int bank;
+  logic [63:0] header;
+
+  for (int b = 0; b < 4; b++) node_batch[b] = -1;
+  for (int b = 0; b <= live_tree; b++) begin
+    w = 0;
+    while (w < batch_words[b]) begin
+      header = batch_word(b, w);
+      if (header[63:62] == 2'b11) break;
+      if (header[63:62] == 2'b00) begin
+        node_batch[header[61:60]] = b;
+        node_word[header[61:60]] = w;
+      end
+      w += header[63:62] == 2'b01 ? 3 : 2;
+    end
+  end
+
+  for (int i = 0; i < commits; i++) begin
+    bank = i % 4;
+    if (node_batch[bank] < 0) begin
+      fail($sformatf("case %s has no node entry of bank %0d before tree %0d", case_name, bank, live_tree));
+      return;
+    end
+    stage_word(0, batch_word(node_batch[bank], node_word[bank]), OKAY, "stage a node entry");
+    stage_word(1, batch_word(node_batch[bank], node_word[bank] + 1), OKAY, "stage a node entry");
+    write_root(live_root());
+    commit_start(live_tree, 200);
+    commit_wait(live_tree, 1'b0);
+  end
+endtask
+
 task automatic run_updates();
   string names [3] = '{"updates", "nested_dst", "mixed"};
   logic [31:0] status;
@@ -226,6 +298,16 @@ task automatic run_updates();
   feeding = 0;
   u_keys.wait_idle(3000);
   $display("%0d COMMIT writes refused", commit_refusals);
+
+  // Swaps with a node write still waiting for its bank, under deep walks mixed with keys that miss at the root
+  pool_root_misses(live_tree);
+  feeding = 1;
+  clocks(200);
+  swap_behind_write(32);
+  feeding = 0;
+  u_keys.wait_idle(3000);
+
+  run_directed_tree();
 endtask
 
 // ACTION RACE

@@ -68,13 +68,16 @@ flow_env = FLOW_DESIGN=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) PROJECT_DIR=$(CURDIR) 
   NUM_CORES=$(NUM_CORES) FLOW_CTS_INPUT=$(word 2,$(CTS_FROM)) \
   FLOW_ABSTRACT_INPUT=$(word 2,$(ABSTRACT_FROM))
 flow_openroad = env $(call flow_env,$(1)) openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(2)
-# $(call flow_hold,LEVEL,INPUT,OUTPUT): hold repair at the fast corner, one
-# session a mode: functional, then the test modes in which BIST and scan
-# paths are live (and the TAP's at the top).
-flow_hold_modes = func mbist shift $(if $(filter coati_cls,$(1)),tap)
-flow_hold = in=$(2); for mode in $(call flow_hold_modes,$(1)); do \
-    out=$$( [ $$mode = $(lastword $(call flow_hold_modes,$(1))) ] && echo $(3) || echo $(basename $(3))_$$mode.odb ); \
-    env FLOW_HOLD_INPUT=$$in FLOW_HOLD_OUTPUT=$$out FLOW_HOLD_SDC=$(CURDIR)/constraints/$(1)/$$mode.sdc \
+# $(call flow_hold,LEVEL,INPUT,OUTPUT): hold repair, one session a mode and
+# corner: functional, then the test modes in which BIST and scan paths are
+# live, at the fast corner. The top also repairs functional hold at the slow
+# corner, where its scan inputs missed by 39 ps, and TAP hold.
+flow_hold_modes = func:fast mbist:fast shift:fast $(if $(filter coati_cls,$(1)),func:slow tap:fast)
+flow_hold = in=$(2); for step in $(call flow_hold_modes,$(1)); do \
+    mode=$$(echo $$step | cut -d: -f1); corner=$$(echo $$step | cut -d: -f2); \
+    out=$$( [ $$step = $(lastword $(call flow_hold_modes,$(1))) ] && echo $(3) || echo $(basename $(3))_$$mode.odb ); \
+    [ $$corner = fast ] || out=$$( [ $$step = $(lastword $(call flow_hold_modes,$(1))) ] && echo $(3) || echo $(basename $(3))_$${mode}_$$corner.odb ); \
+    env FLOW_HOLD_INPUT=$$in FLOW_HOLD_OUTPUT=$$out FLOW_HOLD_CORNER=$$corner FLOW_HOLD_SDC=$(CURDIR)/constraints/$(1)/$$mode.sdc \
       $(call flow_openroad,$(1),$(FLOW_SCRIPTS)/common/hold.tcl) || exit 1; \
     in=$$out; \
   done

@@ -21,6 +21,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # EXCEPTIONS
 source $constraints/resets.sdc
+# With test_mode set, the pins' resets reach the AXI4-Lite ready outputs through the bypass and one AND
+# gate, with no register between. Nothing drives AXI4-Lite in the scan modes, so those outputs are not
+# bounded from the reset pins here.
+set_false_path -from [get_ports {rst_n axi_aresetn}] -to [get_ports axi_*]
 source $constraints/crossings.sdc
 
 # PORTS

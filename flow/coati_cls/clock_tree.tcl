@@ -88,6 +88,41 @@ puts "CTS branch trees on [join $tree_nets {, }]"
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# FAR SINKS
+# A register far from its leaf buffer takes a buffer of its own beside it:
+# the TDO flop at the west edge hung 95 um from its leaf, with a clock slew
+# of 112 ps at TT against the 60 ps limit.
+set far_limit [ord::microns_to_dbu 40]
+set far_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [regexp {^(BUF|INV|ICG|fakeram|cls_engine)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      set local_net [new_buffer clkbuf_far_[incr far_count] $clock_buffer $x $y $net]
+      $iterm disconnect
+      $iterm connect $local_net
+    }
+  }
+}
+puts "CTS $far_count far registers on buffers of their own"
+
 # BRANCH DELAYS
 # An engine's flops sit its mean insertion delay behind its clock pin: the
 # middle of the slow view's clock-tree path arcs.

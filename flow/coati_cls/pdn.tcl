@@ -9,8 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Spine and channels keep the engine's lower grid (rails, M5 and M6). M7
-# straps cross the whole die and meet the engines' M6 straps. M8 and M9 at
-# 25 um carry the bumps: M9 lines alternate between VDD and VSS, so the
+# straps every 7.2 um cross the whole die and meet the engines' M6 straps.
+# M8 and M9 straps of 2.0 um (their widest) at 25 um carry the bumps (with 10.8 um and
+# 1.6 um the drop was 2.06% against the 1.9% limit): M9 lines alternate between VDD and VSS, so the
 # bumps of each rail stand 50 um apart in both directions. Cut pitches of
 # 0.078 um (V6) and 0.114 um (V8) keep the via arrays within the spacing
 # rules.
@@ -19,9 +20,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 7.2 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

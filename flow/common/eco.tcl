@@ -17,8 +17,9 @@ report_stage 7_3_eco_extracted
 # The last misses are repaired on the routed database: only resized and new
 # cells move, and only their nets are routed again.
 set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
-puts "ECO worst setup slack [format %.1f $wns] ps before"
-if {$wns < 0} {
+set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts "ECO worst setup slack [format %.1f $wns] ps, hold [format %.1f $hold_wns] ps before"
+if {$wns < 0 || $hold_wns < 10} {
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
   }
@@ -26,8 +27,18 @@ if {$wns < 0} {
   # whose global routes do not reach every pin of the routed database.
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100 \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  if {$wns < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 \
+      -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  }
+
+  # Hold buffers on the last short paths, to 10 ps: sign-off of one corner at
+  # a time read the engine's input hold up to 14 ps worse than this session.
+  # The two-corner session serves only the engine, which has no generated
+  # clocks.
+  if {$hold_wns < 10 && $design eq "cls_engine"} {
+    repair_timing -hold -hold_margin 10
+  }
 
   set changed {}
   foreach inst [$block getInsts] {

@@ -1,12 +1,12 @@
 source $::env(FLOW_COMMON)/setup.tcl
 
-# FAST CORNER ALONE
+# ONE CORNER
 # With both corners loaded, a generated clock takes the slow corner's source
 # latency at the fast one too, and the clocks behind the AXI divider and the
 # forwarded axi_aclk then showed about 100 ps of hold misses that a session
 # of one corner does not see. Setup was repaired at the slow corner before.
 set ::clock_tree_built 1
-set flow_corners fast
+set flow_corners [expr {[info exists ::env(FLOW_HOLD_CORNER)] ? $::env(FLOW_HOLD_CORNER) : "fast"}]
 set ::env(FLOW_SDC) $::env(FLOW_HOLD_SDC)
 load_design $build_dir/$::env(FLOW_HOLD_INPUT)
 set_dont_use $dont_use_cells
@@ -18,11 +18,13 @@ estimate_parasitics -placement
 # of hold at every corner. The 20 ps margin covers flat timing at the top and
 # the difference between placement estimates and extraction, where 15 ps
 # left three scan inputs 3 ps short.
-repair_timing -hold -hold_margin 20
+# The top keeps 15 ps: at 20 ps it reached the resizer's buffer limit.
+set hold_margin [dict get {cls_engine 20 coati_cls 15} $design]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_stage [file rootname $::env(FLOW_HOLD_OUTPUT)]_[file rootname [file tail $::env(FLOW_HOLD_SDC)]]_fast
+report_stage [file rootname $::env(FLOW_HOLD_OUTPUT)]_[file rootname [file tail $::env(FLOW_HOLD_SDC)]]_$flow_corners
 
 global_connect
 write_db $build_dir/$::env(FLOW_HOLD_OUTPUT)

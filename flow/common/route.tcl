@@ -32,8 +32,11 @@ report_stage 7_global_route
 global_route -start_incremental
 # Extraction read up to 54 ps worse than the global-route estimate on the
 # first routed engine, so setup is repaired here with a 20 ps margin.
+# The top keeps more slew margin: its lockup latches drive the long scan
+# wires into the engines, which came out at 360 ps once extracted.
 set_max_fanout 24 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+set slew_margin [dict get {cls_engine 10 coati_cls 30} $design]
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 check_placement -verbose

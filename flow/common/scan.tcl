@@ -321,10 +321,25 @@ proc connect_input {iterm net} {
   $iterm connect $net
 }
 
+# The top's scan ports get a buffer each, as its other ports have.
+proc port_buffer {name input_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
 # STITCHING
 set latch_names {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_net [port_net "scan_in\[$chain\]"]
+  if {$design eq "coati_cls"} {
+    set previous_net [port_buffer scan_in_buffer_$chain $previous_net {*}[port_location "scan_in\[$chain\]"]]
+  }
   set previous ""
   set lockups 0
   foreach inst $chain_order($chain) {
@@ -356,7 +371,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     connect_input [engine_pin $chain in] [lockup_latch $name $previous $previous_net]
     lappend latch_names $name
     set output_net [scan_output_net $chain]
-    connect_input [engine_pin $chain out] $output_net
+    set engine_out [engine_pin $chain out]
+    set engine_net [odb::dbNet_create $block scan_engine_out_$chain]
+    connect_input $engine_out $engine_net
+    lassign [$engine_out getAvgXY] - pin_x pin_y
+    set buffer_net [port_buffer scan_out_buffer_$chain $engine_net $pin_x $pin_y]
+    foreach bterm [$output_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $buffer_net
+    }
   }
   set chain_lockups($chain) $lockups
 }

@@ -13,52 +13,49 @@ module fakeram7_128x64 (
   reg [63:0] stuck_value;
 
   // FAULT INJECTION
-  // The plusarg names the macro by its path (u_engine2.u_rule_bank1.). Each of
-  // its parts must end a part of this instance's path, in order, because a
-  // flattened netlist renames the hierarchy (u_engine2.u_u_rule_bank1.u_macro).
-  function automatic bit ends_with(input string text, input string part);
-    if (part.len() > text.len()) begin
-      return 1'b0;
+  // The plusarg names the macro by its path (u_engine2.u_rule_bank1.). Its
+  // parts must appear in this instance's path in order, because a flattened
+  // netlist renames the hierarchy (u_engine2.u_u_rule_bank1.u_macro).
+  function automatic int find_from(input string text, input string part, input int start);
+    for (int i = start; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
     end
-    return text.substr(text.len() - part.len(), text.len() - 1) == part;
+    return -1;
   endfunction
 
   function automatic bit path_matches(input string path, input string name);
-    string parts[$];
-    string names[$];
-    string piece;
-    int next;
-    piece = "";
+    string plain;
+    string part;
+    int position;
+    int found;
+    plain = "";
     for (int i = 0; i < path.len(); i++) begin
-      if (path[i] == ".") begin
-        parts.push_back(piece);
-        piece = "";
-      end else if (path[i] != "\\" && path[i] != " ") begin
-        piece = {piece, path.substr(i, i)};
+      if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, path.substr(i, i)};
       end
     end
-    parts.push_back(piece);
-    piece = "";
-    for (int i = 0; i < name.len(); i++) begin
-      if (name[i] == ".") begin
-        if (piece.len() > 0) names.push_back(piece);
-        piece = "";
+    plain = {plain, "."};
+    position = 0;
+    found = 0;
+    part = "";
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == ".") begin
+        if (part.len() > 0) begin
+          position = find_from(plain, {part, "."}, position);
+          if (position < 0) begin
+            return 1'b0;
+          end
+          position = position + part.len() + 1;
+          found++;
+        end
+        part = "";
       end else begin
-        piece = {piece, name.substr(i, i)};
+        part = {part, name.substr(i, i)};
       end
     end
-    if (piece.len() > 0) names.push_back(piece);
-    next = 0;
-    foreach (names[n]) begin
-      while (next < parts.size() && !ends_with(parts[next], names[n])) begin
-        next++;
-      end
-      if (next == parts.size()) begin
-        return 1'b0;
-      end
-      next++;
-    end
-    return names.size() > 0;
+    return found > 0;
   endfunction
 
   initial begin : fault_setup

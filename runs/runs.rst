@@ -118,3 +118,23 @@ scratch session.
      - 0
      - pass
      - 224.424 x 367.47
+   * - `final-signoff <final_signoff.rst>`_ (engine)
+     - efd2b33, 8538d74
+     - cls_engine
+     - sign-off
+     - +8.5
+     - 0
+     - -5.6
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `final-signoff <final_signoff.rst>`_ (top)
+     - 8538d74
+     - coati_cls
+     - sign-off
+     - +4.6
+     - 0
+     - -5.4
+     - 0
+     - pass
+     - 224.424 x 367.47

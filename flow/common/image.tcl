@@ -19,7 +19,7 @@ if {$picture eq "placement"} {
   foreach {width name} {1400 routed.png 480 routed_small.png} {
     save_image -width $width \
       -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-      -display_option {Instances/Physical/Fill cell false} \
+      -display_option {{Instances/Physical/Fill cell} false} \
       $build_dir/$name
   }
 }

@@ -10,7 +10,7 @@ carries the keys, owns the shared action table, the table update path with atomi
 root swaps, AXI4-Lite, MBIST and an IEEE 1149.1 TAP. The kit is ASAP7; timing is
 signed off at SS (0.63 V, 100 C).
 
-![Placement of coati_cls](runs/coati_cls_placement_small.png)
+![Routed coati_cls](runs/coati_cls_routed_small.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the design review is in
@@ -19,24 +19,46 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is complete at full size and passes its testbench; both levels are placed
-on their designed floorplans and meet setup at SS with ideal clocks. There is no
-clock tree, routing, GDS or full sign-off run yet, so **nothing is signed off**.
+The RTL is frozen at commit 64b94a5 (see below). Both levels are taken through
+scan stitching, clock trees, routing, an ECO stage and GDS, and `signoff run`
+has been run whole on each. **Neither level is signed off**: every miss of the
+last runs is listed in `signoff/pending` with its figure and cause, and the
+runs are recorded under `runs/`.
 
-| target | specification | measured | commit and run |
+| target | specification | measured | run |
 |---|---|---|---|
-| classification rate | at most 8 cycles per key per engine | 5.00 cycles per key (FIGURE cycles_per_key) | 64b94a5, testbench run test=workload |
-| latency without contention | at most 62 cycles | 42 cycles (FIGURE latency_cycles) | 64b94a5, testbench run test=latency |
-| cells, engine | about 22,000 | 20,927 at first synthesis (`NUM_CONTEXTS = 8`) | 809e653, runs/engine_trial_2.rst |
-| cells, top alone | about 13,000 | 13,317 at first synthesis | 64b94a5, runs/top_trial_2.rst |
-| cells, whole design | about 101,000 | 97,025 at synthesis (4 x 20,927 + 13,317) | as above |
-| setup at SS, engine (placed, ideal clock) | WNS no worse than -55 ps at this stage | +18.0 ps, TNS 0 | 809e653, runs/engine_trial_2.rst |
-| setup at SS, top (placed, ideal clock) | WNS no worse than -55 ps at this stage | +128.7 ps, TNS 0 | 64b94a5, runs/top_trial_2.rst |
-| hold at SS and FF | not negative | +10.0 ps engine, +10.1 ps top, ideal clocks | as above |
-| utilization in the engines | 54% | 47.6% at placement, before the tree and hold buffers | 809e653, runs/engine_trial_2.rst |
-| channels between engines | at most 12 um | 11.90 um | 64b94a5, `make coati_cls-check` |
-| SLVT share | at most 25% | not measured on the current runs | open |
-| skew, IR drop, idle power, scan chains, MBIST on the final netlist | see the specification | not measured: no clock tree, grid analysis or stitched chains yet | open |
+| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | final-signoff, bench |
+| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | final-signoff, bench |
+| clock | 900 MHz (1.111 ns) at SS | setup +8.5 ps engine, +4.6 ps top, every mode | final-signoff |
+| hold at SS and FF | not negative | **-5.6 ps engine, -5.4 ps top at FF** (pending) | final-signoff |
+| cells as placed | about 101,000 | 104,197 (4 x 21,211 + 19,353); 20,927 and 13,308 at synthesis | final-signoff |
+| engine utilization | 54% of the core less banks and halos | **56.6%** (2,850 of 5,038 um²; growth 1.11, not the 1.06 the outline assumed) | final-signoff |
+| channels between engines | at most 12 um | 11.904 um | floorplan of 8538d74 |
+| skew within an engine | at most 80 ps | 36.5 ps (sign-off), 39.9 ps (flat) | final-signoff |
+| skew across the hierarchy | at most 100 ps | **107.1 ps at SS**, 94.2 ps at FF (flat timing) | final-signoff |
+| SLVT share | at most 25% | 15.3% engine, 3.6% top (route stage, before fill) | final-signoff, flow reports |
+| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | 0.154% engine, 1.41% top | final-signoff |
+| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift check passes | final-signoff |
+| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | final-signoff, gatesim |
+| coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | 2ff1839, CI |
+| mutants | 26 of 30, 14 of 20 in control | top 26 / 16, engine 29 / 17 | 2ff1839, CI |
+| DRC, LVS, routing | clean | clean on both levels | final-signoff |
+| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | not measured on the final databases (scripts/targets.py) | open |
+
+Figures marked in bold miss their target. Timing through the SRAMs rests on
+their typical-only views with a 10% derate, so it is an estimate.
+
+## RTL freeze
+
+The RTL was frozen at commit 64b94a5, the last commit that changed `rtl/`. The
+testbench, models, constraints and flow have changed since, the RTL has not. From
+here on an RTL change needs a reason from a report, a review finding or a failing
+test. With the RTL frozen, the engine outline follows from 54% utilization of
+its free area (88.512 x 176.64 um) and the die from the engines
+(224.424 x 367.47 um, 82,469 um²); the die area stands as a goal
+(`die_area_um2`) in `signoff/coati_cls.toml`, and the engine's in
+`signoff/cls_engine.toml`, beside the locked limits, which the project cannot
+edit.
 
 ## Layout
 
@@ -45,12 +67,12 @@ rtl/common   wrappers for the SRAMs, clock gates and synchronizers
 rtl/engine   cls_engine and its units
 rtl/top      coati_cls and its units
 models       simulation models of the three SRAM macro types
-tb           self-checking top-level testbench (eleven runs)
+tb           self-checking top-level testbench (twelve runs)
 model        Python reference model, table builder and case generator
 tests        model tests (tests/model) and generated test cases (tests/cases)
 constraints  SDC by level and mode (ps and fF)
-flow         ORFS synthesis settings and the openroad stages per level
-scripts      own checks and reports
+flow         ORFS synthesis settings and the openroad stages per level, the top's clock tree
+scripts      own checks (scan shift, flat timing, reset X, targets), make signoff, hand-off
 signoff      sign-off configurations; *.limits.toml are the locked limits
 designs      design descriptions that sign-off reads
 runs         runs table, run records, layout pictures
@@ -72,28 +94,36 @@ The test command is `make ci`, which `.ci/run` calls. It runs, and counts:
 
 - `model-test`: the reference model's tests, which also rebuild every case under
   `tests/cases` and compare it with the committed files;
-- `bench-engine`, `bench-top`: `signoff run --only lock,design,bench,mutants` on each level
-  (mutant survivors are listed in `signoff/pending` until the bench catches enough of them);
+- `bench-engine`, `bench-top`: `signoff run --only lock,design,bench,coverage,mutants`
+  on each level;
 - `flow-ci`: the engine through synthesis, floorplan, power grid and global
   placement, then `flow/common/ci_checks.tcl` (fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply pin)
   and `scripts/check_floorplan.tcl` (utilization, keep-outs, pin sides, macro
   orientation, routing layers, scan flops);
-- `early-engine`, `early-top`: `signoff run --early` on the placed engine and the
-  synthesized top.
+- `early-engine`, `early-top`: `signoff run --early` on the placed engine and on
+  the top's stitched database, with engine views taken from the repaired engine.
 
 Flow stages per level are `make LEVEL-synth`, `-floorplan`, `-pdn`, `-place`,
-`-repair` (LEVEL is `cls_engine` or `coati_cls`), each saving a database under
-`build/LEVEL/` and rerun only when its inputs' content changes. `make
-cls_engine-abstract` writes the engine's LEF and Liberty views for the top, one
-corner per session. `build/` may be a link to a cache folder.
+`-repair`, `-scan`, `-cts`, `-route`, `-eco` and `-final` (LEVEL is `cls_engine`
+or `coati_cls`), each saving a database under `build/LEVEL/` and rerun only when
+its inputs' content changes. `-final` writes `8_final.odb`, DEF, netlist, SPEF
+and the GDS. `make cls_engine-abstract` writes the engine's LEF and its Liberty
+views, one corner per session. `make coati_cls-bumps` regenerates the top's power
+sources (`signoff/coati_cls_power.toml`) from its grid. `build/` may be a link to
+a cache folder.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs
+`signoff run` on the engine and then on the top, the idle and MBIST power runs,
+the scan shift check (`scripts/scan_shift/run.sh`), flat timing across the
+hierarchy (`scripts/flat_timing.sh`), the four-state reset check
+(`scripts/reset_x.sh`) and the targets that the command does not measure
+(`scripts/targets.py`), and ends with a summary; it takes hours and runs outside
+CI. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both
+levels under `build/handoff/`.
 
 ## Open items
 
-- Clock tree, routing, GDS, hand-off views and the full `signoff run` of both levels.
-- Scan chain stitching (flops are swapped to scan flops at placement; chains are
-  not stitched), the scan shift simulation and MBIST on the final netlist.
-- Coverage in CI and RTL freeze.
-- The locked planned sizes (`cells = 44000` for the engine and `26000` for the top)
-  are twice the specification's estimates of 22,000 and 13,000 cells; this is
-  listed in `signoff/pending`.
+Every miss of the last sign-off runs stands in `signoff/pending` with its figure
+and cause. The project's own checks that did not pass are listed there too,
+under keys without a colon.

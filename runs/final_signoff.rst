@@ -76,5 +76,13 @@ The project's checks:
   carry parasitics on one side only, which OpenSTA does not join across a block
   pin, so flat figures near the engine pins are estimates.
 
+- ``scripts/targets.py``: FAIL on two of eleven. Engine utilization 56.6%
+  (2,850 of 5,038 um\ :sup:`2`) against 54%; skew across the hierarchy as above.
+  Met: channels 11.90 um, SLVT 13.1% of 104,197 cells, skew within an engine
+  39.9 ps, idle cell power 10.5% of full load (1.91 of 18.20 mW), IR at 1.25
+  times peak 0.19% (engine) and 1.80% (top), 2.00% together. MBIST power is
+  102% of functional (145.2 against 141.9 mW). No mode sets a clock-path
+  transition limit, so clock-pin slew is reported only (worst 193 ps at SS).
+
 Not run on these databases: the hand-off views (``make handoff``) and a rebuild by
 ``make signoff`` from a clean checkout.

@@ -43,7 +43,7 @@ runs are recorded under `runs/`.
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | 2ff1839, CI |
 | mutants | 26 of 30, 14 of 20 in control | top 26 / 16, engine 29 / 17 | 2ff1839, CI |
 | DRC, LVS, routing | clean | clean on both levels | final-signoff |
-| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | not measured on the final databases (scripts/targets.py) | open |
+| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.5% (1.91 of 18.20 mW); MBIST 145.2 mW against 141.9 mW functional (102%) | final-signoff, targets |
 
 Figures marked in bold miss their target. Timing through the SRAMs rests on
 their typical-only views with a 10% derate, so it is an estimate.

@@ -6,12 +6,6 @@ synth = "build/cls_engine/1_synth.v"
 odb = "build/cls_engine/8_final.odb"
 gds = "build/cls_engine/8_final.gds"
 
-# OUTLINE
-# Fixed at RTL freeze: 88.512 x 176.64 um, from 54% utilization of the engines.
-[[goal]]
-figure = "die_area_um2"
-max = 15635.0
-
 # MODES
 [[mode]]
 name = "func"

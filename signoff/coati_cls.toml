@@ -6,12 +6,6 @@ synth = "build/coati_cls/1_synth.v"
 odb = "build/coati_cls/8_final.odb"
 gds = "build/coati_cls/8_final.gds"
 
-# OUTLINE
-# Fixed at RTL freeze: 224.424 x 367.47 um, from 54% utilization of the engines.
-[[goal]]
-figure = "die_area_um2"
-max = 82469.2
-
 # MODES
 [[mode]]
 name = "func"

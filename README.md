@@ -54,11 +54,16 @@ The RTL was frozen at commit 64b94a5, the last commit that changed `rtl/`. The
 testbench, models, constraints and flow have changed since, the RTL has not. From
 here on an RTL change needs a reason from a report, a review finding or a failing
 test. With the RTL frozen, the engine outline follows from 54% utilization of
-its free area (88.512 x 176.64 um) and the die from the engines
-(224.424 x 367.47 um, 82,469 um²); the die area stands as a goal
-(`die_area_um2`) in `signoff/coati_cls.toml`, and the engine's in
-`signoff/cls_engine.toml`, beside the locked limits, which the project cannot
-edit.
+its free area and the die from the engines. The locked limits carry both as
+`die_area_um2` goals: the engine at most 15,880 um² and the top at most
+83,750 um².
+
+The locked `cells` limits (44,000 per engine, 26,000 for the top) are ceilings
+at twice the specification's estimates, so that synthesis settings alone cannot
+fail the size check. The planned size is the specification's: about 22,000 cells
+per engine and 13,000 for the top, about 101,000 in all as placed. The engine
+synthesizes to 20,927 cells and the top to 13,308; as placed in final-signoff
+they are 21,211 and 19,353 (104,197 in all).
 
 ## Layout
 

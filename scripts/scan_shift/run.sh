@@ -19,6 +19,7 @@ build=${SCAN_BUILD:-$root/build}
 work=${SCAN_WORK:-$build/$level/scan_shift}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 chains=${SCAN_CHAINS_FILE:-$build/$level/scan_chains.txt}
+description=${SCAN_DESCRIPTION:-$root/scripts/scan_chains/$level.chains}
 start=$(date +%s)
 
 fail() {
@@ -29,6 +30,7 @@ fail() {
 mkdir -p "$work"
 rm -f "$work"/response.hex "$work"/*.log
 [ -f "$chains" ] || fail "no chain list $chains"
+[ -f "$description" ] || fail "no chain description $description"
 
 # NETLISTS
 # The final netlists by default, or netlists written from each level's
@@ -106,6 +108,14 @@ verdict=PASS
 python3 "$here/trace.py" "$level" "$chains" "$work/cells.v" "${netlists[@]}" > "$work/trace.log" 2>&1 \
   || verdict=FAIL
 grep -v "lockup latches at this level" "$work/trace.log" || true
+
+# DESCRIPTION
+# The committed chain description, or the one SCAN_DESCRIPTION names, must list
+# every element of the traced chains in order with its clock and polarity, so a
+# stale description fails here.
+python3 "$root/scripts/scan_chains/describe.py" "$level" "${netlists[@]}" --platform "$platform" \
+  --check "$description" > "$work/description.log" 2>&1 || verdict=FAIL
+grep -v ": as described" "$work/description.log" || true
 
 # SIMULATION
 cycles=$(python3 "$here/chains.py" stimulus "$chains" "$work/stimulus.hex") || fail "no stimulus"

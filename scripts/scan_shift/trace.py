@@ -138,20 +138,43 @@ def connect(module, cell_outputs, block_outputs):
                 module.loads.setdefault(net, []).append((instance, pin))
 
 
-def clock_branch(module, net):
-    """The clock gate output or port above a clock pin, through the tree's buffers."""
+def load(netlists, cell_outputs):
+    """Every module of the netlists, with the driver and loads of each net."""
+    modules = {}
+    for path in netlists:
+        modules.update(read_netlist(path))
+    split_pins(modules)
+    block_outputs = {
+        name: {port for port, direction in module.directions.items() if direction == "output"}
+        for name, module in modules.items()
+    }
+    for module in modules.values():
+        connect(module, cell_outputs, block_outputs)
+    return modules
+
+
+def clock_source(module, net):
+    """The clock gate output or port above a clock pin, through the tree's
+    buffers and inverters, and whether the tree inverts the clock on the way."""
+    inverted = False
     for _ in range(1000):
         if module.directions.get(net) == "input":
-            return net
+            return net, inverted
         if net not in module.drivers:
-            return f"undriven net {net}"
+            return f"undriven net {net}", inverted
         instance, pin = module.drivers[net]
         cell, pins = module.instances[instance]
+        if INVERTER.match(cell):
+            inverted = not inverted
         if PASS_THROUGH.match(cell) or INVERTER.match(cell) or cell == "assign":
             net = pins["A"]
         else:
-            return f"{instance}/{pin}"
-    return "a loop"
+            return f"{instance}/{pin}", inverted
+    return "a loop", inverted
+
+
+def clock_branch(module, net):
+    return clock_source(module, net)[0]
 
 
 def trace(module, output, start, blocks):
@@ -233,19 +256,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        cell_outputs = read_cell_outputs(args.cells)
-        modules = {}
-        for path in args.netlists:
-            modules.update(read_netlist(path))
-        split_pins(modules)
+        modules = load(args.netlists, read_cell_outputs(args.cells))
         if args.level not in modules:
             raise TraceError(f"no module {args.level} in {' '.join(args.netlists)}")
-        block_outputs = {
-            name: {port for port, direction in module.directions.items() if direction == "output"}
-            for name, module in modules.items()
-        }
-        for module in modules.values():
-            connect(module, cell_outputs, block_outputs)
         expected = read_expected(args.chains)
     except (OSError, TraceError) as error:
         print(f"trace FAIL {args.level}: {error}")

@@ -1,0 +1,500 @@
+=====================
+Coati-CLS test notes
+=====================
+
+Coati-CLS is tested in two ways. Its standard-cell logic is full scan: 32 chains
+run from ``scan_in[31:0]`` on the south edge to ``scan_out[31:0]`` on the north
+edge, shifted at 100 MHz and captured at speed (900 MHz, launch on capture). Its
+37 SRAM macros are tested by a March C- controller in the top, which the chip
+starts and reads from the IEEE 1149.1 TAP or over AXI4-Lite. These notes give
+the pin settings, the clocking and the register sequences that the test
+program needs. Every sequence below, except the at-speed capture, is one that
+a run of ours performs on the final netlist, and the run is named with it
+(section Runs).
+
+Port formats and the register map are given in the interface document
+("Coati-CLS interface", sections Top ports, Register map and TAP). The design
+of the scan and MBIST logic is in the specification ("Coati-CLS
+specification", sections MBIST, Scan and Clocks and modes).
+
+Test pins
+=========
+
+=============  ===  =====  ==========================================================
+port           dir  width  use in test
+=============  ===  =====  ==========================================================
+clk            in   1      shift clock (10 ns), capture and MBIST clock (1.111 ns)
+test_mode      in   1      1 in shift and capture, static
+scan_en        in   1      1 in shift, 0 in capture, also the test enable of every
+                           clock gate
+scan_in        in   32     chain inputs, south edge
+scan_out       out  32     chain outputs, north edge
+rst_n          in   1      core reset, taken straight from the pin when test_mode = 1
+axi_aresetn    in   1      AXI4-Lite reset, taken straight from the pin when
+                           test_mode = 1
+axi_aclk       out  1      clk divided by two, the AXI4-Lite master's clock
+                           (forwards clk itself in shift)
+axi_* inputs   in   65     AXI4-Lite slave, one of the two BIST masters
+axi_* outputs  out  41
+tck            in   1      TAP clock, 20 ns, asynchronous to clk
+tms, tdi       in   1      TAP inputs, sampled on the rising edge of tck
+tdo            out  1      TAP output, launched on the falling edge of tck
+trst_n         in   1      TAP reset, asynchronous
+=============  ===  =====  ==========================================================
+
+Modes
+=====
+
+The block has five timing modes (func, shift, capture, mbist and tap), each
+with its own constraints ("Timing constraints", section Files by mode). MBIST
+runs with the functional pin settings, so for the tester there are three.
+
+=============  ===================  ===============================  ==================
+pin            shift                capture                          MBIST
+=============  ===================  ===============================  ==================
+test_mode      1                    1                                0
+scan_en        1                    0                                0
+clk            10 ns, 50% duty      two pulses 1.111 ns apart        1.111 ns, running
+rst_n          1                    1, steady around the pulses      1
+axi_aresetn    1                    1, steady around the pulses      1
+trst_n         0                    0                                1
+tck            0                    0                                20 ns
+axi_aclk       clk                  one of the two pulses            clk / 2 (25% duty)
+functional     not used             part of the pattern              idle, ingress
+inputs                                                               closed
+=============  ===================  ===============================  ==================
+
+No run simulates the capture column (section Open points), and there we keep
+the TAP pins as in shift. test_mode and scan_en have no timing budget, since
+every mode holds them by case analysis. A change of scan_en between shift and
+capture must therefore settle through its buffer tree while clk is stopped.
+
+Scan
+====
+
+Chains
+------
+
+Chain c (c = 0 to 31) runs from scan_in[c] through a segment of 71 or 72 top
+flops and then through chain (c mod 8) of engine ``u_engine``\ (c div 8) to
+scan_out[c]. Chains 0 to 10, 16, 17, 24 and 25 hold 392 flops, the others 391.
+The engine's own 8 chains hold 321 flops (chains 0 and 1) or 320.
+
+The chain description is delivered with the block and is the reference for
+pattern generation. For each chain it lists the scan ports, the length, and
+every flop and lockup latch in shift order by instance path, with its clock
+branch, its active edge and the polarity of the bit it holds. Its header
+explains the format.
+
+- ``scripts/scan_chains/coati_cls.chains``: the 32 chains of the block, engine
+  elements under ``u_engine0/`` to ``u_engine3/``
+- ``scripts/scan_chains/cls_engine.chains``: the 8 chains of the engine alone
+
+Both are written from the final netlists by ``make scan-chains``. The scan
+shift check compares them with the netlists (section Runs).
+
+Flops by clock branch, from the description:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 12 12
+
+   * - clock branch
+     - flops on it
+     - flops
+     - lockups
+   * - ``clk``, ungated
+     - key input registers, register file, TAP bridge, reset, clock and wake
+       logic
+     - 611
+     - 9
+   * - ``u_clock_unit.u_ingress_gate.u_icg/GCLK``
+     - key spine stages
+     - 678
+     - 11
+   * - ``u_clock_unit.u_action_gate.u_icg/GCLK``
+     - match spine, action table, result egress
+     - 492
+     - 7
+   * - ``u_clock_unit.u_update_gate.u_icg/GCLK``
+     - update sequencer
+     - 335
+     - 5
+   * - ``u_clock_unit.u_axi_gate.u_icg/GCLK``
+     - AXI4-Lite slave (clk_axi)
+     - 104
+     - 3
+   * - ``u_clock_unit.u_bist_gate.u_icg/GCLK``
+     - MBIST controller and command bus
+     - 59
+     - 2
+   * - ``u_clock_unit.g_engine[i].u_gate.u_icg/GCLK``
+     - engine i
+     - 2,562 each
+     - 0
+   * - total
+     -
+     - 12,527
+     - 37
+
+A latch is counted on the branch of the flop that launches into it. Every flop
+is clocked on the rising edge, and no clock tree inverts.
+
+The chains leave out the reset synchronizers, the two-flop synchronizers of the
+``tck`` crossing, the TAP with its TDO register, the clock-gate latches and the
+SRAM macros. MBIST covers the macros. A stuck-at fault on the ``tck`` crossing
+stops the BIST handshake, and the TAP procedure below detects it by its time-out
+("Coati-CLS specification", section Scan).
+
+Polarity
+--------
+
+ASAP7's scan flop (SDFH) has only a QN output, so each flop inverts, and the
+paths between flops hold buffers only. The bit held by the flop at position p
+(counted from 1 at scan_in) is the bit applied at scan_in inverted p - 1 times,
+and scan_out is scan_in inverted once per flop. Chains of 392 flops therefore
+come out true and chains of 391 inverted. The description gives the polarity
+of every element, so a pattern tool need not count.
+
+Shift
+-----
+
+We shift at 100 MHz with test_mode = 1 and scan_en = 1.
+
+- All nine clock gates are held open by scan_en, including the divider's, so
+  the AXI4-Lite slave's flops shift on clk and clk_axi is not defined.
+- A load or unload takes 392 cycles (3.92 us). Chains of 391 flops take one pad
+  bit, which is applied on the first cycle of the load.
+- scan_in may change from a rising edge of clk to 5 ns after it, and scan_out is
+  valid from 5 ns after a rising edge until the next one. Each side of a scan
+  port has half the shift period ("Timing constraints", section Port budgets).
+- After a capture, the last flop of each chain is visible at scan_out before
+  the first shift edge, and the flop at position p after L - p edges.
+
+The scan shift check drives the final netlists in this mode. It applies
+scan_in with clk low, reads scan_out 4 ns after each rising edge, and finds each
+chain's length and polarity from 1,040 cycles of random data. Its simulation has
+no delays, so the timing of the mode rests on the sign-off of the shift mode.
+
+Capture
+-------
+
+Capture is launch on capture. After the last shift edge we stop clk low, set
+scan_en = 0, and give two clk pulses 1.111 ns apart. The first pulse launches
+the transitions from the loaded state and the second captures them. scan_en
+then returns to 1 and the unload shifts out while the next pattern shifts in.
+
+- The clock gates follow their functional enables. Each enable is made from
+  flops of the free-running top, and no pin reaches one ("Coati-CLS
+  specification", section Clock gates), so the loaded pattern sets which
+  branches receive each pulse. A gate passes a pulse when its enable is 1 in
+  the low phase before it.
+- The divider runs, so clk_axi passes one of the two pulses. Its enable is the
+  flop ``u_clock_unit.axi_edge`` (chain 23, position 57), which toggles on every
+  clk edge. clk_axi pulses at the launch when it holds 1, and at the capture
+  when it holds 0. The slave's 104 flops therefore capture once per pattern.
+- The scan outputs are not timed at speed, since they are read only in shift.
+
+The capture mode was timed at final-signoff with the other modes. Setup is met
+at SS (+4.6 ps top, +8.5 ps engine). Hold misses at FF by 5.4 ps (top, into the
+staging buffer's write data) and 5.6 ps (engine, on the BIST inputs), the same
+paths as in func, and these stand as open misses of that run. No run of ours
+simulates a capture.
+
+Lockup latches
+--------------
+
+A lockup latch is a low-transparent latch on the clock net of the flop that
+launches into it. It passes that flop's output while the clock is low and holds
+it through the high phase, so the next flop still takes the old bit when its
+branch is clocked later. The latches sit on the scan path only and add no shift
+cycle.
+
+- The top has 37 (``scan_lockup_<chain>_<n>``): one in front of each engine
+  chain, and five more where a top segment changes clock branch (chains 11, 13,
+  21, 23 and 25, which have two each).
+- The engine has none, because all its flops hang on its single branch.
+- They were stitched as ``DLLx1_ASAP7_75t_R``. Repair sized them, so the final
+  netlist holds 15 DLLx1, 17 DLLx2 and 5 DLLx3.
+
+Resets and clock gates under test
+---------------------------------
+
+- With test_mode = 1 the reset synchronizers pass ``rst_n`` and ``axi_aresetn``
+  straight from the pins. Chain flops take these resets synchronously through
+  their data input, so a pattern that holds a reset pin at 0 resets the flops
+  behind it at each pulse, and in shift the resets have no effect on the
+  chains.
+- The engines take their reset from the two flops of
+  ``u_reset_unit.engine_pipe``, which are in the chains. An engine's reset in a
+  capture is therefore whatever the pattern loads there.
+- ``u_reset_unit.reset_open`` opens every gate after a core reset. It is a chain
+  flop too, and rst_n reaches no gate enable.
+- ``trst_n`` resets the TAP asynchronously. The shift run holds trst_n and
+  tck at 0, which keeps the TAP in Test-Logic-Reset.
+
+MBIST
+=====
+
+The controller runs March C- on all 37 macros in two groups, one after the
+other:
+
+  up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+That is 10 operations per address, each in one clk cycle, with the data
+background all zeros or all ones across the word. Each collar compares its
+read data one cycle after the read and keeps a sticky fail bit.
+
+=====  =================================================  ==========  ======  ==========
+group  macros                                             words x     cycles  at 900 MHz
+                                                          bits
+=====  =================================================  ==========  ======  ==========
+1      node banks ``u_engine<i>.u_node_bank<b>`` (16)     256 x 64    2,560   2.84 us
+       action banks ``u_action_table.g_bank[b].u_bank``   256 x 64
+       (4)
+2      rule banks ``u_engine<i>.u_rule_bank<k>`` (16)     256 x 128   2,560   2.84 us
+       staging buffer ``u_update_sequencer.u_staging``    128 x 64
+=====  =================================================  ==========  ======  ==========
+
+The staging buffer has 128 rows, so it is idle at addresses 128 to 255 and
+active for 1,280 cycles of group 2.
+
+We split the macros into these groups to keep MBIST below the load on which
+the power grid and its IR budget rest. All 37 macros at once would draw about
+30% more than full-rate classification, and each group stays below it (64% and
+82% in the estimate of "Coati-CLS specification", section MBIST against
+functional power). In final-signoff the MBIST run (the bist_axi workload) drew
+145.2 mW against 141.9 mW on the functional workload, 102% of it. The static IR
+check at 1.25 times peak takes the heavier of the two runs and gave 2.00%
+across both levels against the 3% limit.
+
+.. table:: One run, from acceptance of the start (cycles of clk at 1.111 ns)
+
+   ==========================================  ======
+   phase                                       cycles
+   ==========================================  ======
+   clear the fail bits                         1
+   collars switch to BIST                      4
+   group 1                                     2,560
+   group 2                                     2,560
+   last compares behind the bus registers      16
+   collars switch back                         4
+   set done                                    1
+   total (5.72 us)                             5,146
+   ==========================================  ======
+
+The testbench allows 12,000 cycles for a run and fails it beyond that, which is
+also how a run that never completes (a stuck handshake) shows.
+
+TAP
+---
+
+The instruction register is 4 bits wide, resets to IDCODE and captures 4'b0001.
+Data registers shift LSB first. tdo is 0 outside Shift-IR and Shift-DR.
+
+===========  =======  ======  ==================  ========================================
+instruction  code     length  captures            use
+===========  =======  ======  ==================  ========================================
+IDCODE       4'b0001  32      32'h1C1A_5001       selected after trst_n and a TMS reset
+BYPASS       4'b1111  1       0
+BIST_CTRL    4'b1000  1       0                   Update-DR with 1 requests a start
+BIST_STATUS  4'b1001  48      the BIST status     below
+other codes           1       0                   act as BYPASS
+===========  =======  ======  ==================  ========================================
+
+=======  ==============  =======================
+bits     IDCODE field    value
+=======  ==============  =======================
+[31:28]  version         4'h1
+[27:12]  part number     16'hC1A5
+[11:1]   manufacturer    11'h000
+[0]      fixed           1
+=======  ==============  =======================
+
+=========  ====================  ===========================================
+bits       BIST_STATUS field     meaning
+=========  ====================  ===========================================
+[36:0]     fail bits             one per macro, below
+[39:37]    zero
+[40]       busy                  a run is in progress
+[41]       done                  the last run has completed
+[42]       refused               the last start was refused (sticky)
+[43]       owner                 owner of the last accepted start, 1 TAP
+[47:44]    zero
+=========  ====================  ===========================================
+
+A start request and the status cross between tck and clk through held
+request and acknowledge pairs. The status captured in BIST_STATUS therefore
+lags the core by a few tck cycles, and an Update-DR with 1 while a request is
+still in flight is dropped.
+
+AXI4-Lite registers
+-------------------
+
+=======  ============  ======  ============================================================
+address  name          access  fields used in test
+=======  ============  ======  ============================================================
+0x004    CTRL          RW      [0] ingress_open, 0 after rst_n
+0x008    STATUS        RO      [3] root_valid, [8] bist_busy, [9] bist_done,
+                               [10] bist_fail_any, [11] bist_refused, [12] bist_owner
+                               (1 TAP), [23:16] stage_count
+0x018    BIST_CTRL     WO      [0] start, OKAY when accepted, SLVERR when refused
+0x01C    BIST_FAIL_LO  RO      fail bits [31:0]
+0x020    BIST_FAIL_HI  RO      fail bits [36:32] in [4:0]
+=======  ============  ======  ============================================================
+
+A BIST_CTRL write with [0] = 0 returns OKAY and does nothing.
+
+Fail bits
+---------
+
+=======  ===================================================
+bits     macro
+=======  ===================================================
+[3:0]    ``u_engine0.u_node_bank0`` to ``u_node_bank3``
+[7:4]    ``u_engine0.u_rule_bank0`` to ``u_rule_bank3``
+[15:8]   ``u_engine1``, same order
+[23:16]  ``u_engine2``, same order
+[31:24]  ``u_engine3``, same order
+[35:32]  ``u_action_table.g_bank[0]`` to ``[3]``
+[36]     ``u_update_sequencer.u_staging``
+=======  ===================================================
+
+All zero is a pass. A set bit names the failing macro, and the bits stay until
+the next accepted start or rst_n. Both masters read the same bits.
+
+Before and after a run
+----------------------
+
+A start is accepted only when all of the following hold, and is refused
+otherwise:
+
+- key ingress is closed (CTRL.ingress_open = 0) and key_ready has followed it
+  to 0
+- every engine, the ingress stages and the action pipeline are empty
+- no commit is in progress
+- no BIST run is in progress
+
+After rst_n, CTRL.ingress_open is 0 and the engines are empty, so a start
+needs no preparation (the bist_fault runs start this way). A refused start
+sets the sticky refused bit, which the next accepted start clears. When starts from both masters reach the controller in
+the same clk cycle, the TAP's is taken.
+
+While a run is in progress, the other master's start is refused, and staging
+writes, COMMIT and a CTRL write that sets ingress_open return SLVERR. The
+engine clock gates and the action, update and BIST gates are held open.
+
+MBIST overwrites every table. At completion done is 1 and busy 0, every
+engine's root is invalid (STATUS.root_valid = 0), and the staging buffer is
+marked empty (stage_count = 0), so a batch staged before the run is lost and
+COMMIT returns SLVERR until software stages again. Every key returns a miss
+until a commit loads a whole tree, and only then is ingress opened again.
+
+BIST over AXI4-Lite
+-------------------
+
+This is the sequence of the bist_axi run, and the bist_fault runs use steps 2
+to 4 on a freshly reset block.
+
+1. Write CTRL = 0 and wait until every key taken has returned its result.
+2. Write BIST_CTRL = 1. OKAY means the run has started. SLVERR means it was
+   refused, and STATUS.bist_refused is 1.
+3. Read STATUS until bist_busy = 0. bist_done must then be 1 and bist_owner 0.
+4. Read BIST_FAIL_LO and BIST_FAIL_HI, or STATUS.bist_fail_any. All zero is a
+   pass.
+5. Commit a whole table, then write CTRL = 1.
+
+BIST from the TAP
+-----------------
+
+This is the sequence of the bist_tap run. Step 1 needs AXI4-Lite, since only
+CTRL closes ingress, unless the block has just left rst_n.
+
+1. Close key ingress (CTRL = 0) and wait until every key has returned.
+2. Load BIST_CTRL (4'b1000), shift in 1 and pass Update-DR.
+3. Wait 6 tck cycles, then load BIST_STATUS (4'b1001) and shift out 48 bits.
+   Repeat while busy (bit 40) is 1.
+4. Check done (bit 41) = 1, owner (bit 43) = 1 and refused (bit 42) = 0. Bits
+   [36:0] are the fail bits, and all zero is a pass.
+5. Load the tables again by a commit before keys are let in.
+
+If refused is 1 after step 3, the start was not taken and the fail bits are
+those of an earlier run.
+
+Runs
+====
+
+The sequences above are those of the following runs, each on the final
+netlist. The testbench runs are selected by plusargs and were run in the gate
+simulation of final-signoff, each from four starting states (random seeds 1 to
+3 and all ones).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 40 10
+
+   * - procedure
+     - run
+     - what it checks
+     - result
+   * - scan shift, 32 chains
+     - ``scripts/scan_shift/run.sh coati_cls`` on the final netlists of both
+       levels
+     - traces every chain and its lockup latches, compares them with
+       ``coati_cls.chains``, measures length and polarity by simulation
+     - PASS, 391 to 392 flops, 37 lockup latches
+   * - scan shift, engine
+     - ``scripts/scan_shift/run.sh cls_engine``
+     - the same for the engine's 8 chains and ``cls_engine.chains``
+     - PASS, 320 to 321 flops
+   * - TAP instructions
+     - ``+test=tap``
+     - IDCODE after trst_n and after a TMS reset, IR capture, BYPASS, five
+       unused codes acting as BYPASS, split shifts, BIST_STATUS after reset,
+       the status lag, the tdo edge
+     - pass
+   * - BIST from the TAP
+     - ``+test=bist_tap``
+     - refusal with ingress open and during a commit, an accepted run read
+       through the TAP and AXI4-Lite, roots invalid afterwards
+     - pass
+   * - BIST over AXI4-Lite
+     - ``+test=bist_axi``
+     - refusals, everything refused during a run, a staged batch lost, starts
+       from both masters at nine offsets of -30 to +30 clk cycles
+     - pass
+   * - stuck bit, rule bank
+     - ``+test=bist_fault +stuck_macro=u_engine2.u_rule_bank1. +stuck_bit=5
+       +fail_bit=21``
+     - fail bit 21 alone, in BIST_FAIL and BIST_STATUS
+     - pass
+   * - stuck bit, rule bank
+     - ``+test=bist_fault +stuck_macro=u_engine0.u_rule_bank2. +stuck_bit=100
+       +fail_bit=6``
+     - fail bit 6 alone, in BIST_FAIL and BIST_STATUS
+     - pass
+   * - at-speed capture
+     - none
+     - timed in the capture mode only
+     - not run
+
+The comparison with the chain descriptions was added to the scan shift check
+after final-signoff, and it passes on the same final netlists. The stuck bits
+are injected by the macro simulation models ("Coati-CLS specification",
+section Fault injection). The runs that wait over AXI4-Lite poll STATUS every
+200 cycles and saw done after about 5,260 cycles, the 5,146 of the run plus
+the polling.
+
+Open points
+===========
+
+- No run simulates a launch and capture. The capture sequence rests on the
+  capture mode's timing, and a pattern tool's own simulation of its patterns
+  on the final netlist would be the first one.
+- The settling time of scan_en between shift and capture is not budgeted.
+- The hold misses of final-signoff at FF apply to the shift and capture modes
+  as well.
+- IDCODE carries manufacturer 0. The value is the parameter IDCODE_VALUE of
+  ``cls_tap``, and the chip's own code is for the chip team to set.
+- A TAP-only start after rst_n, without any AXI4-Lite access, follows from the
+  start conditions but is not a run.

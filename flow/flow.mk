@@ -82,6 +82,25 @@ flow_hold = in=$(2); for step in $(call flow_hold_modes,$(1)); do \
     in=$$out; \
   done
 
+# $(call flow_eco,LEVEL): the ECO on the routed database, one session a mode
+# and corner, each timed on an extraction of its input. A step that repairs
+# nothing writes no database, and the next one keeps its input and SPEF.
+flow_eco_steps = func:slow $(if $(filter coati_cls,$(1)),shift:slow) func:fast capture:fast mbist:fast shift:fast $(if $(filter coati_cls,$(1)),tap:fast)
+flow_eco = in=7_route.odb; spef=; for step in $(call flow_eco_steps,$(1)); do \
+    mode=$$(echo $$step | cut -d: -f1); corner=$$(echo $$step | cut -d: -f2); out=7_3_eco_$${mode}_$$corner.odb; \
+    if [ "$$spef" != "$$in" ]; then \
+      env FLOW_EXTRACT_INPUT=$$in FLOW_EXTRACT_OUTPUT=$$(basename $$in .odb).spef \
+        $(call flow_openroad,$(1),$(FLOW_SCRIPTS)/common/extract.tcl) || exit 1; \
+      spef=$$in; \
+    fi; \
+    rm -f $(FLOW_BUILD)/$(1)/7_3_eco_$${mode}_$$corner.changed; \
+    env FLOW_ECO_INPUT=$$in FLOW_ECO_SPEF=$$(basename $$in .odb).spef FLOW_ECO_OUTPUT=$$out \
+      FLOW_ECO_MODE=$$mode FLOW_ECO_CORNER=$$corner $(call flow_openroad,$(1),$(FLOW_SCRIPTS)/common/eco.tcl) || exit 1; \
+    changed=$$(cat $(FLOW_BUILD)/$(1)/7_3_eco_$${mode}_$$corner.changed) || exit 1; \
+    [ "$$changed" = 0 ] || in=$$out; \
+  done; \
+  cp $(FLOW_BUILD)/$(1)/$$in $(FLOW_BUILD)/$(1)/7_3_eco.odb
+
 # The ORFS make must not see this make's command line. Synthesis takes its
 # clock period from the configuration, so the constraints do not enter its hash.
 flow_orfs = rm -rf $(FLOW_BUILD)/$(1)/orfs && \
@@ -130,7 +149,7 @@ $(FLOW_BUILD)/cls_engine/route.stamp: $(FLOW_BUILD)/cls_engine/cts.stamp flow-fo
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/route.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(FLOW_SCRIPTS)/common/droute.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/7_route.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/route.tcl) && $(call flow_hold,cls_engine,7_1_groute.odb,7_2_hold.odb) && $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/droute.tcl))
 
 $(FLOW_BUILD)/cls_engine/eco.stamp: $(FLOW_BUILD)/cls_engine/route.stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/extract.tcl $(FLOW_SCRIPTS)/common/eco.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/7_3_eco.odb,env FLOW_EXTRACT_INPUT=7_route.odb FLOW_EXTRACT_OUTPUT=7_route.spef $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/extract.tcl) && $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/eco.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/extract.tcl $(FLOW_SCRIPTS)/common/eco.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/7_3_eco.odb,$(call flow_eco,cls_engine))
 
 $(FLOW_BUILD)/cls_engine/final.stamp: $(FLOW_BUILD)/cls_engine/eco.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/final.tcl $(FLOW_SCRIPTS)/common/stream.py $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/8_final.gds,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/final.tcl) && $(call flow_stream,cls_engine,$(ENGINE_MACRO_LEFS),))
@@ -172,7 +191,7 @@ $(FLOW_BUILD)/coati_cls/route.stamp: $(FLOW_BUILD)/coati_cls/cts.stamp flow-forc
 
 # The engines' instances take the routed engine's GDS.
 $(FLOW_BUILD)/coati_cls/eco.stamp: $(FLOW_BUILD)/coati_cls/route.stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/extract.tcl $(FLOW_SCRIPTS)/common/eco.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/7_3_eco.odb,env FLOW_EXTRACT_INPUT=7_route.odb FLOW_EXTRACT_OUTPUT=7_route.spef $(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/extract.tcl) && $(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/eco.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/extract.tcl $(FLOW_SCRIPTS)/common/eco.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/7_3_eco.odb,$(call flow_eco,coati_cls))
 
 $(FLOW_BUILD)/coati_cls/final.stamp: $(FLOW_BUILD)/coati_cls/eco.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/final.tcl $(FLOW_SCRIPTS)/common/stream.py $(FLOW_BUILD)/cls_engine/8_final.gds $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/8_final.gds,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/final.tcl) && $(call flow_stream,coati_cls,$(TOP_MACRO_LEFS),$(FLOW_BUILD)/cls_engine/8_final.gds))

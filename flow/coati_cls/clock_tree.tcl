@@ -88,26 +88,38 @@ puts "CTS branch trees on [join $tree_nets {, }]"
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# LEAF BUFFERS
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # FAR SINKS
-# A register far from its leaf buffer takes a buffer of its own beside it:
-# the TDO flop at the west edge hung 95 um from its leaf, with a clock slew
-# of 112 ps at TT against the 60 ps limit.
+# A register far from its leaf buffer takes a buffer of its own beside it,
+# fed from the net that feeds its leaf buffer, so that it stays at the
+# leaf's depth. The TDO flop at the west edge hung 95 um from its leaf, with
+# a clock slew of 112 ps at TT against the 60 ps limit; a buffer below the
+# leaf made four registers the latest sinks of the die by 50 ps.
 set far_limit [ord::microns_to_dbu 40]
 set far_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
+  set driver [net_driver $net]
   if {$driver eq "NULL"} {
     continue
   }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set leaf [$driver getInst]
+  set leaf_input [$leaf findITerm A]
+  if {![string match BUF* [[$leaf getMaster] getName]] || $leaf_input eq "NULL"} {
+    continue
+  }
+  lassign [$leaf getLocation] driver_x driver_y
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [regexp {^(BUF|INV|ICG|fakeram|cls_engine)} [[$inst getMaster] getName]]} {
@@ -115,7 +127,7 @@ foreach net [$block getNets] {
     }
     lassign [$inst getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-      set local_net [new_buffer clkbuf_far_[incr far_count] $clock_buffer $x $y $net]
+      set local_net [new_buffer clkbuf_far_[incr far_count] $clock_buffer $x $y [$leaf_input getNet]]
       $iterm disconnect
       $iterm connect $local_net
     }
@@ -123,9 +135,32 @@ foreach net [$block getNets] {
 }
 puts "CTS $far_count far registers on buffers of their own"
 
+# ENGINE CLOCK PINS
+# An ICGx1 drove each engine's clock pin directly, with 215 ps of slew at SS.
+# The engine's views are written for a sharp edge at the pin, and flat timing
+# then put the engine's flops 40 to 60 ps away from where the top's tree had
+# balanced them. A clock buffer beside each gate drives the pin instead.
+set engine_buffer_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cls_engine"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set gate_net [$pin getNet]
+  set gate [net_driver $gate_net]
+  if {$gate eq "NULL"} {
+    error "no driver on the clock pin of [$inst getName]"
+  }
+  lassign [[$gate getInst] getLocation] x y
+  set pin_net [new_buffer clkbuf_engine_[incr engine_buffer_count] $clock_root_buffer $x $y $gate_net]
+  $pin disconnect
+  $pin connect $pin_net
+}
+puts "CTS $engine_buffer_count engine clock pins on buffers beside their gates"
+
 # BRANCH DELAYS
-# An engine's flops sit its mean insertion delay behind its clock pin: the
-# middle of the slow view's clock-tree path arcs.
+# An engine's flops lie between the slow view's two clock-tree path arcs
+# behind its clock pin.
 set engine_view [open [macro_liberty cls_engine slow]]
 set engine_lib [read $engine_view]
 close $engine_view
@@ -164,47 +199,57 @@ proc branch_of {iterm} {
   }
 }
 
+# Each branch is placed by the middle of its sinks' arrivals, early and late
+# averaged: the skew limit binds the extremes, not the mean.
 proc branch_arrivals {} {
-  global engine_insertion
+  global engine_min engine_max
   estimate_parasitics -placement
-  set sums [dict create]
+  set ranges [dict create]
   foreach pin [all_registers -clock_pins -clock [get_clocks {clk clk_axi}]] {
     set iterm [sta::sta_to_db_pin $pin]
     set branch [branch_of $iterm]
     if {$branch eq ""} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
     if {[string match cls_engine* [[[$iterm getInst] getMaster] getName]]} {
-      set arrival [expr {$arrival + $engine_insertion}]
+      set first [expr {$arrival + $engine_min}]
+      set last [expr {$arrival + $engine_max}]
+    } else {
+      set first $arrival
+      set last $arrival
     }
-    set entry [expr {[dict exists $sums $branch] ? [dict get $sums $branch] : {0 0.0}}]
-    lassign $entry count total
-    dict set sums $branch [list [incr count] [expr {$total + $arrival}]]
+    if {[dict exists $ranges $branch]} {
+      lassign [dict get $ranges $branch] low high
+      set first [expr {min($first, $low)}]
+      set last [expr {max($last, $high)}]
+    }
+    dict set ranges $branch [list $first $last]
   }
-  set means [dict create]
-  dict for {branch entry} $sums {
-    lassign $entry count total
-    dict set means $branch [expr {$total / $count}]
+  set middles [dict create]
+  dict for {branch range} $ranges {
+    lassign $range low high
+    dict set middles $branch [expr {($low + $high) / 2.0}]
   }
-  return $means
+  return $middles
 }
 
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set delay_master BUFx2_ASAP7_75t_L
 set delay_step 18.0
 set delay_count 0
-for {set round 1} {$round <= 4} {incr round} {
-  set means [branch_arrivals]
+for {set round 1} {$round <= 6} {incr round} {
+  set middles [branch_arrivals]
   set target 0.0
-  dict for {branch mean} $means {
-    set target [expr {max($target, $mean)}]
+  dict for {branch middle} $middles {
+    set target [expr {max($target, $middle)}]
   }
   set added 0
-  dict for {branch mean} $means {
-    set count [expr {int(($target - $mean) / $delay_step)}]
-    puts [format "CTS round %d branch %-40s mean %6.1f ps, %d delay buffers" $round $branch $mean $count]
+  dict for {branch middle} $middles {
+    set count [expr {int(round(($target - $middle) / $delay_step))}]
+    puts [format "CTS round %d branch %-40s middle %6.1f ps, %d delay buffers" $round $branch $middle $count]
     if {$count == 0} {
       continue
     }

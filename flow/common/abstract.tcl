@@ -27,12 +27,21 @@ proc mean_clock_arrival {clock} {
 set source $::env(FLOW_ABSTRACT_INPUT)
 if {$source eq "8_final.odb"} {
   set ::clock_tree_built 1
-  load_design $build_dir/8_final.odb
-  read_spef $build_dir/8_final.spef
+  load_design $build_dir/8_final.odb $build_dir/8_final.spef
   puts "ABSTRACT $corner mean clock arrival [format %.1f [mean_clock_arrival clk]] ps"
 } else {
-  load_design $build_dir/$source
-  estimate_parasitics -placement
+  load_design $build_dir/$source placement
+}
+
+# GENERATED CLOCKS
+# write_timing_model relates arcs only to clocks on input ports, so the top's
+# AXI4-Lite ports, timed on clk_axi and axi_aclk, got no arcs at all. Without
+# the generated clocks clk reaches those registers and axi_aclk through the
+# gate, and their arcs count from clk. The hand-off SDC divides it again.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
+  }
 }
 
 if {$corner eq "slow"} {

@@ -1,13 +1,7 @@
 source $::env(FLOW_COMMON)/setup.tcl
-load_design $build_dir/$::env(FLOW_CTS_INPUT)
+load_design $build_dir/$::env(FLOW_CTS_INPUT) placement
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
-
-# CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
-# at 19, which gave trees with half again the insertion delay.
-set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked

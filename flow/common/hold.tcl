@@ -8,18 +8,16 @@ source $::env(FLOW_COMMON)/setup.tcl
 set ::clock_tree_built 1
 set flow_corners [expr {[info exists ::env(FLOW_HOLD_CORNER)] ? $::env(FLOW_HOLD_CORNER) : "fast"}]
 set ::env(FLOW_SDC) $::env(FLOW_HOLD_SDC)
-load_design $build_dir/$::env(FLOW_HOLD_INPUT)
+load_design $build_dir/$::env(FLOW_HOLD_INPUT) placement
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
 
 # HOLD REPAIR
 # One session a mode: the BIST paths into the SRAMs are held off in
 # functional mode and live in the test modes. The SRAM pins need about 50 ps
-# of hold at every corner. The 20 ps margin covers flat timing at the top and
-# the difference between placement estimates and extraction, where 15 ps
-# left three scan inputs 3 ps short.
-# The top keeps 15 ps: at 20 ps it reached the resizer's buffer limit.
-set hold_margin [dict get {cls_engine 20 coati_cls 15} $design]
+# of hold at every corner. The margin covers the difference between
+# placement estimates and extraction; the ECO stage repairs what is left on
+# the extracted database.
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -102,15 +102,29 @@ proc read_libraries {} {
 }
 
 # DESIGN LOAD
-proc load_design {odb} {
-  global platform_dir
+# Parasitics come before the constraints. The port budgets take their
+# reference register from the clock arrivals at the time the SDC is read, and
+# sign-off reads its SPEF first: with the SDC first, the engine's hold
+# sessions timed its inputs from a register 15 ps later than sign-off's and
+# missed the BIST input paths. PARASITICS is placement, a SPEF, or empty.
+proc load_design {odb {parasitics ""}} {
+  global platform_dir flow_corners
   read_db $odb
   read_libraries
-  read_sdc $::env(FLOW_SDC)
   source $platform_dir/setRC.tcl
+  # The tree runs on M5, not on the platform's 51 ohm/um clock wires.
+  set_wire_rc -clock -layer M5
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_layers
   }
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } elseif {$parasitics ne ""} {
+    foreach corner $flow_corners {
+      read_spef -corner $corner $parasitics
+    }
+  }
+  read_sdc $::env(FLOW_SDC)
 }
 
 # FLOORPLAN HELPERS

@@ -608,16 +608,33 @@ The top cannot use the builder's own balancing, which stacks every gated branch
 on the engines' insertion delay. We build one tree per branch instead: one below
 each of the nine clock gates and one for the ungated flops, which move to a
 buffer of their own beside the gates. The port drives one root buffer there,
-and delay buffers in front of each branch bring its mean arrival to that of the
-latest branch. For an engine branch, the arrival counts to the engine's flops,
-that is the pin's arrival plus the middle of the slow view's insertion delay
-(117 to 203 ps). The engines' pins are therefore clocked about 160 ps before the
-top's flops, and the skew across the hierarchy is the spread within a branch
-plus half the engines' own spread.
+and delay buffers (``BUFx2``, LVT like the tree, about 18 ps each at SS) in
+front of each branch bring the middle of its sinks' arrivals to that of the
+latest branch. The middle, not the mean, is balanced because the skew limit
+binds the earliest and latest sinks. For an engine branch the sinks are the
+engine's flops, which lie between the slow view's two clock-tree path arcs
+behind the pin (129 and 185 ps in the last routed engine).
 
-Hold is repaired in a session with only the fast corner loaded. With both
-corners loaded, the generated AXI clocks take the slow corner's source latency
-at the fast corner too, which showed false hold misses of about 100 ps.
+The engine's views are written for a sharp edge at its clock pin. Each engine
+gate (``ICGx1``) therefore drives a ``BUFx16f`` beside it, and that buffer
+drives the pin. Driven straight from the gate, the pin saw 215 ps of slew at SS,
+the engine's first buffer slowed down, and flat timing placed the engine's
+flops 40 to 60 ps away from where the top had balanced them. A register that
+the builder left more than 40 um from its leaf buffer gets a buffer of its own,
+fed from the net above that leaf so that it stays at the leaf's depth.
+
+Hold is repaired in sessions of one corner. With both corners loaded, the
+generated AXI clocks take the slow corner's source latency at the fast corner
+too, which showed false hold misses of about 100 ps. Every session reads its
+parasitics before the constraints, as sign-off does, because the port budgets
+take their reference register (``at_mean_arrival``) from the clock arrivals at
+the moment the SDC is read. Read the other way round, the engine's sessions
+timed the BIST inputs from a register 15 ps later than sign-off's and left them
+6 ps short. The tree and route stages repair hold with a 10 ps margin on
+estimated parasitics. The ECO stage then times the routed database on its own
+extraction, one mode and corner a session (every mode at FF, func and shift at
+SS), repairs slew and capacitance with buffers and setup by sizing at SS, and
+repairs hold to 3 ps, which covers only the nets that the ECO routes again.
 
 Modes
 -----
@@ -1010,6 +1027,15 @@ channel of at most 12 um, so the engine's constraints give each side half the
 period (555 ps). Every top port meets a register next to its pin. key_ready, the
 AXI4-Lite ready outputs, axi_bvalid and axi_rvalid pass one AND gate after it,
 whose other inputs are the reset synchronizer outputs of the same clock.
+
+The hold side of every budget is 0 ps at both levels. An engine input is
+launched by a top register whose clock may arrive up to half the skew limit
+across the hierarchy (50 ps) before the engine's mean, and whose clock to
+output at FF (``SDFHx1``, 30 to 34 ps in the last flat run) does not cover that. The engine
+therefore repairs its inputs against a minimum input delay of 0 ps from its
+mean arrival, and the top sees the rest of each input's hold requirement in
+the engine's Liberty views and repairs against it on its own side. The chip
+likewise meets a 0 ps minimum delay at the top's ports.
 ``rst_n`` and ``axi_aresetn`` reach these outputs only through a synchronizer
 and that gate, so the outputs fall asynchronously and rise from a register. The
 AXI4-Lite budgets count from the edge of ``axi_aclk`` at its pin, so the clock's

@@ -475,8 +475,10 @@ endtask
 
 // BIST_STATUS crosses to tck through synchronizers with the word held until the acknowledge, so a capture
 // in Capture-DR shows nothing that happened in the core after the rising tck edge two cycles before it.
-// Each trial clears the status with rst_n, then has an AXI start refused close to that edge.
-task automatic status_lag(int trials);
+// Each trial clears the status with rst_n, then has an AXI start refused close to the capture. The write
+// starts first_ns after the falling tck edge that begins the walk, 0.75 ns later in each further trial
+// over offsets steps, and the idle time before the walk takes phases lengths in turn.
+task automatic status_lag(int trials, int phases, real first_ns, int offsets);
   realtime fall;
   realtime event_time;
   logic [63:0] tms_bits;
@@ -494,14 +496,14 @@ task automatic status_lag(int trials);
   for (int i = 0; i < trials; i++) begin
     core_reset();
     set_ingress(1);
-    tck_cycles(16 + i % 7);
+    tck_cycles(16 + i % phases);
     @(negedge tck);
     #1;
     fall = $realtime + 19.0;
     fork
       u_tap.walk(53, tms_bits, 64'h0, out);
       begin
-        #(fall + 10.5 + 0.75 * (i % 16) - $realtime);
+        #(fall + first_ns + 0.75 * (i % offsets) - $realtime);
         u_axi.write(BIST_CTRL, 32'h1, resp);
         event_time = bvalid_time;
       end
@@ -514,6 +516,7 @@ task automatic status_lag(int trials);
       end
     end
   end
+  $display("status lag: %0d of %0d refusals between the two edges", checked, trials);
   if (checked < trials / 2) fail($sformatf("only %0d of %0d refusals fell between the two edges", checked, trials));
   u_tap.bist_status(out[47:0]);
   if (out[TAP_REFUSED] !== 1'b1) fail("BIST_STATUS never showed the refusal");
@@ -564,8 +567,10 @@ task automatic run_tap();
   u_tap.bist_status(status);
   if (status[36:0] !== '0 || status[TAP_BUSY] || status[TAP_REFUSED]) fail($sformatf("BIST_STATUS %h after reset", status));
 
-  // Status events close to a capture
-  status_lag(24);
+  // Status events close to a capture, then just after the edge two cycles before it. A status copy
+  // taken at every tck edge, not only on the synchronized request, would already show the second kind.
+  status_lag(24, 7, 10.5, 16);
+  status_lag(30, 6, 1.5, 5);
 
   // A long run of idle and toggling states for the TDO edge monitor
   u_tap.load_ir(u_tap.IR_BYPASS, captured);

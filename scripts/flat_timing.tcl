@@ -117,17 +117,34 @@ foreach engine $engines {
 }
 
 # PARASITICS
+# OpenSTA does not join a net's parts from two SPEF files at a block pin, so a net across an engine's
+# edge would keep only the part on its driver's side. flat_spef.py stitches the two parts of each such
+# net into one net of the top's SPEF and leaves the engine's port nets out of the engine's SPEF.
+set name ${mode}_$corner
+set stitched_top $report_dir/${name}_top.spef
+set stitched_engine $report_dir/${name}_engine.spef
+if {!$without_parasitics} {
+  if {[catch {exec python3 scripts/flat_spef.py --top $top_spef --engine $engine_spef --instances {*}$engines \
+      --top-out $stitched_top --engine-out $stitched_engine --table $report_dir/$name.crossing.rpt} message]} {
+    give_up "flat_spef.py stopped: $message"
+  }
+  puts $message
+  if {![regexp {^FLAT SPEF: (\d+) nets across} $message -> stitched_nets]} {
+    give_up "flat_spef.py gave no count: $message"
+  }
+}
+
 # Read once for the port budgets that the SDC takes from the mean clock arrival, and again after the
 # SDC, since loads that it sets later are timed wrongly until the parasitics are read anew.
 proc read_parasitics {} {
-  global engines engine_spef top_spef
+  global engines stitched_top stitched_engine
   foreach engine $engines {
-    if {[catch {read_spef -path $engine $engine_spef} message]} {
-      give_up "read_spef $engine_spef for $engine stopped: $message"
+    if {[catch {read_spef -path $engine $stitched_engine} message]} {
+      give_up "read_spef $stitched_engine for $engine stopped: $message"
     }
   }
-  if {[catch {read_spef $top_spef} message]} {
-    give_up "read_spef $top_spef stopped: $message"
+  if {[catch {read_spef $stitched_top} message]} {
+    give_up "read_spef $stitched_top stopped: $message"
   }
 }
 
@@ -167,6 +184,7 @@ if {[catch {read_sdc $sdc} message]} {
 set_propagated_clock [all_clocks]
 if {!$without_parasitics} {
   read_parasitics
+  file delete $stitched_top $stitched_engine
 }
 
 # SLACK
@@ -174,7 +192,6 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set setup_tns [sta::total_negative_slack_cmd max]
 set hold_tns [sta::total_negative_slack_cmd min]
-set name ${mode}_$corner
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $report_dir/$name.setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
@@ -183,34 +200,9 @@ report_clock_skew -setup -digits 1 > $report_dir/$name.skew.rpt
 report_clock_skew -hold -digits 1 >> $report_dir/$name.skew.rpt
 
 # ANNOTATION
-# OpenSTA does not join a level's parasitics to the next at a block pin, so a net across an engine's
-# edge keeps only the side of its driver. Such nets are counted apart, since the top's own sign-off
-# times them with the engine's view; any other driver short of parasitics fails.
-proc scope {pin} {
-  global engines
-  foreach engine $engines {
-    if {[string match $engine/* $pin]} {
-      return $engine
-    }
-  }
-  return top
-}
-
-# A driver counts at the boundary only if every load that it misses lies on the other side.
+# Every driver must reach all of its loads through parasitics, the stitched nets across an engine's
+# edge included.
 set unannotated 0
-set boundary 0
-proc count_driver {} {
-  global driver crossing unannotated boundary
-  if {$driver ne ""} {
-    if {$crossing == 1} {
-      incr boundary
-    } else {
-      incr unannotated
-    }
-  }
-  set driver ""
-}
-
 if {!$without_parasitics} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -218,33 +210,16 @@ if {!$without_parasitics} {
   set channel [open $report_dir/$name.parasitics.rpt w]
   puts $channel $annotation
   close $channel
-  set section ""
-  set driver ""
-  set crossing 0
   set sections 0
   foreach line [split $annotation "\n"] {
-    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line -> partial]} {
-      count_driver
-      set section [expr {$partial eq "" ? "none" : "partial"}]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
       incr sections
-    } elseif {[regexp {^  (\S+)$} $line -> load]} {
-      if {$driver eq "" || $section ne "partial"} {
-        give_up "cannot read report_parasitic_annotation: $line"
-      }
-      if {[scope $load] eq [scope $driver]} {
-        set crossing 0
-      } elseif {$crossing == -1} {
-        set crossing 1
-      }
-    } elseif {[regexp {^ (\S+)$} $line -> pin]} {
-      count_driver
-      set driver $pin
-      set crossing [expr {$section eq "partial" ? -1 : 0}]
-    } elseif {[string trim $line] ne ""} {
+    } elseif {[regexp {^ \S+$} $line]} {
+      incr unannotated
+    } elseif {![regexp {^  \S+$} $line] && [string trim $line] ne ""} {
       give_up "cannot read report_parasitic_annotation: $line"
     }
   }
-  count_driver
   if {$sections != 2} {
     give_up "report_parasitic_annotation gave $sections sections, not 2"
   }
@@ -338,7 +313,7 @@ puts [format "FLAT %s %s skew of %s %s ps over %d flip-flops, within engines %s;
   [llength $macro_arrivals]]
 puts "FLAT $mode $corner earliest $earliest latest $latest"
 if {!$without_parasitics} {
-  puts "FLAT $mode $corner parasitics: $unannotated drivers short of them, $boundary nets across an engine edge annotated on one side"
+  puts "FLAT $mode $corner parasitics: $unannotated drivers short of them, $stitched_nets nets across an engine edge stitched"
 }
 puts [format "SLEW %s %s worst %s ps at %s, %d clock-network pins, %d over (%s)" $mode $corner \
   [ps $slew_worst] $slew_worst_pin $clock_pins $slew_over $slew_rule]

@@ -178,6 +178,29 @@ proc set_max_transition {args} {
 
 # With the tree built, the port budgets take their reference pins and the clocks are propagated.
 set ::clock_tree_built 1
+# The top's port budgets count from the mean arrival of the top's own registers, as in its own
+# sign-off and its Liberty view, where the engines are blocks. Flat, the engines' 10,000 flops would
+# set that mean instead and move every budget of the top's ports.
+rename source source_plain
+proc source {args} {
+  set result [uplevel 1 [list source_plain {*}$args]]
+  if {[info commands ::clock_arrival::latencies] ne "" && ![string match *latencies_all* [info body ::clock_arrival::latencies]]} {
+    catch {rename ::clock_arrival::latencies_all {}}
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [latencies_all $skip] {
+        dict for {pin corners} $pins {
+          if {![string match u_engine*/* [sta::get_full_name $pin]]} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+  }
+  return $result
+}
 if {[catch {read_sdc $sdc} message]} {
   give_up "read_sdc $sdc stopped: $message"
 }

@@ -97,7 +97,40 @@ foreach inst $changed {
 }
 puts "ECO $step: $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/7_3_eco_${step}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop on a pin without an access point on a net that the ECO
+# did not touch (DRT-1231, top ECO at SS). That net loses its wires too, and
+# the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $build_dir/reports/7_3_eco_${step}_route_$attempt.log
+  set failed [catch {tee -file $route_log [list detailed_route \
+    -output_drc $build_dir/reports/7_3_eco_${step}_drc.rpt -droute_end_iter 64 -verbose 1]} message]
+  if {!$failed} {
+    break
+  }
+  set channel [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempt == 4 || [llength $pins] == 0} {
+    error "ECO $step: detailed route stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO $step: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO $step: [$net getName] routed again for $pin"
+  }
+}
 
 # FILL
 set fillers {}

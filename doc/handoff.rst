@@ -1,0 +1,367 @@
+=========================
+Coati-CLS hand-off views
+=========================
+
+Coati-CLS is delivered at two levels: the engine ``cls_engine``, which the top
+places four times (``u_engine0`` to ``u_engine3``), and the top ``coati_cls``,
+which the chip places as one block. Each level comes with its layout, an
+abstract for placement, timing models, netlists, parasitics and the
+constraints of every mode. ``make handoff`` collects and writes them under
+``build/handoff/LEVEL/``, and ``make abstract-check`` times the timing models
+against flat timing of the same layout.
+
+Views
+=====
+
+Every file name starts with the level's name. Corners are named as in the
+Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - view
+     - file
+     - built by
+   * - GDS
+     - ``LEVEL.gds``
+     - ``make LEVEL-final`` (``8_final.gds``). The top's holds the engine's
+       GDS. The SRAMs have no layout in the kit and stay black boxes.
+   * - LEF
+     - ``LEVEL.lef``
+     - ``flow/common/abstract.tcl``, slow session:
+       ``write_abstract_lef -bloat_occupied_layers``
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``flow/common/abstract.tcl``, one openroad session a corner, on
+       ``8_final.odb`` with ``8_final.spef``: ``write_timing_model``.
+       ``make cls_engine-abstract`` for the engine, ``make coati_cls-views``
+       for the top.
+   * - netlist
+     - ``LEVEL.v``
+     - sign-off's export of the final layout (``layout/final.v``), without
+       the cells that have no signal pins (fill and tap; the design has no
+       decap cells)
+   * - netlist with physical cells
+     - ``LEVEL_physical.v``
+     - ``make LEVEL-final`` (``8_final.v``), with fill and tap cells
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - sign-off's extraction, ``parasitics/SS.spef``, ``TT.spef`` and
+       ``FF.spef``, taken as they are
+   * - SDC
+     - ``LEVEL_MODE_CORNER.sdc``
+     - ``scripts/handoff_sdc.tcl``, one sta session a mode and corner
+   * - manifest
+     - ``manifest.tsv``
+     - ``scripts/handoff.sh``: the source and a SHA-256 prefix of every
+       view, and the commit of the checkout that ran it
+
+The engine has the modes func, shift, capture and mbist, and the top has tap
+as well. The corners are those of the ASAP7 cells:
+
+======== ====== ======== ============
+corner   cells  voltage  temperature
+======== ====== ======== ============
+slow     SS     0.63 V   100 C
+typical  TT     0.70 V   25 C
+fast     FF     0.77 V   0 C
+======== ====== ======== ============
+
+``scripts/handoff.sh`` checks two things while it collects. The netlist
+without physical cells must hold exactly the cells of ``8_final.v`` apart from
+fill and tap, or sign-off judged another layout. Each of sign-off's SPEF files
+is compared with ``8_final.spef``. Sign-off extracts in openroad from its
+export of ``8_final.odb``, with the cut resistances of its layout rules set on
+the via layers and ``extract_parasitics`` on the kit's ``rcx_patterns.rules``.
+ASAP7 has one set of extraction rules, so the three corners' files are the
+same, and in the run below they equalled ``8_final.spef`` except for the date
+line.
+
+Liberty views
+=============
+
+Each view is written in a session with one corner loaded, because with
+several loaded the fast view took the slow corner's clock-to-output. The
+constraints are the level's ``func.sdc``, read with ``TIMING_VIEW`` set, so
+that no driving cell sits on the clock ports. Clocks are propagated on the
+routed database and its extraction, and the views carry the block's insertion
+delay in every arc.
+
+``write_timing_model`` relates arcs only to clocks on input ports. The top's
+AXI4-Lite registers run on ``clk_axi``, which the clock gate in
+``u_clock_unit`` generates, and its interface is timed on ``axi_aclk``, which
+is generated on an output port. With those clocks the top's view had no arc
+at any AXI4-Lite port, and ``axi_aclk`` had an arc from itself.
+``abstract.tcl`` therefore deletes every generated clock before it writes a
+view. ``clk`` then reaches those registers and ``axi_aclk`` through the gate,
+and the arcs count from ``clk``. The engine has no generated clock, and its
+views came out byte for byte the same with and without the change.
+
+The views have these limits, which the abstract check measures:
+
+- They hold the functional mode. Case analysis on ``test_mode``, ``scan_en``
+  and the engine's ``bist_mode`` removes the arcs of those pins.
+- A clock-to-output arc has a single delay, that of the latest path, and hold
+  at an output is timed with it.
+- The SRAM macros have typical-only views with a 10% derate, so every arc
+  through an SRAM is an estimate at the slow and the fast corner.
+- In the top's slow view ``clk`` has a ``min_clock_tree_path`` of 347.5 ps and
+  a ``max_clock_tree_path`` of 253.5 ps. The fast view has 205.1 and 286.5 ps.
+  ``write_timing_model`` gave the same order before the generated clocks were
+  deleted (349.2 and 253.5 ps), so a tool that balances the chip's tree on
+  these values must not take them from the slow view.
+
+SDC
+===
+
+Each hand-off SDC is the level's mode SDC as the chip reads it, on the block's
+ports alone. ``handoff_sdc.tcl`` reads the mode SDC on the final netlist and
+extraction of the corner, with the tree built, clocks propagated and
+``TIMING_VIEW`` set as for the views. It then writes the timer's own SDC and
+rewrites it for the ports:
+
+- A port budget that counts from a register's clock arrival
+  (``-reference_pin``) counts from the clock port. The late arrival at that
+  register is added to a ``-max`` input delay and taken from a ``-max`` output
+  delay, and the early arrival serves ``-min``. The values therefore hold at
+  one corner, and each corner has its own file.
+- ``clk_axi`` is left out. ``axi_aclk`` is generated on its port from ``clk``
+  with the edges ``{1 2 5}``. Because the views time the AXI4-Lite registers
+  on ``clk``, the file adds multicycle paths on the AXI4-Lite ports: setup 2
+  and hold 1 at the end for the inputs, and at the start for the outputs.
+- Derates on cells and case analysis on register outputs name objects inside
+  the block and are left out. The views carry the block's derates.
+- Clocks, uncertainties, loads, input drivers, case analysis on ports and the
+  exceptions between ports and clocks are kept as they are.
+
+Any other command that names an inner pin, cell or net stops the script, so a
+new constraint cannot drop out unseen.
+
+The reset bounds (``set_max_delay -ignore_clock_latency`` from ``rst_n`` and
+``axi_aresetn``) are kept as they are. The view's reset arcs already subtract
+the clock's insertion delay, so timed through the view these bounds read
+looser by about that delay (361 ps at SS, 216 ps at FF, see below). The chip
+must meet them with the insertion delay taken off, which leaves more than
+690 ps at both corners in the run below.
+
+Abstract check
+==============
+
+``make abstract-check`` (``scripts/abstract_check.sh``) times the handed-off
+files in sta, one setup and one corner a session, setup and hold at SS and
+FF, all in the functional mode. Every session reads the SDC as the views were
+written, without a driving cell on the clock ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - comparison
+     - flat
+     - view
+   * - engine in top
+     - top and engine netlists, one SPEF for the whole design
+     - top netlist and SPEF, the engine's Liberty view
+   * - top alone
+     - as above, at the top's ports
+     - the top's Liberty view in a wrapper, with the top's hand-off SDC
+   * - engine alone
+     - engine netlist and SPEF
+     - the engine's Liberty view in a wrapper, with its hand-off SDC
+
+OpenSTA keeps one parasitic network for each net. When the top's and the
+engine's SPEF are read side by side, a net that crosses an engine's edge
+therefore keeps only one of its halves. ``abstract_check.py merge-spef`` joins
+the two halves of each such net (1,316 nets) into one SPEF, and every driver of
+the flat design is then annotated in full. In the flat top, the port budgets
+count from the top's own registers, as in sign-off, where the engines are
+views.
+
+The figure at a pin is the worst slack of the paths through it. For a leaf pin
+that is the pin's own slack. For an engine pin in the flat design it is the
+worst slack of the leaf pins the pin feeds across the boundary. The check
+compares the view's figure with the flat one (view minus flat, so that a
+positive difference is an optimistic view) and writes ``abstract_check.csv``
+and ``abstract_check.txt``. It fails if a session cannot run (a missing or
+unreadable file, a view of another cell or corner by its library name or its
+nominal voltage, a driver short of parasitics, an empty pin list) or if the
+table has an unreadable line. It also fails if a pin is timed on one side
+only. Pins on a path that starts or ends at an SRAM are marked as estimates.
+
+Results
+-------
+
+Run handoff-1 covered the views and SDC written by ``make handoff`` at commit
+f4438c0 with uncommitted changes to the hand-off scripts, on the databases of
+the final-signoff run. Differences are in ps, view minus flat, from the most
+pessimistic to the most optimistic pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 27 27
+
+   * - comparison
+     - check
+     - pins
+     - pins in
+     - SS
+     - FF
+   * - engine in top
+     - setup
+     - 1,136
+     - input
+     - -39.4 to +50.3
+     - -12.7 to +44.8
+   * - engine in top
+     - setup
+     - 136
+     - output
+     - -8.1 to +23.1
+     - -7.8 to +18.4
+   * - engine in top
+     - hold
+     - 1,136
+     - input
+     - -59.7 to +48.6
+     - -40.5 to +19.0
+   * - engine in top
+     - hold
+     - 168
+     - output
+     - -34.0 to +74.2
+     - -16.3 to +49.4
+   * - top alone
+     - setup
+     - 554
+     - input
+     - -38.0 to +361.3
+     - -16.8 to +216.1
+   * - top alone
+     - setup
+     - 340
+     - output
+     - -11.2 to +33.6
+     - -2.3 to +16.4
+   * - top alone
+     - hold
+     - 552
+     - input
+     - +27.1 to +69.4
+     - +16.4 to +32.8
+   * - top alone
+     - hold
+     - 372
+     - output
+     - +21.7 to +340.0
+     - +12.5 to +211.0
+   * - engine alone
+     - setup
+     - 284
+     - input
+     - -11.8 to +25.9
+     - -2.9 to +16.0
+   * - engine alone
+     - setup
+     - 42
+     - output
+     - -12.1 to -4.1
+     - -3.9 to +1.5
+   * - engine alone
+     - hold
+     - 284
+     - input
+     - +11.5 to +36.8
+     - +6.7 to +19.0
+   * - engine alone
+     - hold
+     - 42
+     - output
+     - +48.7 to +72.7
+     - +25.4 to +41.4
+
+The verdict of handoff-1 was ``ABSTRACT FAIL``:
+
+- The largest difference was +361.3 ps at ``rst_n`` (top alone, SS setup; an
+  estimate), and +358.3 ps at ``axi_aresetn`` away from SRAM paths. These are
+  the reset bounds described above.
+- Hold at outputs read optimistic everywhere, the most at ``key_ready[3]``:
+  flat 185.1 ps, view 525.2 ps at SS (98.5 and 309.6 ps at FF). Its longest
+  path comes from the reset synchronizer and its shortest from the ingress
+  register, and the view's single arc has the longest.
+- The engines' ``bist_mode`` pins were timed flat (95.9 to 769.1 ps, setup
+  and hold at both corners) and not at all through the engine's view, because
+  the engine's functional SDC holds ``bist_mode`` at 0. The top's sign-off,
+  which times the engines by this view, never times these paths.
+- The AXI4-Lite inputs read up to 38.0 ps pessimistic at SS setup. The flat
+  design credits the common clock path of ``clk_axi`` and ``axi_aclk``
+  (about 45 ps at SS), which the view cannot see.
+
+Flat worst slack in handoff-1, for the record: the top with the engines flat
+had +8.7 ps setup at SS and -5.3 ps hold at FF, the same hold as with the
+engines' views (-5.3 ps). The engine alone had +8.5 ps setup at SS and -4.4 ps
+hold at FF.
+
+The check was also run on broken inputs, each in a copy of the hand-off
+folder. An engine slow view cut to 100 kB and the fast view in the slow view's
+place both stopped the engine_view and engine_view_alone sessions
+(``unterminated string constant``; ``holds cls_engine_fast, not the cell
+cls_engine of library cls_engine_slow``), and the check failed. The fast view
+renamed to ``cls_engine_slow`` was stopped by its nominal voltage (0.77 V
+against the kit's 0.63 V at SS), and a table line with a slack of ``n/a``
+failed the comparison.
+
+Release
+=======
+
+The views above come from the databases of the final-signoff run. They will be
+rebuilt with ``make handoff`` and checked with ``make abstract-check`` on the
+release run, whose run and commit go in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - view
+     - this build
+     - commit
+     - release run and commit
+   * - engine GDS, netlists, LEF, Liberty
+     - final-signoff (engine routed at efd2b33, ECO and final stages at
+       8538d74)
+     - 8538d74
+     - *to be filled*
+   * - top GDS, netlists
+     - final-signoff
+     - 8538d74
+     - *to be filled*
+   * - top LEF, Liberty
+     - ``abstract.tcl`` run on the final-signoff top database
+     - f4438c0 with changes
+     - *to be filled*
+   * - SPEF
+     - sign-off run of final-signoff
+     - 8538d74
+     - *to be filled*
+   * - SDC
+     - ``make handoff``, handoff-1
+     - f4438c0 with changes
+     - *to be filled*
+   * - abstract check
+     - handoff-1
+     - f4438c0 with changes
+     - *to be filled*
+
+Open items
+==========
+
+- Hold at the views' outputs is optimistic by up to 340 ps (top) and 74 ps
+  (engine in the top). ``write_timing_model`` writes one delay for an arc, so
+  the chip must not take hold at the block's outputs from these views without
+  the margins above. The top's own sign-off reads hold at the engines' outputs
+  through the engine's view in the same way.
+- The engines' ``bist_mode`` paths are timed only flat.
+- The views are of the functional mode only. The SDC of the test modes hold
+  for the block's ports, but their paths inside are timed by the functional
+  arcs.
+- The reset bounds need the insertion delay taken off at the chip.

@@ -3,108 +3,240 @@ Coati-CLS integration notes
 ===============================
 
 Coati-CLS is a hard block that classifies IPv4 5-tuples for four ingress
-pipelines. It takes keys at its south edge, returns results at its north edge,
-and is configured and tested over AXI4-Lite and an IEEE 1149.1 TAP on its west
-edge. It is signed off in ASAP7 at 900 MHz at SS (0.63 V, 100 C). Port formats,
-registers and the ordering rules are given in the interface document
-("Coati-CLS interface").
+pipelines. The chip places it as one macro, ``coati_cls``, which holds four
+hardened engines (``cls_engine``) around a spine of top logic. Keys enter at
+the south edge, results leave at the north edge, and AXI4-Lite, the TAP, the
+clocks, resets and test controls enter at the west edge. The block is signed
+off in ASAP7 at 900 MHz at SS (0.63 V, 100 C). Port formats, registers and the
+ordering rules are given in the interface document ("Coati-CLS interface",
+sections Top ports and Register map), and the views we deliver are listed in
+"Coati-CLS hand-off views".
+
+Outline and pins
+================
+
+The outline figures in this section are those of the current floorplan scripts
+(``flow/cls_engine/floorplan.tcl`` and ``flow/coati_cls/floorplan.tcl``) and
+will change slightly once the engine outline is re-derived.
+
+================================  =====================================
+item                              value
+================================  =====================================
+die                               224.424 x 367.470 um (82,469 um\ :sup:`2`)
+core margin                       1.08 um on every side
+engines                           88.512 x 176.640 um each, two on each
+                                  side of a 45.12 um spine
+channel between the west engines  11.904 um, at y = 177.79 to 189.70 um
+================================  =====================================
+
+We deliver the block in R0. It may be placed in R0, MX, MY or R180, with the
+bump pattern below mirrored with it. A turn by 90 degrees is not possible,
+because the pins and the M8 and M9 straps would then run against their layers'
+preferred directions.
+
+Positions below are in R0 from the lower left corner of the die.
+
+=====  ===================================================  ======  =========================
+edge   ports                                                layers  span
+=====  ===================================================  ======  =========================
+south  key_valid, key_ready, key_data, key_tag, scan_in     M5, M7  x = 90.66 to 133.78 um
+north  res_valid, res_hit, res_tag, res_action, scan_out    M5, M7  x = 90.66 to 133.78 um
+west   axi_* with axi_aclk, tck, tms, tdi, tdo, trst_n,     M4, M6  y = 178.29 to 189.20 um
+       clk, rst_n, axi_aresetn, test_mode, scan_en
+east   none
+=====  ===================================================  ======  =========================
+
+The block routes its signals on M1 to M7 (the engines stop at M6) and its
+supplies on M1 to M9. The LEF obstructs every layer it occupies over the whole
+outline.
+
+Keep-outs:
+
+- No chip wire or cell may cross the outline on any layer up to M9. Chip
+  signals end at the pins.
+- The chip places no bump of its own over the block. The bumps over the block
+  are the block's supply bumps, in the pattern below.
+- The block has no halo inside its outline. Its rows start 1.08 um inside the
+  edge and its supply straps 1.07 um inside it, so the chip sets its own
+  placement halo around the block. Inside the block we keep 2 um around every
+  macro.
+
+Power grid and bumps
+====================
+
+The engines carry their own grid on M1 to M6. The top adds M7 straps every
+7.2 um across the die, which meet the engines' M6 straps, and M8 and M9 straps
+that carry the bumps. The M9 straps are the block's supply pins.
+
+======  ==========  =====  ============================  ============================
+layer   direction   width  VSS straps                    VDD straps
+======  ==========  =====  ============================  ============================
+M8      horizontal  2 um   y = 13.58 + 50 j, j = 0 to 7  y = 38.58 + 50 j, j = 0 to 6
+M9      vertical    2 um   x = 13.58 + 50 i, i = 0 to 4  x = 38.58 + 50 i, i = 0 to 3
+======  ==========  =====  ============================  ============================
+
+A bump stands at each crossing of an M9 and an M8 strap of the same net: 40 VSS
+bumps at (13.58 + 50 i, 13.58 + 50 j) and 28 VDD bumps at (38.58 + 50 i,
+38.58 + 50 j), with the ranges of the table. Each rail has a 50 um pitch in both
+directions, and the VDD grid is offset from the VSS grid by 25 um in x and in y.
+Each bump has a 16 um pad that lands on the M9 strap. Sign-off feeds each rail
+at five points along each pad (``signoff/coati_cls_power.toml``, written from
+the grid by ``scripts/bumps.tcl``). Note that the top row of VSS bumps
+(y = 363.58 um) stands 3.89 um inside the north edge, so its pad reaches 4.11 um
+beyond the outline. The chip's bump plan must allow for that row.
+
+IR drop
+=======
+
+The chip's budget for static IR drop is 3% at 1.25 times peak power. We hold
+the block to 2.4% at peak (3% / 1.25), shared as 0.5% for an engine (from its
+M6 pins) and 1.9% for the top (from the bumps to M7 and the engines' pins). The
+sign-off IR check feeds each rail at its bumps with ideal supplies, so the
+chip's own drop to the bumps (package, bumps and its grid) comes on top and
+must fit in what the 3% leaves.
+
+Peak is the heavier of the functional workload and March C-. March C- fills
+only about half of the MBIST run (``+test=bist_axi``), between table loads,
+commits and traffic, so we take its drop over one group of March C- alone (2.845 us, the rule-bank group of its
+first AXI4-Lite start), with each engine counted at its own power in that
+window. Both figures are the sign-off IR check's worst rail (VDD in every run),
+at 0.7 V.
+
+======  =============  ===============  ===============  ==============  ==============
+level   share at peak  functional       March C- group   1.25 x heavier  limit at 1.25x
+                       (final-signoff)  (MBIST IR runs)
+======  =============  ===============  ===============  ==============  ==============
+engine  0.5%           0.154%           0.333%           0.42%           0.625%
+top     1.9%           1.410%           1.993%           2.49%           2.375%
+both    2.4%           1.564%           2.326%           2.91%           3%
+======  =============  ===============  ===============  ==============  ==============
+
+The MBIST IR runs are ``scripts/power/cls_engine_mbist_ir.toml`` and
+``coati_cls_mbist_ir.toml``, run by ``make signoff-power`` on the final-signoff
+databases. The top misses its share while March C- runs (1.993% against 1.9%,
+worst at the action clock's buffer ``clkbuf_1_1_0_action_clk`` near the action
+banks). Both levels together stay within 3% at 1.25 times that peak, which
+leaves the chip 0.09% (0.6 mV) for its own drop. Averaged over the whole MBIST
+run, the drops are 0.184% (engine) and 1.439% (top).
+
+In that window every SRAM of the engine draws the same 2.56 mW of Liberty power,
+against 1.48 mW averaged over the functional run, because the kit's SRAM models
+draw power on their clock alone and every engine's clock runs throughout
+March C-. A lower peak needs March C- regrouped so that fewer engines run at
+once, with the others' clock gates closed. That is an RTL change, so the miss
+stays open.
+
+Power
+=====
+
+Power is the sign-off power check's, at TT, on the final netlist with extracted
+parasitics. Every SRAM counts its given figure (1.5 mW per 256x64, 2.5 mW per
+256x128, 1.0 mW per 128x64) on top of its Liberty power in every run, whatever
+its activity, so the SRAM share is an estimate.
+
+========================================  ===================  ========  ========
+workload                                  run                  block mW  cells mW
+========================================  ===================  ========  ========
+functional (``+test=workload``)           final-signoff        141.9     18.20
+MBIST, whole run (``+test=bist_axi``)     MBIST power runs     145.2     19.61
+March C-, one group (peak)                MBIST IR runs        200.0     34.25
+idle (``+test=tap`` after reset)          final-signoff        78.0      1.91
+========================================  ===================  ========  ========
+
+At peak the block draws 286 mA at 0.7 V, or 10.2 mA for each VDD bump on
+average. In the idle run the cells draw 10.5% of their functional power, and
+the rest of the idle figure is the SRAMs' given figures.
 
 Clocks
 ======
 
-The chip supplies two clocks:
+The chip supplies two clocks, and the block forwards a third.
 
-- ``clk``, the core clock, 900 MHz (1.111 ns), and 100 MHz in scan shift
-- ``tck``, at most 50 MHz, asynchronous to ``clk``
+- ``clk``, the core clock, 1.111 ns (900 MHz) and 10 ns in scan shift, enters
+  on M6 at the west edge (y = 185.62 um in R0) and drives one root buffer at the
+  die centre. Its mean arrival at the block's port registers is 421.5 ps after
+  the pin at SS, 313.6 ps at TT and 253.7 ps at FF (final-signoff).
+- ``tck``, at most 50 MHz (20 ns), is asynchronous to ``clk``. Its mean arrival
+  at the TAP's port registers is 175.0 ps at SS.
+- ``axi_aclk`` is an output. It is ``clk`` divided by two inside the block
+  (``clk_axi``) and is the clock of the AXI4-Lite master. It rises with every
+  other rising edge of ``clk`` and is high for 0.556 ns of its 2.222 ns period,
+  so the master uses its rising edge only. The master must run on it and not on
+  a clock of its own. In scan shift it forwards ``clk`` itself.
 
-``axi_aclk`` is an output. It is ``clk`` divided by two inside the block and is
-the clock of the AXI4-Lite master. The master must run on it and not on a clock
-of its own, because the block's AXI4-Lite budgets count from the edge of
-``axi_aclk`` at its pin. ``axi_aclk`` rises with every other rising edge of
-``clk`` and has a 25% duty cycle (0.556 ns high), so the master uses its rising
-edge only.
+The divider stops only while ``rst_n`` and ``axi_aresetn`` are both asserted,
+so ``axi_aclk`` never stops or changes phase while the master is out of reset.
 
-Budgets at the pins, which the chip must meet outside the block:
+Port budgets
+============
 
-========================  ==========  ===========================================
-ports                     clock       budget outside the block
-========================  ==========  ===========================================
-key_* in, key_ready out   clk         445 ps
-res_* out                 clk         500 ps
-axi_* in and out          axi_aclk    1,000 ps
-tms, tdi, trst_n in       tck         10 ns
-tdo out                   tck fall    10 ns, to the next falling edge
-========================  ==========  ===========================================
+Each budget is the time the chip side may take outside the block ("Timing
+constraints", section Port budgets). The ``clk`` and ``tck`` budgets count from
+the clock's mean arrival at the block's port registers, so the chip clocks the
+registers that face these ports at that latency, or takes the difference from
+its budget. The AXI4-Lite budgets count from the edge at the ``axi_aclk`` pin,
+so the master's own insertion delay from that pin counts against it on the
+paths it launches.
+
+==============================  ============  =============  ==========================================
+ports                           clock         budget         the chip side must meet
+==============================  ============  =============  ==========================================
+key_valid, key_data, key_tag    clk           445 ps in      launch and wire within 445 ps
+key_ready                       clk           445 ps out     wire and setup within 445 ps
+res_*                           clk           500 ps out     wire and setup within 500 ps
+axi_* in                        axi_aclk      1,000 ps in    launch and wire within 1,000 ps
+axi_* out                       axi_aclk      1,000 ps out   wire and setup within 1,000 ps
+tms, tdi, trst_n                tck           10 ns in       launch and wire within 10 ns
+tdo                             tck falling   10 ns out      capture on the next falling edge of tck
+scan_in                         clk           half period    5 ns in shift, 555 ps in capture
+scan_out                        clk           half period    5 ns in shift, read in shift only
+rst_n, axi_aresetn              none                         the reset order and lengths below
+test_mode, scan_en              none                         static within each mode
+==============================  ============  =============  ==========================================
+
+The block is timed with every input driven by ``BUFx4_ASAP7_75t_R`` and every
+output loaded with 10 fF. Every minimum delay is 0 ps, so the chip's inputs may
+change no earlier than the reference edge, and the block holds its outputs until
+that edge. The chip captures ``tdo`` on the falling edge of ``tck``, because
+the block launches it on the falling edge as IEEE 1149.1 requires and a
+receiver on the rising edge would leave no time.
 
 Resets
 ======
 
 ``rst_n`` and ``axi_aresetn`` are asserted asynchronously and released inside
-the block through its own synchronizers. ``trst_n`` goes to the TAP without a
-synchronizer, as IEEE 1149.1 expects, so its release must meet recovery to the
-next rising edge of ``tck``. Holding ``tms`` at 1 across the release keeps the
-TAP in Test-Logic-Reset whatever that edge does. The minimum lengths of the
-resets are given in the specification (section Resets).
+the block through two-flop synchronizers, so the chip drives them from its own
+reset logic with no timing relation to the clocks. ``trst_n`` goes to the TAP
+without a synchronizer, as IEEE 1149.1 expects, so its release must meet
+recovery to the next rising edge of ``tck``. Holding ``tms`` at 1 across the
+release keeps the TAP in Test-Logic-Reset whatever that edge does.
 
-At power-on the chip asserts ``rst_n`` and ``axi_aresetn`` together, because
-the phase of the divider (and so of ``axi_aclk``) is set only while both are
-asserted. Afterwards either can be asserted alone. ``rst_n`` alone leaves
-``axi_aclk`` running, and the slave holds its ready outputs at 0 from the
-assertion until the second ``axi_aclk`` edge after the release, so the master's
-accesses wait.
+At power-on the chip asserts ``rst_n`` and ``axi_aresetn`` together with
+``clk`` running, because the divider's phase (and so that of ``axi_aclk``) is
+set only while both are asserted. It asserts ``trst_n`` as well, so that the
+TAP starts in Test-Logic-Reset. The resets may be released in any order.
+Afterwards either of ``rst_n`` and ``axi_aresetn`` can be asserted alone.
+``rst_n`` alone leaves ``axi_aclk`` running, and the slave holds its ready
+outputs at 0 from the assertion until the second ``axi_aclk`` edge after the
+release, so the master's accesses wait. After ``rst_n`` the roots are invalid
+and key ingress is closed, so software commits a table and opens ingress before
+traffic (see Table update below).
 
-TAP
-===
+The minimum lengths follow from the synchronizer and pipe depths ("Coati-CLS
+specification", section Minimum reset lengths), with the reset's clock running.
 
-The block's TAP launches ``tdo`` on the falling edge of ``tck``, as IEEE 1149.1
-requires. The chip must capture the block's TDO on the falling edge of TCK,
-because the 10 ns output budget counts to that edge. ``tdo`` has no enable and
-is 0 outside Shift-IR and Shift-DR, so a chip that shares one TDO pin among
-several TAPs selects the block's TDO with a multiplexer. The TDO register has no
-reset, so ``tdo`` is undefined after power-on until the first falling edge of
-``tck``. The instruction register is 4 bits wide and resets to IDCODE
-(32'h1C1A_5001).
+======================  =======  ===================
+reset                   clock    minimum length
+======================  =======  ===================
+rst_n                   clk      1 cycle (1.1 ns)
+axi_aresetn             clk_axi  1 cycle (2.2 ns)
+rst_n with axi_aresetn  clk      both together for 1
+                                 cycle, at power-on
+trst_n                  tck      1 cycle (20 ns)
+======================  =======  ===================
 
-Scan
-====
-
-The block has 32 scan chains, from ``scan_in[31:0]`` on the south edge to
-``scan_out[31:0]`` on the north edge, each running through a segment of top
-flops and then through one chain of an engine.
-
-- Shift with test_mode = 1 and scan_en = 1, ``clk`` at up to 100 MHz.
-- Capture at speed with test_mode = 1 and scan_en = 0, ``clk`` at 1.111 ns
-  (launch on capture).
-- ASAP7's scan flop has only QN, so the chains invert. The chain description
-  delivered with the block gives every chain's length and inversions in
-  placement order.
-- With test_mode = 1 the reset synchronizers pass ``rst_n`` and
-  ``axi_aresetn`` straight from the pins, so the tester controls the resets.
-- The reset synchronizers, the ``tck`` crossing's synchronizers, the TAP and its
-  TDO register, the clock-gate latches and the SRAM macros are outside the
-  chains. The SRAMs are covered by MBIST.
-
-MBIST
-=====
-
-MBIST runs March C- at speed on all 37 SRAM macros in two groups and takes
-5,146 cycles of ``clk`` (5.7 us). It can be run from the TAP or over
-AXI4-Lite, and one master owns a run. A start is refused unless key ingress is
-closed, every engine and the action pipeline are empty and no commit is in
-progress.
-
-From the TAP:
-
-1. Load instruction BIST_CTRL (4'b1000), shift in 1 and pass Update-DR.
-2. Load instruction BIST_STATUS (4'b1001) and shift out the 48-bit register.
-   Repeat until done (bit 41) is 1. If refused (bit 42) is 1, the start was not
-   taken. The status reaches the TAP a few ``tck`` cycles late, which the
-   instruction load already covers.
-3. Bits [36:0] are the fail bits, one per macro, in the order given in the
-   specification (section MBIST). All zero is a pass.
-
-After a run every root is invalid, so the chip's software commits a whole table
-before traffic is let in again.
+``tdo`` has no reset, so it is undefined after power-on until the first falling
+edge of ``tck``.
 
 Software sequences
 ==================
@@ -130,38 +262,53 @@ after step 6 use the new tree.
 MBIST over AXI4-Lite
 --------------------
 
+MBIST runs March C- at speed on all 37 SRAM macros in four passes, two
+engines at a time, and takes 10,282 cycles of ``clk`` (11.4 us). One master owns a run, and a start is refused
+unless key ingress is closed, every engine and the action pipeline are empty
+and no commit is in progress.
+
 1. Write CTRL = 0 to close key ingress.
 2. Write BIST_CTRL = 1. OKAY means the run has started. SLVERR means it was
    refused, because keys were still in flight, a commit was running or the TAP
    owns a run. Wait and write it again.
 3. Read STATUS until bist_done = 1.
 4. Read BIST_FAIL_LO and BIST_FAIL_HI. All zero is a pass.
-5. Commit a whole table (table update above), then write CTRL = 1 to open key
+5. Commit a whole table (Table update above), then write CTRL = 1 to open key
    ingress.
 
-Hand-off views
-==============
+After a run every root is invalid, which is why step 5 commits a whole table.
+The same run from the TAP is given in "Coati-CLS test notes" (section MBIST).
 
-The block is delivered as the following views, for the engine ``cls_engine``
-and for the top ``coati_cls``. make builds them from a clean checkout.
+Test connections
+================
 
-========  ================================================================
-view      contents
-========  ================================================================
-GDS       layout of the engine and of the top with the engines placed
-LEF       abstract of the block: outline, pins, obstructions, power pins
-Liberty   timing model of the engine and of the top, at SS and FF
-netlist   Verilog netlist of each level after routing
-SPEF      extracted parasitics of each level, at each corner
-SDC       constraints by mode (func, shift, capture, mbist, tap)
-========  ================================================================
+The test program, pin settings by mode and the chain description are given in
+"Coati-CLS test notes" (sections Test pins, Modes and Scan). The chip connects
+the following.
 
-Floorplan and power
-===================
+===========  ===  =====  ============================================================
+port         dir  width  connection
+===========  ===  =====  ============================================================
+test_mode    in   1      0 in functional use and MBIST, 1 in shift and capture
+scan_en      in   1      1 in shift, 0 otherwise, also the test enable of every clock
+                         gate
+scan_in      in   32     chain inputs from the tester or the chip's scan router
+scan_out     out  32     chain outputs to the tester or the chip's scan router
+tck          in   1      the chip's TCK
+tms, tdi     in   1      the chip's TMS, and TDI or the TDO of the previous TAP
+trst_n       in   1      the chip's TRST, or a power-on reset
+tdo          out  1      the chip's TDO, through a multiplexer if TAPs share it
+===========  ===  =====  ============================================================
 
-Keys enter on the south edge, results leave on the north edge, and AXI4-Lite,
-the TAP, the clocks, resets and test controls enter on the west edge. The block
-routes signals up to M7 and carries its supply grid on M8 and M9. It expects
-bumps at 50 um pitch over its whole area, landing on M9, with VDD and VSS
-alternating in both directions. Its static IR drop is held to 3% at 1.25 times
-peak power (2.4% at peak), counted from those bumps.
+- The 32 chains run from the south edge to the north edge, through a segment of
+  top flops and then one chain of an engine. They hold 391 or 392 flops and
+  invert (ASAP7's scan flop has only QN).
+- With test_mode = 1 the reset synchronizers pass ``rst_n`` and
+  ``axi_aresetn`` straight from the pins, so the tester controls the resets.
+  The chip holds AXI4-Lite idle in the scan modes.
+- test_mode and scan_en have no timing budget, since every mode holds them
+  constant. A change of scan_en between shift and capture must settle while
+  ``clk`` is stopped.
+- ``tdo`` has no enable and is 0 outside Shift-IR and Shift-DR. The instruction
+  register is 4 bits wide and resets to IDCODE (32'h1C1A_5001), whose
+  manufacturer field the chip team sets ("Coati-CLS interface", section TAP).

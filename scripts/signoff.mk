@@ -20,19 +20,25 @@ signoff-cls_engine signoff-coati_cls: signoff-%:
 
 # IDLE AND MBIST POWER
 # The command's power check again, on the TAP run for idle and on the AXI4-Lite BIST run for MBIST.
-SIGNOFF_POWER_RUNS := cls_engine_idle cls_engine_mbist coati_cls_idle coati_cls_mbist
+# The IR check runs again on the heaviest stretch of March C-, which draws more than the functional
+# workload. Each entry is RUN:CHECKS, and an engine's run comes before the top's.
+SIGNOFF_POWER_RUNS := cls_engine_idle:power cls_engine_mbist:power cls_engine_mbist_ir:power,ir \
+  coati_cls_idle:power coati_cls_mbist:power coati_cls_mbist_ir:power,ir
 
 signoff-power:
 	@failed=0; \
-	for run in $(SIGNOFF_POWER_RUNS); do \
-	  signoff run scripts/power/$$run.toml --only power -j $(SIGNOFF_JOBS) --out $(CHECKS_DIR)/power/$$run; \
-	  status=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["status"])' \
-	    $(CHECKS_DIR)/power/$$run/report.json 2> /dev/null); \
-	  echo "POWER $$run: $${status:-no report}"; \
-	  [ "$$status" = pass ] || failed=$$((failed + 1)); \
+	for entry in $(SIGNOFF_POWER_RUNS); do \
+	  run=$${entry%%:*}; checks=$${entry#*:}; \
+	  signoff run scripts/power/$$run.toml --only $$checks -j $(SIGNOFF_JOBS) --out $(CHECKS_DIR)/power/$$run; \
+	  for check in $$(echo $$checks | tr , ' '); do \
+	    status=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"][sys.argv[2]]["status"])' \
+	      $(CHECKS_DIR)/power/$$run/report.json $$check 2> /dev/null); \
+	    echo "POWER $$run $$check: $${status:-no report}"; \
+	    [ "$$status" = pass ] || failed=$$((failed + 1)); \
+	  done; \
 	done; \
-	if [ $$failed -gt 0 ]; then echo "POWER FAIL: $$failed of the idle and MBIST runs failed"; exit 1; fi; \
-	echo "POWER PASS: idle and MBIST runs of both levels"
+	if [ $$failed -gt 0 ]; then echo "POWER FAIL: $$failed of the idle and MBIST checks failed"; exit 1; fi; \
+	echo "POWER PASS: idle power, MBIST power and IR of both levels"
 
 # OWN CHECKS
 flat-timing:
@@ -53,3 +59,10 @@ coati_cls-views: $(FLOW_BUILD)/coati_cls/views.stamp
 
 handoff: cls_engine-abstract coati_cls-views
 	env HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) bash scripts/handoff.sh
+
+# ABSTRACT FITNESS
+# The handed-off views and SDC against flat timing of the handed-off netlists and parasitics: at the
+# engines' pins in the top, and at each level's own ports, setup and hold at SS and FF.
+.PHONY: abstract-check
+abstract-check:
+	env ABSTRACT_REPORTS=$(CHECKS_DIR)/abstract HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) bash scripts/abstract_check.sh

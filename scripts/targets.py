@@ -23,6 +23,7 @@ ENGINE_SKEW_PS = 80.0
 IDLE_PCT = 15.0
 IR_PCT = 3.0
 IR_MARGIN = 1.25
+ENGINE_MATCH = 0.005
 PLAN_HALO_UM = 2.0
 
 rows = []
@@ -214,8 +215,9 @@ def check_flat():
 
 # IDLE AND MBIST POWER
 # Each run's power/instances.tsv splits the cells from the SRAMs, whose given figures come on top.
-# The top counts each engine at the engine's own main run, whatever its workload, so the block's
-# power in a run is the top's cells and SRAMs and four engines of that same run.
+# The top counts each engine at the engine's own main run unless its variant sets another figure, so
+# the block's power in a run is the top's cells and SRAMs and four engines of that same run. An
+# engine's figure shows only in macro_power_mw, since instances.tsv gives it 0 W.
 def run_power(path):
     data = report(path)
     folder = os.path.dirname(path)
@@ -225,6 +227,7 @@ def run_power(path):
     level = data.get("top")
     given = limits(level).get("power", {}).get("macro_mw", {})
     cells = srams = 0.0
+    engines = 0
     with open(table) as lines:
         header = lines.readline().rstrip("\n").split("\t")
         if "cell" not in header or "total_w" not in header:
@@ -237,9 +240,14 @@ def run_power(path):
             cell, watts = words[column[0]], float(words[column[1]])
             if cell in given:
                 srams += 1e3 * watts + given[cell]
-            elif cell != "cls_engine":
+            elif cell == "cls_engine":
+                engines += 1
+            else:
                 cells += 1e3 * watts
-    return {"cells": cells, "srams": srams, "power": figure(data, path, "power_mw")}
+    engine = None
+    if engines:
+        engine = (figure(data, path, "macro_power_mw") - srams) / engines
+    return {"cells": cells, "srams": srams, "engine": engine, "power": figure(data, path, "power_mw")}
 
 
 def check_power():
@@ -270,31 +278,45 @@ def check_power():
                  f"({100.0 * block['mbist'][1] / block['full'][1]:.0f}%), cells {block['mbist'][0]:.2f} against "
                  f"{block['full'][0]:.2f} mW, one engine {engine_mbist:.2f} against {engine_full:.2f} mW",
                  "reported; every SRAM counts its given figure in both", "INFO"))
-    return {"cls_engine": max(1.0, engine_mbist / engine_full),
-            "coati_cls": max(1.0, block["mbist"][1] / block["full"][1])}
 
 
 # IR DROP AT 1.25 TIMES PEAK
-# Static drop scales with current. Peak is the heavier of the main workload and MBIST. Each level's
-# share in its limits file is its share at peak, so its margin at 1.25 times peak is 1.25 times that.
-def check_ir(peaks):
+# Static drop scales with current, and peak is the heavier of the functional run and the heaviest
+# stretch of March C-, each measured by the command's own ir check. A level's share in its limits file
+# is its share at peak, so its margin at 1.25 times peak is 1.25 times that.
+def check_ir():
     name = "static IR drop at 1.25 x peak"
     drops = {}
     try:
         for level in ("cls_engine", "coati_cls"):
-            path = f"{SIGNOFF}/{level}/report.json"
-            drop = figure(report(path), path, "ir_drop_pct")
-            if level not in peaks:
-                raise Missing(f"no MBIST against full-load power of {level}")
+            measured = {}
+            for run, path in (("functional", f"{SIGNOFF}/{level}/report.json"),
+                              ("MBIST", f"{POWER}/{level}_mbist_ir/report.json")):
+                measured[run] = figure(report(path), path, "ir_drop_pct")
             share = float(limits(level)["limits"]["ir_drop_pct"])
-            drops[level] = (IR_MARGIN * peaks[level] * drop, IR_MARGIN * share, peaks[level], drop)
-    except (Missing, KeyError) as error:
+            drops[level] = (measured, share)
+
+        # The top's MBIST drop holds only with each engine at its own run's power in the same window.
+        top_path, engine_path = f"{POWER}/coati_cls_mbist_ir/report.json", f"{POWER}/cls_engine_mbist_ir/report.json"
+        counted = run_power(top_path)["engine"]
+        drawn = figure(report(engine_path), engine_path, "power_mw")
+        if counted is None:
+            raise Missing(f"{top_path} has no cls_engine instance")
+        if abs(counted - drawn) > ENGINE_MATCH * drawn:
+            raise Missing(f"{top_path} counts each engine at {counted:.3f} mW, the engine's run "
+                          f"{engine_path} draws {drawn:.3f} mW (power.macro_mw.cls_engine)")
+    except (Missing, KeyError, ValueError) as error:
         unmeasured(name, f"at most {IR_PCT:g}% per rail", str(error))
         return
-    for level, (drop, share, peak, measured) in drops.items():
-        target(f"{name}, {level}", f"{drop:.2f}% ({measured:.2f}% at the workload, peak {peak:.2f} times it)",
-               f"share {share:.3f}%", drop <= share)
-    total = sum(value[0] for value in drops.values())
+
+    total = 0.0
+    for level, (measured, share) in drops.items():
+        peak = max(measured, key=measured.get)
+        scaled = IR_MARGIN * measured[peak]
+        total += scaled
+        target(f"{name}, {level}", f"{scaled:.2f}% from {peak} (functional {measured['functional']:.3f}%, "
+               f"MBIST {measured['MBIST']:.3f}%)", f"share {share:g}% at peak, {IR_MARGIN * share:.3f}% at 1.25 x",
+               scaled <= IR_MARGIN * share)
     target(f"{name}, both levels", f"{total:.2f}%", f"at most {IR_PCT:g}%", total <= IR_PCT)
 
 
@@ -322,8 +344,8 @@ def main():
         check_flat()
     except Missing as error:
         unmeasured("skew and clock-pin slew", "flat timing", str(error))
-    peaks = check_power()
-    check_ir(peaks)
+    check_power()
+    check_ir()
 
     width = max(len(row[0]) for row in rows)
     for name, value, limit, verdict in rows:

@@ -172,8 +172,8 @@ written, without a driving cell on the clock ports.
 
 OpenSTA keeps one parasitic network for each net. When the top's and the
 engine's SPEF are read side by side, a net that crosses an engine's edge
-therefore keeps only one of its halves. ``abstract_check.py merge-spef`` joins
-the two halves of each such net (1,316 nets) into one SPEF, and every driver of
+therefore keeps only one of its halves. ``scripts/flat_spef.py``, which flat timing uses too, joins
+the two halves of each such net (974 top nets, 1,316 engine-side parts) into one SPEF, and every driver of
 the flat design is then annotated in full. In the flat top, the port budgets
 count from the top's own registers, as in sign-off, where the engines are
 views.

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import re
 import sys
 
 COMPARISONS = [
@@ -82,161 +81,6 @@ def compare(folder, corners):
     return results, one_sided
 
 
-# MERGED PARASITICS
-# OpenSTA keeps one parasitic network a net, so a net across an engine's edge, extracted in two
-# halves, loses one of them when both SPEFs are read. The halves are joined here into the top's net,
-# at a node where the engine pin was, and the engines' own nets follow under their instance names.
-def read_spef(path):
-    header, names, ports, nets = [], {}, [], []
-    section = "header"
-    with open(path) as handle:
-        for line in handle:
-            line = line.rstrip("\n")
-            if line.startswith("*NAME_MAP"):
-                section = "names"
-                continue
-            if line.startswith("*PORTS"):
-                section = "ports"
-                continue
-            if line.startswith("*D_NET"):
-                section = "nets"
-                nets.append([line])
-                continue
-            if section == "header":
-                header.append(line)
-            elif section == "names" and line:
-                index, name = line.split(" ", 1)
-                names[index] = name
-            elif section == "ports" and line:
-                ports.append(line)
-            elif section == "nets" and nets:
-                nets[-1].append(line)
-    if not nets:
-        raise Unreadable(f"{path}: no D_NET")
-    return header, names, ports, nets
-
-
-def net_parts(block):
-    parts = {"conn": [], "cap": [], "res": []}
-    part = None
-    for line in block[1:]:
-        if line in ("*CONN", "*CAP", "*RES"):
-            part = line[1:].lower()
-        elif line == "*END":
-            part = None
-        elif line and part:
-            parts[part].append(line)
-    fields = block[0].split()
-    return fields[1], float(fields[2]), parts
-
-
-def merge_spef(top_path, engine_path, instances, out_path):
-    header, top_names, top_ports, top_nets = read_spef(top_path)
-    _, engine_names, _, engine_nets = read_spef(engine_path)
-    by_name = {name: index for index, name in top_names.items()}
-    copies = {}
-    instances_index = []
-    for number, instance in enumerate(instances):
-        if instance not in by_name:
-            raise Unreadable(f"{top_path}: no instance {instance}")
-        copies[by_name[instance]] = number
-        instances_index.append(by_name[instance])
-    span = max(int(index[1:]) for index in list(top_names) + list(engine_names)) + 1
-
-    # The engine's net of each port
-    engine = {}
-    port_net = {}
-    for block in engine_nets:
-        index, total, parts = net_parts(block)
-        engine[index] = (total, parts)
-        for line in parts["conn"]:
-            if line.startswith("*P "):
-                port_net[line.split()[1]] = index
-
-    # Top nets that reach an engine pin, and the node that joins each half
-    joins = {}
-    for block in top_nets:
-        index, _, parts = net_parts(block)
-        for line in parts["conn"]:
-            fields = line.split()
-            if fields[0] == "*I" and fields[1].split(":")[0] in copies:
-                owner, port = fields[1].split(":", 1)
-                if port not in port_net:
-                    continue
-                copy = copies[owner]
-                joins[(copy, port_net[port])] = (index, f"{index}:{(copy + 1) * 1000000 + 999999}", port)
-    def engine_node(copy, token):
-        if not token.startswith("*"):
-            net = port_net.get(token)
-            if (copy, net) in joins:
-                return joins[(copy, net)][1]
-            return f"*{span * (copy + 1) + int(net[1:])}:{(copy + 1) * 1000000 + 999999}"
-        index, _, rest = token.partition(":")
-        if (copy, index) in joins and rest.isdigit():
-            return f"{joins[(copy, index)][0]}:{(copy + 1) * 1000000 + int(rest)}"
-        shifted = f"*{span * (copy + 1) + int(index[1:])}"
-        return f"{shifted}:{rest}" if rest else shifted
-
-    def engine_line(copy, line, skip):
-        fields = line.split()
-        nodes = [engine_node(copy, field) for field in fields[skip:-1]]
-        return nodes + [fields[-1]]
-
-    added = {}
-    rename = {}
-    for (copy, net), (index, join, port) in joins.items():
-        added.setdefault(index, []).append((copy, net, join))
-        rename[f"{instances_index[copy]}:{port}"] = join
-
-    with open(out_path, "w") as out:
-        for line in header:
-            out.write(re.sub(r'^\*DESIGN .*', '*DESIGN "coati_cls"', line) + "\n")
-        out.write("*NAME_MAP\n")
-        for index, name in top_names.items():
-            out.write(f"{index} {name}\n")
-        for copy, instance in enumerate(instances):
-            for index, name in engine_names.items():
-                out.write(f"*{span * (copy + 1) + int(index[1:])} {instance}/{name}\n")
-        out.write("\n*PORTS\n" + "\n".join(top_ports) + "\n\n")
-
-        def write_net(name, total, conn, caps, resistors):
-            out.write(f"*D_NET {name} {total:g}\n*CONN\n")
-            out.write("".join(line + "\n" for line in conn))
-            out.write("*CAP\n" + "".join(f"{number} {' '.join(line)}\n" for number, line in enumerate(caps, 1)))
-            out.write("*RES\n" + "".join(f"{number} {' '.join(line)}\n" for number, line in enumerate(resistors, 1)))
-            out.write("*END\n\n")
-
-        for block in top_nets:
-            index, total, parts = net_parts(block)
-            conn = [line for line in parts["conn"] if line.split()[1] not in rename]
-            caps = [[rename.get(field, field) for field in line.split()[1:]] for line in parts["cap"]]
-            resistors = [[rename.get(field, field) for field in line.split()[1:]] for line in parts["res"]]
-            for copy, net, join in added.get(index, []):
-                engine_total, engine_parts = engine[net]
-                total += engine_total
-                for line in engine_parts["conn"]:
-                    fields = line.split()
-                    if fields[0] == "*I":
-                        conn.append(" ".join([fields[0], engine_node(copy, fields[1])] + fields[2:]))
-                caps += [engine_line(copy, line, 1) for line in engine_parts["cap"]]
-                resistors += [engine_line(copy, line, 1) for line in engine_parts["res"]]
-            write_net(index, total, conn, caps, resistors)
-
-        for copy in range(len(instances)):
-            for net, (total, parts) in engine.items():
-                if (copy, net) in joins:
-                    continue
-                conn = []
-                for line in parts["conn"]:
-                    fields = line.split()
-                    if fields[0] == "*I":
-                        conn.append(" ".join([fields[0], engine_node(copy, fields[1])] + fields[2:]))
-                write_net(f"*{span * (copy + 1) + int(net[1:])}", total, conn,
-                          [engine_line(copy, line, 1) for line in parts["cap"]],
-                          [engine_line(copy, line, 1) for line in parts["res"]])
-    return len(joins)
-
-
 def number(value):
     return "untimed" if value is None else f"{value:.1f}"
 
@@ -313,11 +157,6 @@ def report(folder, corners, run):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    merge = commands.add_parser("merge-spef")
-    merge.add_argument("top")
-    merge.add_argument("engine")
-    merge.add_argument("out")
-    merge.add_argument("--instances", default="u_engine0 u_engine1 u_engine2 u_engine3")
     summary = commands.add_parser("compare")
     summary.add_argument("folder")
     summary.add_argument("--corners", default="SS FF")
@@ -325,10 +164,6 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        if arguments.command == "merge-spef":
-            joined = merge_spef(arguments.top, arguments.engine, arguments.instances.split(), arguments.out)
-            print(f"ABSTRACT merged {arguments.out}: {joined} nets joined across the engines' edges")
-            return 0
         return report(arguments.folder, arguments.corners.split(), arguments.run)
     except Unreadable as error:
         print(f"ABSTRACT FAIL: {error}")

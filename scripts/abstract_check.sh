@@ -16,7 +16,8 @@ done
 mkdir -p "${reports}"
 rm -f "${reports}"/*.log "${reports}"/*.tsv "${reports}"/*.rpt "${reports}"/abstract_check.*
 
-# JOINED PARASITICS
+# STITCHED PARASITICS
+# The flat sessions read the nets across an engine's edge stitched as in the flat timing check.
 declare -A view_corner=([SS]=slow [TT]=typical [FF]=fast)
 for corner in ${corners}; do
     name=${view_corner[${corner}]:-}
@@ -24,8 +25,13 @@ for corner in ${corners}; do
         echo "ABSTRACT FAIL: unknown corner ${corner}"
         exit 1
     fi
-    python3 scripts/abstract_check.py merge-spef "${handoff}/coati_cls/coati_cls_${name}.spef" \
-        "${handoff}/cls_engine/cls_engine_${name}.spef" "${reports}/merged_${corner}.spef" || exit 1
+    if ! python3 scripts/flat_spef.py --top "${handoff}/coati_cls/coati_cls_${name}.spef" \
+        --engine "${handoff}/cls_engine/cls_engine_${name}.spef" --instances u_engine0 u_engine1 u_engine2 u_engine3 \
+        --top-out "${reports}/stitched_${corner}_top.spef" --engine-out "${reports}/stitched_${corner}_engine.spef" \
+        --table "${reports}/stitched_${corner}.crossing.rpt"; then
+        echo "ABSTRACT FAIL: cannot stitch the ${corner} parasitics"
+        exit 1
+    fi
 done
 
 # SESSIONS

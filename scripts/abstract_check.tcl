@@ -28,7 +28,8 @@ set engine_netlist $handoff/cls_engine/cls_engine.v
 set top_netlist $handoff/coati_cls/coati_cls.v
 set engine_spef $handoff/cls_engine/cls_engine_$view_corner.spef
 set top_spef $handoff/coati_cls/coati_cls_$view_corner.spef
-set merged_spef [setting MERGED_SPEF $report_dir/merged_$corner.spef]
+set stitched_top $report_dir/stitched_${corner}_top.spef
+set stitched_engine $report_dir/stitched_${corner}_engine.spef
 set engine_view $handoff/cls_engine/cls_engine_$view_corner.lib
 set top_view $handoff/coati_cls/coati_cls_$view_corner.lib
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
@@ -36,7 +37,7 @@ set engines {u_engine0 u_engine1 u_engine2 u_engine3}
 set level [expr {$setup in {engine_flat engine_view_alone} ? "cls_engine" : "coati_cls"}]
 switch $setup {
   flat {
-    set inputs [list $engine_netlist $top_netlist $merged_spef constraints/$level/$mode.sdc]
+    set inputs [list $engine_netlist $top_netlist $stitched_top $stitched_engine constraints/$level/$mode.sdc]
   }
   engine_view {
     set inputs [list $engine_view $top_netlist $top_spef constraints/$level/$mode.sdc]
@@ -201,20 +202,32 @@ if {$level eq "coati_cls"} {
 }
 
 # PARASITICS
-# The flat design reads the top's and the engines' extractions joined at the engines' pins
-# (abstract_check.py merge-spef), since OpenSTA keeps one network a net.
+# The flat design reads the extractions as flat_spef.py stitches them, because OpenSTA keeps one
+# network a net. Each net across an engine's edge is then one net of the top's SPEF, and the engine's
+# SPEF, read once for every instance, holds the rest.
 proc read_parasitics {} {
-  global setup merged_spef top_spef engine_spef
+  global setup engines stitched_top stitched_engine top_spef engine_spef
   switch $setup {
     flat {
-      read_spef $merged_spef
+      foreach engine $engines {
+        if {[catch {read_spef -path $engine $stitched_engine} message]} {
+          give_up "read_spef $stitched_engine for $engine: $message"
+        }
+      }
+      set spef $stitched_top
     }
     engine_view {
-      read_spef $top_spef
+      set spef $top_spef
     }
     engine_flat {
-      read_spef $engine_spef
+      set spef $engine_spef
     }
+    default {
+      return
+    }
+  }
+  if {[catch {read_spef $spef} message]} {
+    give_up "read_spef $spef: $message"
   }
 }
 read_parasitics

@@ -262,8 +262,8 @@ after step 6 use the new tree.
 MBIST over AXI4-Lite
 --------------------
 
-MBIST runs March C- at speed on all 37 SRAM macros in four passes, two
-engines at a time, and takes 10,282 cycles of ``clk`` (11.4 us). One master owns a run, and a start is refused
+MBIST runs March C- at speed on all 37 SRAM macros in two groups and takes
+5,146 cycles of ``clk`` (5.7 us). One master owns a run, and a start is refused
 unless key ingress is closed, every engine and the action pipeline are empty
 and no commit is in progress.
 

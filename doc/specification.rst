@@ -432,37 +432,21 @@ all ones across each word:
 
   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-That is 10 operations per address. The controller runs four passes one after
-the other: two groups of macros, first in engines 0 and 1 and then in engines 2
-and 3. Only the engines of the running pass are clocked, so that MBIST power,
-and with it the IR drop of the top, stays below that of functional operation
-(see Power).
+That is 10 operations per address. The controller runs two groups one after the
+other, chosen to keep MBIST power below functional power (see Power):
 
-=====  ==========================================================  ================
-pass   macros                                                      cycles of clk
-=====  ==========================================================  ================
-1      node banks of engines 0 and 1 (8) and the 4 action banks    10 x 256 = 2,560
-2      rule banks of engines 0 and 1 (8) and the staging buffer    10 x 256 = 2,560
-3      node banks of engines 2 and 3 (8)                           10 x 256 = 2,560
-4      rule banks of engines 2 and 3 (8)                           10 x 256 = 2,560
-=====  ==========================================================  ================
+=====  ====================================  ================
+group  macros                                cycles of clk
+=====  ====================================  ================
+1      16 node banks and 4 action banks      10 x 256 = 2,560
+2      16 rule banks and the staging buffer  10 x 256 = 2,560
+=====  ====================================  ================
 
 The staging buffer has 128 rows and is idle at addresses 128 to 255. A run
-clears the fail bits, waits 4 cycles for the collars to switch, runs passes 1
-and 2, waits 16 cycles with every engine clocked while engines 0 and 1 finish
-their last compares, runs passes 3 and 4, waits 16 cycles for the last compares
-behind the bus registers and 4 more for the collars to switch back. It takes
-10,282 cycles (11.4 us) from acceptance to done.
-
-Every engine is clocked while the controller clears, settles and drains. In a
-pass, the controller holds open only the clock gates of its two engines
-(``engine_wake``) and sends ``bist_valid`` only to them (``engine_valid``,
-registered with the command), so that a command in flight at the switch never
-reaches an engine whose banks have not been written. The first version ran all
-four engines in two passes. On the final netlist its March C- window drew
-200 mW, against 141.9 mW on the functional workload, and gave the top a static
-IR drop of 1.99% against its 1.9% share; the SRAM views draw their power on
-every clock edge, so only stopping the engines' clocks lowers it.
+clears the fail bits, waits 4 cycles for the collars to switch, runs both groups
+(5,120 cycles), waits 16 cycles for the last compares behind the bus registers
+and 4 more for the collars to switch back. It takes 5,146 cycles (5.7 us) from
+acceptance to done.
 
 The controller sends each command (operation, address, data background, bank
 select) over a registered bus to each engine. Each collar compares its own read
@@ -971,7 +955,7 @@ cycle. We count the node banks as active in every cycle (walks in six of the
 eight slots, updates in the other two). The rule banks are read once per key and
 the action banks once per key spread over four banks, so both are active about
 1/6.7 = 15% of the time. The staging buffer is read throughout a commit. In
-MBIST every macro of the running pass is active in every cycle, and the cells
+MBIST every macro of the running group is active in every cycle, and the cells
 draw about their clock power only.
 
 .. table:: MBIST against full-rate classification (estimate)
@@ -980,21 +964,17 @@ draw about their clock power only.
    load                                            SRAM mW  cells mW  total mW
    ==============================================  =======  ========  ========
    full rate: 24.0 + 40 x 0.15 + 6 x 0.15 + 1.0    31.9     30.3      62.2
-   pass 1: 12 x 1.5                                18.0     10.1      28.1
-   pass 2: 8 x 2.5 + 1.0                           21.0     10.1      31.1
-   pass 3: 8 x 1.5                                 12.0     10.1      22.1
-   pass 4: 8 x 2.5                                 20.0     10.1      30.1
+   group 1: 20 x 1.5                               30.0     10.1      40.1
+   group 2: 16 x 2.5 + 1.0                         41.0     10.1      51.1
    all 37 macros at once                           71.0     10.1      81.1
    ==============================================  =======  ========  ========
 
-Every pass stays at half of full-rate power or below, while one run of all 37
-macros would be 30% above it. This estimate counts a macro only while it is
-accessed. The kit's SRAM views draw their power on every clock edge instead,
-so on the final netlist a macro draws the same in every cycle that its engine
-is clocked, and the first version's two passes over all four engines drew 41%
-more than the functional workload in the march itself. Our own power script
-measures MBIST power on the bist_axi workload and the IR drop in the window of
-one pass.
+Both groups stay below full-rate power (64% and 82% of it), while one run of all
+37 macros would be 30% above it. Each engine also stays below its own full-rate
+power of 14.1 mW (6.0 + 10 x 0.15 + 6.6), at 8.2 mW in group 1 and 12.2 mW in
+group 2. Each macro draws the same figure in MBIST as in the peak used for the
+IR check, so the IR result at peak also bounds MBIST. Our own power script
+compares the two workloads on the final netlist.
 
 Idle power
 ----------

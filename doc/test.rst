@@ -236,7 +236,7 @@ Resets and clock gates under test
 MBIST
 =====
 
-The controller runs March C- on all 37 macros in four passes, one after the
+The controller runs March C- on all 37 macros in two groups, one after the
 other:
 
   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
@@ -245,43 +245,43 @@ That is 10 operations per address, each in one clk cycle, with the data
 background all zeros or all ones across the word. Each collar compares its
 read data one cycle after the read and keeps a sticky fail bit.
 
-====  ==========================================================  ==========  ======  ==========
-pass  macros                                                      words x     cycles  at 900 MHz
-                                                                  bits
-====  ==========================================================  ==========  ======  ==========
-1     node banks ``u_engine<i>.u_node_bank<b>``, engines 0 and 1  256 x 64    2,560   2.84 us
-      (8), action banks ``u_action_table.g_bank[b].u_bank`` (4)
-2     rule banks ``u_engine<i>.u_rule_bank<k>``, engines 0 and 1  256 x 128   2,560   2.84 us
-      (8), staging buffer ``u_update_sequencer.u_staging``        128 x 64
-3     node banks, engines 2 and 3 (8)                             256 x 64    2,560   2.84 us
-4     rule banks, engines 2 and 3 (8)                             256 x 128   2,560   2.84 us
-====  ==========================================================  ==========  ======  ==========
+=====  =================================================  ==========  ======  ==========
+group  macros                                             words x     cycles  at 900 MHz
+                                                          bits
+=====  =================================================  ==========  ======  ==========
+1      node banks ``u_engine<i>.u_node_bank<b>`` (16)     256 x 64    2,560   2.84 us
+       action banks ``u_action_table.g_bank[b].u_bank``   256 x 64
+       (4)
+2      rule banks ``u_engine<i>.u_rule_bank<k>`` (16)     256 x 128   2,560   2.84 us
+       staging buffer ``u_update_sequencer.u_staging``    128 x 64
+=====  =================================================  ==========  ======  ==========
 
 The staging buffer has 128 rows, so it is idle at addresses 128 to 255 and
-active for 1,280 cycles of pass 2.
+active for 1,280 cycles of group 2.
 
-Only the two engines of the running pass are clocked during the march. The
-SRAM views draw their power on every clock edge, so the first version, which
-ran the node banks and then the rule banks of all four engines at once, drew
-200 mW in the march against 141.9 mW on the functional workload, and the top's
-static IR drop in that window was 1.99% against its 1.9% share. Splitting the
-engines into two pairs halves the engines' share of MBIST power.
+We split the macros into these groups to keep MBIST below the load on which
+the power grid and its IR budget rest. All 37 macros at once would draw about
+30% more than full-rate classification, and each group stays below it (64% and
+82% in the estimate of "Coati-CLS specification", section MBIST against
+functional power). In final-signoff the MBIST run (the bist_axi workload) drew
+145.2 mW against 141.9 mW on the functional workload, 102% of it. The static IR
+check at 1.25 times peak takes the heavier of the two runs and gave 2.00%
+across both levels against the 3% limit.
 
 .. table:: One run, from acceptance of the start (cycles of clk at 1.111 ns)
 
-   ==============================================  ======
-   phase                                           cycles
-   ==============================================  ======
-   clear the fail bits                             1
-   collars switch to BIST                          4
-   passes 1 and 2                                  5,120
-   engines 0 and 1 finish their compares           16
-   passes 3 and 4                                  5,120
-   last compares behind the bus registers          16
-   collars switch back                             4
-   set done                                        1
-   total (11.4 us)                                 10,282
-   ==============================================  ======
+   ==========================================  ======
+   phase                                       cycles
+   ==========================================  ======
+   clear the fail bits                         1
+   collars switch to BIST                      4
+   group 1                                     2,560
+   group 2                                     2,560
+   last compares behind the bus registers      16
+   collars switch back                         4
+   set done                                    1
+   total (5.72 us)                             5,146
+   ==========================================  ======
 
 The testbench allows 12,000 cycles for a run and fails it beyond that, which is
 also how a run that never completes (a stuck handshake) shows.
@@ -482,8 +482,8 @@ The comparison with the chain descriptions was added to the scan shift check
 after final-signoff, and it passes on the same final netlists. The stuck bits
 are injected by the macro simulation models ("Coati-CLS specification",
 section Fault injection). The runs that wait over AXI4-Lite poll STATUS every
-200 cycles. With four passes the bench saw done after about 10,300 cycles, the
-10,282 of the run plus the polling (RTL bench of the four-pass controller).
+200 cycles and saw done after about 5,260 cycles, the 5,146 of the run plus
+the polling.
 
 Open points
 ===========

@@ -17,8 +17,6 @@ module cls_bist_controller (
   output logic [7:0] bist_addr,
   output logic       bist_pattern,
   output logic [7:0] engine_select,
-  output logic [3:0] engine_valid,               // bist_valid for each engine
-  output logic [3:0] engine_wake,                // clock gates held open for BIST
   output logic       action_select,
   output logic       staging_select,
   output logic       bist_clear,
@@ -63,7 +61,6 @@ module cls_bist_controller (
   logic       step;                             // second operation of a two-operation element
   logic [7:0] count;
   logic       group;                            // 0: node and action banks, 1: rule banks and staging
-  logic       half;                             // 0: engines 0 and 1 with the action banks and staging, 1: engines 2 and 3
   logic       single;
   logic       down;
   logic       op_write;
@@ -94,7 +91,6 @@ module cls_bist_controller (
       step <= 1'b0;
       count <= 8'd0;
       group <= 1'b0;
-      half <= 1'b0;
     end else begin
       if (refuse) begin
         refused <= 1'b1;
@@ -111,7 +107,6 @@ module cls_bist_controller (
             step <= 1'b0;
             count <= 8'd0;
             group <= 1'b0;
-            half <= 1'b0;
             state <= CLEAR;
           end
         end
@@ -140,13 +135,6 @@ module cls_bist_controller (
               end else if (!group) begin
                 element <= 3'd0;
                 group <= 1'b1;
-              end else if (!half) begin
-                // Every engine is clocked again while the first pair drains its compares.
-                element <= 3'd0;
-                group <= 1'b0;
-                half <= 1'b1;
-                wait_count <= 5'(DRAIN_CYCLES);
-                state <= SETTLE;
               end else begin
                 wait_count <= 5'(DRAIN_CYCLES);
                 state <= DRAIN;
@@ -184,18 +172,6 @@ module cls_bist_controller (
   end
 
   assign busy = !idle;
-
-  // ENGINE CLOCKS
-  // One pair of engines runs March C- at a time, so that the IR drop of the top stays within its
-  // share. Every engine is clocked outside the march itself: for the clear, while the first pair
-  // drains between the halves, and for the drain at the end.
-  always_comb begin
-    case (state)
-      CLEAR, SETTLE, DRAIN, TAIL, FINISH: engine_wake = 4'hF;
-      RUN:                                engine_wake = half ? 4'hC : 4'h3;
-      default:                            engine_wake = 4'h0;
-    endcase
-  end
   assign finished = state == FINISH;
 
   // COMMAND REGISTERS
@@ -203,7 +179,6 @@ module cls_bist_controller (
     if (!rst_n) begin
       bist_mode <= 1'b0;
       bist_valid <= 1'b0;
-      engine_valid <= 4'h0;
       bist_write <= 1'b0;
       bist_addr <= 8'd0;
       bist_pattern <= 1'b0;
@@ -214,13 +189,12 @@ module cls_bist_controller (
     end else begin
       bist_mode <= state == CLEAR || state == SETTLE || state == RUN || state == DRAIN;
       bist_valid <= state == RUN;
-      engine_valid <= state == RUN ? (half ? 4'hC : 4'h3) : 4'h0;
       bist_write <= op_write;
       bist_addr <= op_addr;
       bist_pattern <= op_pattern;
       engine_select <= group ? 8'hF0 : 8'h0F;
-      action_select <= !group && !half;
-      staging_select <= group && !half && !op_addr[7];
+      action_select <= !group;
+      staging_select <= group && !op_addr[7];
       bist_clear <= state == CLEAR;
     end
   end

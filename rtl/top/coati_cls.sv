@@ -312,9 +312,7 @@ module coati_cls (
   );
 
   // ENGINE CLOCK GATES
-  logic       bist_busy;
-  logic [3:0] bist_engine_wake;
-  logic [3:0] bist_engine_valid;
+  logic bist_busy;
 
   for (genvar i = 0; i < 4; i++) begin : g_wake
     cls_engine_wake u_wake (
@@ -327,7 +325,7 @@ module coati_cls (
       .update_taken (upd_valid[i] && upd_ready[i]),
       .match_hold   (match_valid[i]),
       .match_taken  (match_taken[i]),
-      .bist_wake    (bist_engine_wake[i]),
+      .bist_wake    (bist_busy),
       .busy         (engine_busy[i]),
       .enable       (engine_enable[i]),
       .idle         (engine_idle[i])
@@ -521,8 +519,6 @@ module coati_cls (
     .bist_addr      (bist_addr),
     .bist_pattern   (bist_pattern),
     .engine_select  (bist_engine_select),
-    .engine_valid   (bist_engine_valid),
-    .engine_wake    (bist_engine_wake),
     .action_select  (bist_action_select),
     .staging_select (bist_staging_select),
     .bist_clear     (bist_clear),
@@ -545,7 +541,7 @@ module coati_cls (
         engine_bist_clear[i] <= 1'b0;
       end else begin
         engine_bist_mode[i] <= bist_mode;
-        engine_bist_valid[i] <= bist_engine_valid[i];
+        engine_bist_valid[i] <= bist_valid;
         engine_bist_clear[i] <= bist_clear;
       end
     end

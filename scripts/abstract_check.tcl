@@ -2,21 +2,11 @@
 #   env ABSTRACT_SETUP=flat ABSTRACT_CORNER=SS sta -no_splash -exit scripts/abstract_check.tcl
 # Setups: flat and engine_view time the top (engines flat, or by their Liberty view), top_view the
 # top's Liberty view in a wrapper; engine_flat and engine_view_alone do the same for the engine.
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc give_up {message} {
-  global setup corner
-  puts "ABSTRACT FAIL $setup $corner: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] sta_common.tcl]
 
 set setup [setting ABSTRACT_SETUP flat]
 set corner [setting ABSTRACT_CORNER SS]
+set failure_prefix "ABSTRACT FAIL $setup $corner"
 if {$corner ni {SS FF}} {
   give_up "corner must be SS or FF"
 }
@@ -69,35 +59,8 @@ file mkdir $report_dir
 set name ${setup}_$corner
 
 # LIBRARIES
-# As in the flat timing check: every Vt flavour at this corner, the SRAMs' typical views, and ICG
-# views whose falling arc has no condition, so that a gate held open passes its rising edge.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-suppress_msg 1111 1140 1212
-foreach flavour {RVT LVT SLVT} {
-  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_$release.lib*]
-    if {[llength $found] != 1} {
-      give_up "[llength $found] Liberty files for $family $flavour $corner"
-    }
-    set library [lindex $found 0]
-    if {$family eq "SEQ"} {
-      set channel [open $library]
-      set text [read $channel]
-      close $channel
-      if {[regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text] == 0} {
-        give_up "no conditional ICG arc in $library"
-      }
-      set library $report_dir/${name}_[file tail $library]
-      set channel [open $library w]
-      puts -nonewline $channel $text
-      close $channel
-    }
-    read_liberty $library
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
-  read_liberty $lib_dir/$macro.lib
-}
+read_asap7_libraries $lib_dir $corner $report_dir/${name}_
 
 # A view that does not parse, or that is of another cell or corner (by its name and its nominal
 # voltage, against the kit's), stops the session.
@@ -283,12 +246,7 @@ sta::worst_slack_cmd min
 
 # Every driver that switches must have its whole net annotated.
 if {$setup in {flat engine_view engine_flat}} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set channel [open $report_dir/$name.parasitics.rpt w]
-  puts $channel $annotation
-  close $channel
+  set annotation [annotation_report $report_dir/$name.parasitics.rpt]
   set short {}
   foreach line [split $annotation "\n"] {
     if {[regexp {^ (\S+)$} $line -> driver]} {

@@ -1,17 +1,6 @@
 # Run in sta from the project root, one mode and one corner a session, e.g.
 #   env FLAT_MODE=func FLAT_CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc give_up {message} {
-  global mode corner
-  puts "FLAT FAIL $mode $corner: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] sta_common.tcl]
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
@@ -19,6 +8,7 @@ proc ps {seconds} {
 
 set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER SS]
+set failure_prefix "FLAT FAIL $mode $corner"
 set engine_signoff [setting ENGINE_SIGNOFF build/signoff/cls_engine]
 set top_signoff [setting TOP_SIGNOFF build/signoff/coati_cls]
 set engine_netlist [setting ENGINE_NETLIST $engine_signoff/layout/final.v]
@@ -60,45 +50,8 @@ if {![info exists ::env(FLOW_HOME)]} {
 file mkdir $report_dir
 
 # LIBRARIES
-# Every Vt flavour of the kit at this corner, in the releases that the flow reads, and the SRAMs'
-# typical views, which the SDC derates.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach flavour {RVT LVT SLVT} {
-  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_$release.lib*]
-    if {[llength $found] != 1} {
-      give_up "[llength $found] Liberty files for $family $flavour $corner"
-    }
-    lappend libraries [lindex $found 0]
-  }
-}
-lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_128x64.lib
-
-# The ICG's falling arc carries a condition that disables its default arc, so a gate held open by
-# scan_en would pass no rising edge and leave its registers untimed in shift mode. A copy of each
-# sequential view without that condition is read instead.
-set patched {}
-foreach library $libraries {
-  if {[string match *_SEQ_* [file tail $library]]} {
-    set channel [open $library]
-    set text [read $channel]
-    close $channel
-    set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$count == 0} {
-      give_up "no conditional ICG arc in $library"
-    }
-    set library $report_dir/${mode}_${corner}_[file tail $library]
-    set channel [open $library w]
-    puts -nonewline $channel $text
-    close $channel
-  }
-  lappend patched $library
-}
-suppress_msg 1111 1140 1212
-foreach library $patched {
-  read_liberty $library
-}
+read_asap7_libraries $lib_dir $corner $report_dir/${mode}_${corner}_
 
 # NETLISTS
 # The top instantiates cls_engine, which the engine's netlist defines, so the design links flat.
@@ -227,12 +180,7 @@ report_clock_skew -hold -digits 1 >> $report_dir/$name.skew.rpt
 # edge included.
 set unannotated 0
 if {!$without_parasitics} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set channel [open $report_dir/$name.parasitics.rpt w]
-  puts $channel $annotation
-  close $channel
+  set annotation [annotation_report $report_dir/$name.parasitics.rpt]
   set sections 0
   foreach line [split $annotation "\n"] {
     if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {

@@ -1,10 +1,8 @@
 # Run in sta from the project root with HANDOFF_LEVEL, HANDOFF_MODE, HANDOFF_CORNER (SS, TT or FF),
 # HANDOFF_NETLIST, HANDOFF_SPEF, HANDOFF_OUT (a file), HANDOFF_WORK (a folder) and, for the top,
 # HANDOFF_ENGINE_LIB.
-proc give_up {message} {
-  puts "HANDOFF FAIL: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] sta_common.tcl]
+set failure_prefix "HANDOFF FAIL"
 
 foreach name {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_CORNER HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_OUT HANDOFF_WORK FLOW_HOME} {
   if {![info exists ::env($name)]} {
@@ -32,36 +30,10 @@ foreach path $inputs {
 }
 
 # LIBRARIES
-# The ICG copies are those of the flat timing check, so that a gate held open still passes its edge.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set work $::env(HANDOFF_WORK)
 file mkdir $work
-suppress_msg 1111 1140 1212
-foreach flavour {RVT LVT SLVT} {
-  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_$release.lib*]
-    if {[llength $found] != 1} {
-      give_up "[llength $found] Liberty files for $family $flavour $corner"
-    }
-    set library [lindex $found 0]
-    if {$family eq "SEQ"} {
-      set channel [open $library]
-      set text [read $channel]
-      close $channel
-      if {[regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text] == 0} {
-        give_up "no conditional ICG arc in $library"
-      }
-      set library $work/${level}_${mode}_${corner}_[file tail $library]
-      set channel [open $library w]
-      puts -nonewline $channel $text
-      close $channel
-    }
-    read_liberty $library
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
-  read_liberty $lib_dir/$macro.lib
-}
+read_asap7_libraries $lib_dir $corner $work/${level}_${mode}_${corner}_
 if {$level eq "coati_cls"} {
   read_liberty $::env(HANDOFF_ENGINE_LIB)
 }

@@ -1,0 +1,59 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Each script sets failure_prefix to its own verdict words, e.g. "FLAT FAIL func SS".
+proc give_up {message} {
+  puts "$::failure_prefix: $message"
+  exit 1
+}
+
+# ASAP7 LIBRARIES
+# Every Vt flavour of the kit at the corner, in the releases that the flow reads, and the SRAMs'
+# typical views, which the SDC derates. The ICG's falling arc carries a condition that disables its
+# default arc, so a gate held open by scan_en would pass no rising edge and leave its registers
+# untimed in shift mode. A copy of each sequential view without that condition is written as
+# copy_prefix followed by the view's file name, and read instead.
+proc read_asap7_libraries {lib_dir corner copy_prefix} {
+  suppress_msg 1111 1140 1212
+  foreach flavour {RVT LVT SLVT} {
+    foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_$release.lib*]
+      if {[llength $found] != 1} {
+        give_up "[llength $found] Liberty files for $family $flavour $corner"
+      }
+      set library [lindex $found 0]
+      if {$family eq "SEQ"} {
+        set channel [open $library]
+        set text [read $channel]
+        close $channel
+        if {[regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text] == 0} {
+          give_up "no conditional ICG arc in $library"
+        }
+        set library $copy_prefix[file tail $library]
+        set channel [open $library w]
+        puts -nonewline $channel $text
+        close $channel
+      }
+      read_liberty $library
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+# PARASITIC ANNOTATION
+# The list of drivers short of parasitics, also kept in a file
+proc annotation_report {path} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set channel [open $path w]
+  puts $channel $report
+  close $channel
+  return $report
+}

@@ -14,9 +14,10 @@ signoff:
 	bash scripts/signoff_steps.sh $(CHECKS_DIR)/logs $(SIGNOFF_STEPS)
 
 # SIGN-OFF COMMAND
-# The engine first, since the top's run reads the engine's verdict and power.
+# The engine first, since the top's run reads the engine's verdict and power. A full rebuild records its
+# figures in runs/signoff.csv, which later runs of the command are held to.
 signoff-cls_engine signoff-coati_cls: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
 
 # IDLE AND MBIST POWER
 # The command's power check again, on the TAP run for idle and on the AXI4-Lite BIST run for MBIST.

@@ -127,6 +127,47 @@ hierarchy (`scripts/flat_timing.sh`), the four-state reset check
 CI. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both
 levels under `build/handoff/`.
 
+### Mutant survivors
+
+We answered the twelve survivors of the mutant check (top 4 of 30 and 4 of 20 in control, engine 1 of 30 and 3 of 20). One now has a test that kills it. The others are listed below, each with the reason no test can kill it. Eight are equivalent at the pins, either on their own or where the engine stands in the top. Three change only the order of results within a pipeline, which the specification leaves free. The RTL is unchanged.
+
+| level | before (all, control) | after (all, control) | run |
+|---|---|---|---|
+| top | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 | mutants-1 (before), mutants-2 (after) |
+| engine | 30 of 30 (22 set aside), 17 of 20 | 29 of 30, 17 of 20 | mutants-1 (before), mutants-2 (after) |
+
+The figures come from `signoff run ... --only lock,design,bench,coverage,mutants -j 4` on each level. Every other group in those runs passed. Engine mutant 22 was set aside by the unused-read rule in the first engine run and survived in the second, with no change to the engine's benches. So the analysis does not decide it the same way every time, and we give the argument below.
+
+#### Killed
+
+- **94** (top, control). `cls_tap.sv:116`: the TAP copies the held status word at every `tck` edge instead of only on the synchronized request. This shows the status about two `tck` cycles early. The `tap` run now calls `status_lag` twice. The first call is the original sweep, with refusals 10.5 to 22 ns after the falling edge that begins the walk. The second sweep (30 trials, 6 idle lengths by 5 offsets from 1.5 ns) puts the refusal just after the rising edge two cycles before Capture-DR. A capture must not show a refusal made after that edge. The mutant shows one in 4 of the 30 trials and fails the run. The design shows none (18 of 30 refusals fell in the checked window). The `tap` run grew from 49 to 94 us of simulated time, 0.42 s of wall time.
+
+#### Equivalent
+
+- **10** (top). `cls_engine_wake.sv:36`: `update_hold` is dropped from the idle flag of engine 1. `engine_idle` is read only by the BIST start condition, which also needs `commit_active = 0`. The sequencer drives `upd_valid` only in WAIT_ENGINES and SWAP and clears it on its way back to IDLE, so while `update_hold` is 1 the sequencer is busy and no start is accepted in either case.
+- **18** (top). `cls_bank_arbiter.sv:88`: the chip enable of node bank 2 in engine 1 is stuck at 1, with its write enable unchanged. The bank only gains reads. Its read data is used only in the cycle after a granted read, by the context in READ, and by the BIST compare only in BIST mode, where the collar ignores the functional enable. A read launched in any other cycle replaces data that nothing reads.
+- **22** (engine). `cls_engine.sv:245`: address bit 29 of slot 4 is stuck at 0 at node bank 2. The bit is bit 1 of nibble 8. Bank 2 serves levels 2, 6, 10 and 14, and its window holds nibble 8 only at level 6, in the third position. A path node at level 6 compares at most two nibbles (room is 4 - 2 in an odd quarter), and a branch node uses the first nibble alone. No decode reads the bit.
+
+#### Equivalent where the engine stands in the top
+
+The engine has no bench of its own. It is tested through the top, whose bench may not reach inside the design. The five mutants below change an engine output, but no input that the top can apply makes the change reach a pin.
+
+- **97** (top, control). `cls_engine.sv:514`: `key_ready` is inverted in the key term of engine 0's busy flag. Busy is read only by the wake logic. The mutant drops busy in the cycle after a key handshake, when the wake logic's three-cycle hold from the same handshake keeps the gate open and idle low. It raises busy only while the queue is full, when `queue_valid` already does.
+- **102** (top, control). `cls_engine_status.sv:45`: the arrival terms (key, update, BIST command) are dropped from busy in engine 0. Each arrival is already in the wake rule. A key or update handshake starts the three-cycle hold, and an update not yet taken keeps `update_hold` high. A swap taken while ready is low meets a pending write, which keeps busy high. BIST commands reach an engine only while `bist_busy` is 1, which wakes every engine and blocks a new start. The engine's busy is 0 again before the controller's TAIL ends.
+- **91** (engine, control). `cls_bank_arbiter.sv:102`: the rule banks go to a waiting context even when an aged rule write takes them. The two grants meet only when a rule write has waited 16 cycles with a context waiting in each of them, and one context still waits in the 17th, so that run must hold 17 separate rule-bank visits. A context returns to the rule banks at least 8 cycles after its grant (compare, done, release, dispatch, root, one node step). Each return needs a release from the match register. That register takes a new match at most every second cycle, because the spine stage in front of it is empty only every other cycle. In 17 cycles this allows at most 8 first visits and 5 returns (releases in cycles 3, 5, 7, 9 and 11 of the run), which is 13 visits, not 17. A bench that drove `match_ready` high in every cycle could reach the case. The longest run of waiting cycles we measured in the existing runs was 10 (updates run, on an instrumented copy outside the repository).
+- **96** (engine, control). `cls_engine.sv:522`: `compare_pending` is dropped from the engine's BIST busy term. It is 1 only in the cycle after a BIST read. The controller keeps `bist_mode` high for 16 drain cycles after its last command, so the engine's registered mode covers that cycle. A core reset during BIST clears the command bus and, two cycles later, the engine. The gates are held open through the reset, and busy is cleared with the engine.
+- **109** (engine, control). `cls_walk_context.sv:106`: slot 4 keeps its last action index when it leaves ROOT. Only misses are affected. A rule compare always loads the action (0 when nothing matches), so a hit is correct, but a miss returns the previous index with `match_hit = 0`. The action table reads a bank only for a hit and returns `res_action = 0` for a miss, so the stale index never reaches a pin.
+
+#### Order of results only
+
+These three differ from the design at the pins only in which of several equal walk contexts serves a key, or which waiting context reads the rule banks first. That changes at most the order and exact cycles of results within one pipeline under contention. The specification leaves this order free, so a test that predicted it would be checking the RTL against itself.
+
+- **26** (top). `cls_reset_unit.sv:76`: `open_count` resets to 7, so every gate stays open 8 cycles instead of 4 after a core reset. The open time itself is not visible at the pins. Every unit is idle and holds its output state under the extra edges, apart from the engines' slot rotation, which advances four more steps. A lone key takes the context of the current slot and has the same latency in every context.
+- **27** (top). `cls_clock_gate.sv:9`: the enable of engine 1's gate is stuck at 1. The wake rule already opens the gate whenever the engine has work. The extra edges only turn engine 1's slot rotation, as for mutant 26.
+- **101** (top, control). `cls_bank_arbiter.sv:115`: `rule_last_q` loads in every cycle, so after a cycle with no context grant the rotation starts again from context 0 instead of after the last winner. The rule banks still serve one waiting context at a time, at its own row.
+
+The runs mutants-1 and mutants-2 are `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4`, before and after commit 87a7e63. Engine mutants 91, 96 and 109 would need a bench that drives the engine's ports directly, which the project does not have; they stay listed as survivors with the arguments above, and so do 26, 27 and 101.
+
 ## Open items
 
 Every miss of the last sign-off runs stands in `signoff/pending` with its figure

@@ -798,8 +798,18 @@ once), and the growth measured on the first routed engine, 1.06 times the
 synthesized cell area. At RTL freeze the synthesized engine
 (``NUM_CONTEXTS = 8``, 20,927 cells) has 2,569 um\ :sup:`2` of cells, so the
 core must offer 2,569 x 1.06 / 0.54 = 5,043 um\ :sup:`2` of free area, and the
-fixed engine outline is 88.512 x 176.64 um (15,635 um\ :sup:`2`). Utilization is measured by our
-own script as standard-cell area over the core less macros and their halos.
+fixed engine outline is 88.512 x 176.64 um (15,635 um\ :sup:`2`).
+
+The closure runs confirm it from the final placed cell area. With hold repaired
+against the sign-off reference and a 10 ps margin, the routed engine holds
+2,710 um\ :sup:`2` of cells (growth 1.055), 54% of which asks for
+2,710 / 0.54 = 5,019 um\ :sup:`2` of free area, a core 86.21 um wide, and an
+engine of 88.37 um, which snaps up to the same 88.512 um. The engine then sits
+at 53.8% (release run), and the die stays 224.424 x 367.47 um
+(82,469 um\ :sup:`2`), inside the outline goals of 15,880 and 83,750 um\ :sup:`2`.
+
+Utilization is measured by our own script as standard-cell area over the core
+less macros and their halos.
 
 Top and die
 -----------
@@ -841,8 +851,9 @@ the buses that run along it:
 The die height is the two engines, the channel and the margins, snapped to the
 row height, and its width the two engines, the spine and the margins. With the
 engines fixed at RTL freeze (88.512 x 176.64 um) the channel snaps down to
-11.904 um, and the die is 224.424 x 367.47 um (82,469 um\ :sup:`2`). This outline
-is a goal of the sign-off configuration (``die_area_um2``).
+11.904 um, and the die is 224.424 x 367.47 um (82,469 um\ :sup:`2`). The locked limits
+hold the outline as goals (``die_area_um2``): at most 15,880 um\ :sup:`2` for the
+engine and 83,750 um\ :sup:`2` for the die.
 
 Channels
 --------

@@ -19,34 +19,41 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen at commit 64b94a5 (see below). Both levels are taken through
-scan stitching, clock trees, routing, an ECO stage and GDS, and `signoff run`
-has been run whole on each. **Neither level is signed off**: every miss of the
-last runs is listed in `signoff/pending` with its figure and cause, and the
-runs are recorded under `runs/`.
+The RTL is frozen at commit 64b94a5 (see below). Both levels were rebuilt from a
+clean checkout by `make signoff` in the run closure-signoff
+([runs/closure_signoff.rst](runs/closure_signoff.rst)). **`cls_engine` is signed
+off** (`SIGNOFF PASS cls_engine`). **`coati_cls` is not signed off**: its
+sign-off fails on two slew pins, and the project's own checks miss skew across
+the hierarchy, flat hold at the engines' match outputs and the top's IR drop in
+the March C- window. Each miss stands in `signoff/pending` with its figure and
+cause.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | final-signoff, bench |
-| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | final-signoff, bench |
-| clock | 900 MHz (1.111 ns) at SS | setup +8.5 ps engine, +4.6 ps top, every mode | final-signoff |
-| hold at SS and FF | not negative | **-5.6 ps engine, -5.4 ps top at FF** (pending) | final-signoff |
-| cells as placed | about 101,000 | 104,197 (4 x 21,211 + 19,353); 20,927 and 13,308 at synthesis | final-signoff |
-| engine utilization | 54% of the core less banks and halos | **56.6%** (2,850 of 5,038 um²; growth 1.11, not the 1.06 the outline assumed) | final-signoff |
-| channels between engines | at most 12 um | 11.904 um | floorplan of 8538d74 |
-| skew within an engine | at most 80 ps | 36.5 ps (sign-off), 39.9 ps (flat) | final-signoff |
-| skew across the hierarchy | at most 100 ps | **107.1 ps at SS**, 94.2 ps at FF (flat timing) | final-signoff |
-| SLVT share | at most 25% | 15.3% engine, 3.6% top (route stage, before fill) | final-signoff, flow reports |
-| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | 0.154% engine, 1.41% top | final-signoff |
-| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift check passes | final-signoff |
-| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | final-signoff, gatesim |
-| coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | 2ff1839, CI |
-| mutants | 26 of 30, 14 of 20 in control | top 26 / 16, engine 29 / 17 | 2ff1839, CI |
-| DRC, LVS, routing | clean | clean on both levels | final-signoff |
-| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.5% (1.91 of 18.20 mW); MBIST 145.2 mW against 141.9 mW functional (102%) | final-signoff, targets |
+| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | closure-signoff, bench |
+| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | closure-signoff, bench |
+| clock | 900 MHz (1.111 ns) at SS | setup +12.0 ps engine, +26.2 ps top, every mode | closure-signoff |
+| hold at SS and FF | not negative | +3.1 ps engine, +3.1 ps top (sign-off); **-9.0 ps SS, -6.1 ps FF flat** at the engines' match outputs | closure-signoff |
+| slew, capacitance, fanout | within the kit's limits | engine clean; **top 2 pins at 346 and 342 ps against 320 ps** | closure-signoff |
+| cells as placed | about 101,000 | 93,902 (4 x 19,318 + 16,630); 20,919 and 13,308 at synthesis | closure-signoff |
+| engine utilization | 54% of the core less banks and halos | 53.8% (2,710 of 5,038 um²) | closure-signoff, targets |
+| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²) | closure-signoff |
+| channels between engines | at most 12 um | 11.90 um | closure-signoff, targets |
+| skew within an engine | at most 80 ps | 38.2 ps (sign-off), 42.0 ps (flat) | closure-signoff |
+| skew across the hierarchy | at most 100 ps | **136.2 ps at SS**, 82.8 ps at FF (flat timing) | closure-signoff |
+| SLVT share | at most 25% | 14.4% (engine 16.6%, top 4.1%) | closure-signoff, targets |
+| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 1.409%; March C- window 0.322% and **2.029%**; 1.25 x heavier: 0.40%, **2.54%**, 2.94% together | closure-signoff, signoff-power, targets |
+| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift check passes against the committed chain description | closure-signoff |
+| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | closure-signoff, gatesim |
+| coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | closure-signoff |
+| mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 29 / 17 | closure-signoff |
+| DRC, LVS, routing | clean | clean on both levels | closure-signoff |
+| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.7% (1.94 of 18.16 mW); MBIST 144.9 mW against 141.8 mW on the whole bist_axi run, 200.1 mW in its March C- window | closure-signoff, targets |
 
 Figures marked in bold miss their target. Timing through the SRAMs rests on
-their typical-only views with a 10% derate, so it is an estimate.
+their typical-only views with a 10% derate, so it is an estimate, and so is
+power and IR, since the SRAMs' power is the figure their views and the locked
+limits give.
 
 ## RTL freeze
 

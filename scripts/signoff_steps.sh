@@ -16,7 +16,7 @@ for step in "$@"; do
     start=$(date +%s)
     make --no-print-directory "${step}" 2>&1 | tee "${logs}/${step}.log"
     status=${PIPESTATUS[0]}
-    verdict=$(grep -E '^(SIGNOFF [A-Z]+|[A-Z_]+ (PASS|FAIL))' "${logs}/${step}.log" | tail -1)
+    verdict=$(grep -E '^(SIGNOFF [A-Z]+|[A-Z_ ]+ (PASS|FAIL))' "${logs}/${step}.log" | tail -1)
     if [ ${status} -ne 0 ]; then
         failed+=("${step}")
         state=FAILED

@@ -1,5 +1,5 @@
-closure-signoff: both levels rebuilt from a clean checkout and signed off
-======================================================================
+closure-signoff: both levels rebuilt from a clean checkout and run through sign-off
+===================================================================================
 
 ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` ran in a fresh clone with an empty
 ``build/`` from 08:34 to 11:00 on 2026-12-25. The clone started at c8254b4 and was
@@ -280,7 +280,8 @@ draws 200.1 mW, and the top's static drop is 2.029% against its 1.9% share:
    TARGET PASS  static IR drop at 1.25 x peak, cls_engine   0.40% from MBIST (functional 0.149%, MBIST 0.322%)
    TARGET FAIL  static IR drop at 1.25 x peak, coati_cls    2.54% from MBIST (functional 1.409%, MBIST 2.029%)
    TARGET PASS  static IR drop at 1.25 x peak, both levels  2.94%  [at most 3%]
- The SRAM views draw their power on every clock edge,
+
+The SRAM views draw their power on every clock edge,
 and every engine is clocked through March C-. A controller that ran two engines
 at a time (a27e1f8) was withdrawn before it reached the flow: the engine's busy,
 which includes its BIST activity, kept the stopped pair's gates open, so it saved

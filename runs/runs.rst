@@ -63,11 +63,6 @@ sign-off's DRC verdict. Area is the die outline.
      - not run
      - 237.438 x 366.39
 
-The pictures of the latest placement of each level are ``cls_engine_placement.png``
-and ``coati_cls_placement.png`` beside this file, from ``make LEVEL-image``. The
-worst-path excerpts in the records come from ``scripts/worst_paths.tcl`` on the
-repaired database, and the overflow from ``global_route`` on the same database in a
-scratch session.
    * - `engine-route-1 <engine_route_1.rst>`_
      - b135cc4
      - cls_engine
@@ -138,3 +133,41 @@ scratch session.
      - 0
      - pass
      - 224.424 x 367.47
+   * - closure-scratch (top)
+     - 8e224b7 (scratch build)
+     - coati_cls on the final-signoff engine
+     - final, flat timing
+     - +8.5 (flat)
+     - 0
+     - +3.2 (flat, FF)
+     - 0
+     - not run
+     - 224.424 x 367.47
+   * - `closure-signoff <closure_signoff.rst>`_ (engine)
+     - c8254b4 to 12d8a3f
+     - cls_engine
+     - sign-off
+     - +12.0
+     - 0
+     - +3.1
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `closure-signoff <closure_signoff.rst>`_ (top)
+     - 0bdc195 to 12d8a3f
+     - coati_cls
+     - sign-off
+     - +26.2
+     - 0
+     - +3.1 (flat -9.0)
+     - 0
+     - pass
+     - 224.424 x 367.47
+
+The pictures of the latest placement of each level are ``cls_engine_placement.png``
+and ``coati_cls_placement.png`` beside this file, from ``make LEVEL-image``; the routed
+pictures (``*_routed.png``) are of closure-signoff, from ``flow/common/image.tcl``
+with ``FLOW_IMAGE=routed``. The
+worst-path excerpts in the records come from ``scripts/worst_paths.tcl`` on the
+repaired database, and the overflow from ``global_route`` on the same database in a
+scratch session.

@@ -104,20 +104,19 @@ at 0.7 V.
 
 ======  =============  ===============  ===============  ==============  ==============
 level   share at peak  functional       March C- group   1.25 x heavier  limit at 1.25x
-                       (final-signoff)  (MBIST IR runs)
+                       (closure-signoff, both columns)
 ======  =============  ===============  ===============  ==============  ==============
-engine  0.5%           0.154%           0.333%           0.42%           0.625%
-top     1.9%           1.410%           1.993%           2.49%           2.375%
-both    2.4%           1.564%           2.326%           2.91%           3%
+engine  0.5%           0.149%           0.322%           0.40%           0.625%
+top     1.9%           1.409%           2.029%           2.54%           2.375%
+both    2.4%           1.558%           2.351%           2.94%           3%
 ======  =============  ===============  ===============  ==============  ==============
 
 The MBIST IR runs are ``scripts/power/cls_engine_mbist_ir.toml`` and
-``coati_cls_mbist_ir.toml``, run by ``make signoff-power`` on the final-signoff
-databases. The top misses its share while March C- runs (1.993% against 1.9%,
+``coati_cls_mbist_ir.toml``, run by ``make signoff-power`` on the closure-signoff
+databases. The top misses its share while March C- runs (2.029% against 1.9%,
 worst at the action clock's buffer ``clkbuf_1_1_0_action_clk`` near the action
 banks). Both levels together stay within 3% at 1.25 times that peak, which
-leaves the chip 0.09% (0.6 mV) for its own drop. Averaged over the whole MBIST
-run, the drops are 0.184% (engine) and 1.439% (top).
+leaves the chip 0.06% (0.4 mV) for its own drop.
 
 In that window every SRAM of the engine draws the same 2.56 mW of Liberty power,
 against 1.48 mW averaged over the functional run, because the kit's SRAM models
@@ -137,15 +136,16 @@ its activity, so the SRAM share is an estimate.
 ========================================  ===================  ========  ========
 workload                                  run                  block mW  cells mW
 ========================================  ===================  ========  ========
-functional (``+test=workload``)           final-signoff        141.9     18.20
-MBIST, whole run (``+test=bist_axi``)     MBIST power runs     145.2     19.61
-March C-, one group (peak)                MBIST IR runs        200.0     34.25
-idle (``+test=tap`` after reset)          final-signoff        78.0      1.91
+functional (``+test=workload``)           closure-signoff      141.8     18.16
+MBIST, whole run (``+test=bist_axi``)     closure-signoff      144.9     19.33
+March C-, one group (peak)                closure-signoff      200.1     33.72
+idle (``+test=tap`` after reset)          closure-signoff      n/a       1.94
 ========================================  ===================  ========  ========
 
 At peak the block draws 286 mA at 0.7 V, or 10.2 mA for each VDD bump on
-average. In the idle run the cells draw 10.5% of their functional power, and
-the rest of the idle figure is the SRAMs' given figures.
+average. In the idle run the cells draw 10.7% of their functional power. The
+block figure of that run counts each engine at its functional power (sign-off's
+default for a hardened block), so it is not an idle figure and is left out.
 
 Clocks
 ======

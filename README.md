@@ -55,6 +55,50 @@ their typical-only views with a 10% derate, so it is an estimate, and so is
 power and IR, since the SRAMs' power is the figure their views and the locked
 limits give.
 
+## Release 1.0
+
+Release 1.0 is commit 1841762. `make signoff` ran end to end in a clean clone
+(closure-signoff): from an empty `build/` at c8254b4, fast-forwarded while the
+flow ran through commits that changed no input of a stage already run, and then
+once more at 1841762, where every flow stage reported its inputs unchanged and
+every check ran again. The second pass's verdicts are the release's:
+
+| step | verdict |
+|---|---|
+RELEASE_VERDICTS
+
+The design is **not signed off**: `cls_engine` gives SIGNOFF PASS and
+`coati_cls` stays open on the items above, so `signoff run --release` was not
+run. The release goes out from the closure-signoff databases with these open
+items:
+
+- two slew pins of the top (346 and 342 ps against 320 ps at SS), after three
+  attempts;
+- skew across the hierarchy of 136.2 ps at SS (82.8 ps at FF) in flat timing,
+  because the top's branches are balanced on placement estimates and came out
+  of routing 50 to 100 ps apart;
+- flat hold of -9.0 ps at SS and -6.1 ps at FF at the engines' match outputs,
+  which the engine's Liberty view reads optimistic;
+- the top's static IR in the March C- window, 2.029% against its 1.9% share;
+- the hand-off views' fitness: ABSTRACT_VERDICT.
+
+Closed in this release: hold at both levels in every mode and corner, the
+engine's slew pin, engine utilization (53.8%), the flow's correlation with
+sign-off, the stitched flat timing, the chain description, the test and
+integration notes and the hand-off views.
+
+`make handoff` writes, for each level under `build/handoff/LEVEL/`: the GDS,
+LEF, Liberty at SS, TT and FF, the final netlist with and without physical
+cells, SPEF for SS, TT and FF, port-only SDC for every mode and corner, and a
+manifest. `make abstract-check` compares the views with flat timing. The views
+and the checks against them are described in
+[doc/handoff.rst](doc/handoff.rst).
+
+Wall time on this machine (8 threads): the flow of both levels from an empty
+`build/` took 59 minutes and the first pass of `make signoff` 2 hours 7 minutes
+in all (08:34 to 10:41); the second pass, with the flow cached, took
+SECOND_PASS. CI (`.ci/run`) took CI_TIME.
+
 ## RTL freeze
 
 The RTL was frozen at commit 64b94a5, the last commit that changed `rtl/`. The

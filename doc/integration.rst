@@ -100,11 +100,10 @@ only about half of the MBIST run (``+test=bist_axi``), between table loads,
 commits and traffic, so we take its drop over one group of March C- alone (2.845 us, the rule-bank group of its
 first AXI4-Lite start), with each engine counted at its own power in that
 window. Both figures are the sign-off IR check's worst rail (VDD in every run),
-at 0.7 V.
+at 0.7 V, in closure-signoff.
 
 ======  =============  ===============  ===============  ==============  ==============
 level   share at peak  functional       March C- group   1.25 x heavier  limit at 1.25x
-                       (closure-signoff, both columns)
 ======  =============  ===============  ===============  ==============  ==============
 engine  0.5%           0.149%           0.322%           0.40%           0.625%
 top     1.9%           1.409%           2.029%           2.54%           2.375%

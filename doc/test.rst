@@ -195,11 +195,10 @@ then returns to 1 and the unload shifts out while the next pattern shifts in.
   when it holds 0. The slave's 104 flops therefore capture once per pattern.
 - The scan outputs are not timed at speed, since they are read only in shift.
 
-The capture mode was timed at final-signoff with the other modes. Setup is met
-at SS (+4.6 ps top, +8.5 ps engine). Hold misses at FF by 5.4 ps (top, into the
-staging buffer's write data) and 5.6 ps (engine, on the BIST inputs), the same
-paths as in func, and these stand as open misses of that run. No run of ours
-simulates a capture.
+The capture mode was timed in closure-signoff with the other modes. Setup is
+met at SS (+26.2 ps top, +12.0 ps engine) and hold at FF and SS at both levels
+(+3.1 ps worst). Flat timing of the capture mode misses hold by 6.1 ps at FF at
+the engines' match outputs, as in func. No run of ours simulates a capture.
 
 Lockup latches
 --------------
@@ -263,10 +262,12 @@ We split the macros into these groups to keep MBIST below the load on which
 the power grid and its IR budget rest. All 37 macros at once would draw about
 30% more than full-rate classification, and each group stays below it (64% and
 82% in the estimate of "Coati-CLS specification", section MBIST against
-functional power). In final-signoff the MBIST run (the bist_axi workload) drew
-145.2 mW against 141.9 mW on the functional workload, 102% of it. The static IR
-check at 1.25 times peak takes the heavier of the two runs and gave 2.00%
-across both levels against the 3% limit.
+functional power). In closure-signoff the whole MBIST run (the bist_axi
+workload) drew 144.9 mW against 141.8 mW on the functional workload, but one
+group of March C- alone drew 200.1 mW, because the SRAM views draw power on
+every clock edge and every engine is clocked through March C-. In that window
+the top's static IR drop is 2.029% against its 1.9% share, an open miss
+("Coati-CLS integration notes", section IR drop).
 
 .. table:: One run, from acceptance of the start (cycles of clk at 1.111 ns)
 
@@ -426,7 +427,7 @@ Runs
 
 The sequences above are those of the following runs, each on the final
 netlist. The testbench runs are selected by plusargs and were run in the gate
-simulation of final-signoff, each from four starting states (random seeds 1 to
+simulation of closure-signoff, each from four starting states (random seeds 1 to
 3 and all ones).
 
 .. list-table::
@@ -478,8 +479,8 @@ simulation of final-signoff, each from four starting states (random seeds 1 to
      - timed in the capture mode only
      - not run
 
-The comparison with the chain descriptions was added to the scan shift check
-after final-signoff, and it passes on the same final netlists. The stuck bits
+The scan shift check compares each chain with the committed description and
+passes on the final netlists of closure-signoff. The stuck bits
 are injected by the macro simulation models ("Coati-CLS specification",
 section Fault injection). The runs that wait over AXI4-Lite poll STATUS every
 200 cycles and saw done after about 5,260 cycles, the 5,146 of the run plus
@@ -492,8 +493,8 @@ Open points
   capture mode's timing, and a pattern tool's own simulation of its patterns
   on the final netlist would be the first one.
 - The settling time of scan_en between shift and capture is not budgeted.
-- The hold misses of final-signoff at FF apply to the shift and capture modes
-  as well.
+- Flat timing misses hold at the engines' match outputs by up to 6.1 ps at FF
+  in every mode, the capture mode included.
 - IDCODE carries manufacturer 0. The value is the parameter IDCODE_VALUE of
   ``cls_tap``, and the chip's own code is for the chip team to set.
 - A TAP-only start after rst_n, without any AXI4-Lite access, follows from the

@@ -252,9 +252,14 @@ ps on placement estimates). Timed on the routed top at SS, the branch means were
 382 to 405 ps for the engines (pin plus the view's insertion), 415 to 432 ps for
 the ingress, free and AXI branches, and 457, 458 and 478 ps for the BIST, update
 and action branches: the action gate drives a tree whose middle buffer carries 18
-leaves and 66 fF, with 83 ps of slew once routed. Balancing on placement
-estimates alone cannot hold 100 ps; the branches need a second balance on
-extracted parasitics, which has not been built. The flat hold misses are the
+leaves and 66 fF, with 83 ps of slew once routed. The drift starts inside the tree
+stage: timed on the stage's own database (6_cts.odb, placement estimates), the
+branch means already run from 400 ps (engines) to 474 ps (AXI), where the
+balancing loop's last round had the middles within 13 ps. A scratch run that
+legalized the tree before each round of the loop left the same spread (404 to
+456 ps), so the stacked delay buffers are not the cause. The step between the
+loop and the end of the stage that moves the branches is not isolated yet, and
+a second balance on the routed database has not been built. The flat hold misses are the
 engine's match outputs into the spine (``u_engine1/u_match_output.match_tag`` to
 ``g_spine[1].u_spine.entry``), which the top's sign-off times through the
 engine's view, and the abstract check shows why: the view's output arcs carry

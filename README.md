@@ -74,9 +74,9 @@ items:
 
 - two slew pins of the top (346 and 342 ps against 320 ps at SS), after three
   attempts;
-- skew across the hierarchy of 136.2 ps at SS (82.8 ps at FF) in flat timing,
-  because the top's branches are balanced on placement estimates and came out
-  of routing 50 to 100 ps apart;
+- skew across the hierarchy of 136.2 ps at SS (82.8 ps at FF) in flat timing:
+  the top's branches, balanced within 13 ps by the tree's loop, are 40 to
+  110 ps apart by the end of the tree stage, for a cause not isolated yet;
 - flat hold of -9.0 ps at SS and -6.1 ps at FF at the engines' match outputs,
   which the engine's Liberty view reads optimistic;
 - the top's static IR in the March C- window, 2.029% against its 1.9% share;

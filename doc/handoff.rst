@@ -314,43 +314,34 @@ failed the comparison.
 Release
 =======
 
-The views above come from the databases of the final-signoff run. They will be
-rebuilt with ``make handoff`` and checked with ``make abstract-check`` on the
-release run, whose run and commit go in the last column.
+Release 1.0 takes its views from the closure-signoff run: ``make signoff``
+rebuilt both levels from an empty ``build/`` and ran ``make handoff`` and
+``make abstract-check`` as its last steps, the second time at commit 1841762
+with every flow stage unchanged. The table of results above is of handoff-1;
+the release's own check is summarized below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 20 20
+   :widths: 30 35 35
 
    * - view
-     - this build
-     - commit
+     - source
      - release run and commit
    * - engine GDS, netlists, LEF, Liberty
-     - final-signoff (engine routed at efd2b33, ECO and final stages at
-       8538d74)
-     - 8538d74
-     - *to be filled*
-   * - top GDS, netlists
-     - final-signoff
-     - 8538d74
-     - *to be filled*
-   * - top LEF, Liberty
-     - ``abstract.tcl`` run on the final-signoff top database
-     - f4438c0 with changes
-     - *to be filled*
-   * - SPEF
-     - sign-off run of final-signoff
-     - 8538d74
-     - *to be filled*
-   * - SDC
-     - ``make handoff``, handoff-1
-     - f4438c0 with changes
-     - *to be filled*
+     - ``8_final`` of the engine, views by ``flow/common/abstract.tcl``
+     - closure-signoff, 1841762
+   * - top GDS, netlists, LEF, Liberty
+     - ``8_final`` of the top, views by ``flow/common/abstract.tcl``
+     - closure-signoff, 1841762
+   * - SPEF (SS, TT, FF)
+     - sign-off's extraction, the same as the flow's ``8_final.spef``
+     - closure-signoff, 1841762
+   * - SDC, every mode and corner
+     - ``scripts/handoff_sdc.tcl``
+     - closure-signoff, 1841762
    * - abstract check
-     - handoff-1
-     - f4438c0 with changes
-     - *to be filled*
+     - ``make abstract-check``
+     - closure-signoff, 1841762: ABSTRACT_RESULT
 
 Open items
 ==========

@@ -51,6 +51,10 @@ MBIST power runs, the project's checks and the hand-off took the rest.
 Verdicts
 --------
 
+The second pass at 1841762, with the stale rows gone and the slew pins pending,
+gave ``SIGNOFF PASS cls_engine: 28 passed`` and ``SIGNOFF OPEN coati_cls (not
+signed off): 28 passed; open: electrical``. The first pass gave:
+
 - ``cls_engine``: ``SIGNOFF PASS cls_engine: 28 passed; not applicable: frozen,
   antenna, rebuilt, levels, faults, record``.
 - ``coati_cls``: ``SIGNOFF FAIL coati_cls (not signed off): 26 passed; failed:

@@ -23,7 +23,7 @@ The RTL is frozen at commit 64b94a5 (see below). Both levels were rebuilt from a
 clean checkout by `make signoff` in the run closure-signoff
 ([runs/closure_signoff.rst](runs/closure_signoff.rst)). **`cls_engine` is signed
 off** (`SIGNOFF PASS cls_engine`). **`coati_cls` is not signed off**: its
-sign-off fails on two slew pins, and the project's own checks miss skew across
+sign-off is `SIGNOFF OPEN` on two slew pins, and the project's own checks miss skew across
 the hierarchy, flat hold at the engines' match outputs and the top's IR drop in
 the March C- window. Each miss stands in `signoff/pending` with its figure and
 cause.

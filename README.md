@@ -97,7 +97,7 @@ and the checks against them are described in
 Wall time on this machine (8 threads): the flow of both levels from an empty
 `build/` took 59 minutes and the first pass of `make signoff` 2 hours 7 minutes
 in all (08:34 to 10:41); the second pass, with the flow cached, took
-SECOND_PASS. CI (`.ci/run`) took CI_TIME.
+SECOND_PASS. CI (`.ci/run` in a clean clone with an empty HOME) took 19 minutes 20 seconds at 076b37b, with the release build running beside it on the same machine (17 minutes 43 seconds at 0bdc195).
 
 ## RTL freeze
 

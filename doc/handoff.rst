@@ -341,7 +341,7 @@ the release's own check is summarized below.
      - closure-signoff, 1841762
    * - abstract check
      - ``make abstract-check``
-     - closure-signoff, 1841762: ABSTRACT_RESULT
+     - closure-signoff, 1841762: ABSTRACT FAIL, largest difference +399.0 ps at ``rst_n`` (top alone, SS setup, an estimate), +396.5 ps at ``axi_aresetn`` away from SRAM paths; hold at the top's outputs up to +295.4 ps (``key_ready[3]``) and at the engines' outputs in the top up to +89.3 ps (``u_engine1/key_ready``); 16 pin checks of ``bist_mode`` timed only flat
 
 Open items
 ==========

@@ -65,7 +65,15 @@ every check ran again. The second pass's verdicts are the release's:
 
 | step | verdict |
 |---|---|
-RELEASE_VERDICTS
+| `signoff run signoff/cls_engine.toml` | SIGNOFF PASS cls_engine: 28 passed |
+| `signoff run signoff/coati_cls.toml` | SIGNOFF OPEN coati_cls (not signed off): 28 passed; open: electrical |
+| scan shift, both levels | SCAN SHIFT PASS |
+| four-state reset check | RESET_X PASS |
+| idle and MBIST power and IR | POWER FAIL: the top's IR in the March C- window |
+| flat timing | FLAT FAIL: skew across the hierarchy and hold at the engines' match outputs |
+| targets | TARGETS FAIL: 2 of 11, skew across the hierarchy and the top's IR at 1.25 times the MBIST peak |
+| hand-off views | HANDOFF PASS |
+| abstract fitness | ABSTRACT FAIL: the views' reset bounds, hold at outputs and the engines' bist_mode pins |
 
 The design is **not signed off**: `cls_engine` gives SIGNOFF PASS and
 `coati_cls` stays open on the items above, so `signoff run --release` was not
@@ -80,7 +88,11 @@ items:
 - flat hold of -9.0 ps at SS and -6.1 ps at FF at the engines' match outputs,
   which the engine's Liberty view reads optimistic;
 - the top's static IR in the March C- window, 2.029% against its 1.9% share;
-- the hand-off views' fitness: ABSTRACT_VERDICT.
+- the hand-off views' fitness: the largest difference from flat timing is
+  +399.0 ps at `rst_n` (the reset bounds, which the views fold the clock delay
+  into), hold at the views' outputs reads up to 295 ps optimistic (one arc per
+  output, the longest path's), and the engines' `bist_mode` pins are timed only
+  flat.
 
 Closed in this release: hold at both levels in every mode and corner, the
 engine's slew pin, engine utilization (53.8%), the flow's correlation with
@@ -97,7 +109,7 @@ and the checks against them are described in
 Wall time on this machine (8 threads): the flow of both levels from an empty
 `build/` took 59 minutes and the first pass of `make signoff` 2 hours 7 minutes
 in all (08:34 to 10:41); the second pass, with the flow cached, took
-SECOND_PASS. CI (`.ci/run` in a clean clone with an empty HOME) took 19 minutes 20 seconds at 076b37b, with the release build running beside it on the same machine (17 minutes 43 seconds at 0bdc195).
+1 hour 14 minutes (10:42 to 11:56), 5 minutes of it in `make handoff`. CI (`.ci/run` in a clean clone with an empty HOME) took 19 minutes 20 seconds at 076b37b, with the release build running beside it on the same machine (17 minutes 43 seconds at 0bdc195).
 
 ## RTL freeze
 

@@ -45,8 +45,29 @@ stale) and stopped at the top's ECO (DRT-1231, see below).
      - 569
      - 1,099
 
-The flow of both levels took 59 minutes; the sign-off commands, the idle and
-MBIST power runs, the project's checks and the hand-off took the rest.
+The flow of both levels took 59 minutes. In the first pass the idle and MBIST
+power runs took 1,345 s, flat timing 557 s, the targets 7 s and ``make handoff``
+387 s; the whole pass ran from 08:34 to 10:41. The second pass at 1841762 found
+every flow stage unchanged and ran the checks again from 10:42 to 11:56: sign-off
+575 s (engine) and 1,134 s (top), power runs 1,517 s, ``make handoff`` 294 s and
+``make abstract-check`` 146 s.
+
+.. code-block:: text
+
+   signoff-cls_engine     passed  SIGNOFF PASS cls_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff-coati_cls      OPEN    SIGNOFF OPEN coati_cls (not signed off): 28 passed; open: electrical; ...
+   signoff-power          FAILED  POWER FAIL: 1 of the idle and MBIST checks failed
+   flat-timing            FAILED  FLAT FAIL: 10 of the mode and corner sessions failed; reports in build/checks/flat
+   reset-x                passed  RESET_X PASS: no control output of coati_cls is X or Z from the first clk edge of the reset on
+   targets                FAILED  TARGETS FAIL: 2 of 11 missed or not measured: skew across the hierarchy, static IR drop at 1.25 x peak, coati_cls
+   handoff                passed  HANDOFF PASS: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff, from 1841762
+   abstract-check         FAILED  ABSTRACT FAIL: largest difference +399.0 ps at rst_n (input, estimate; flat 1049.5, view 1448.5) [top alone, SS setup]; ...
+
+The first pass's scan shift check of the top failed as it should: the top's
+rebuilt tree and ECO had changed its chains' placement order against the
+committed description (``chain 0: element 1 is ... in the description, ... in
+the netlist``). ``make scan-chains`` rewrote the descriptions from the new
+netlists, and the second pass passed (``SCAN SHIFT PASS coati_cls``).
 
 Verdicts
 --------

@@ -186,9 +186,13 @@ a cache folder.
 the scan shift check (`scripts/scan_shift/run.sh`), flat timing across the
 hierarchy (`scripts/flat_timing.sh`), the four-state reset check
 (`scripts/reset_x.sh`) and the targets that the command does not measure
-(`scripts/targets.py`), and ends with a summary; it takes hours and runs outside
-CI. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both
-levels under `build/handoff/`.
+(`scripts/targets.py`), then `make handoff` and `make abstract-check`, and ends
+with a summary; it takes hours and runs outside CI. Its sign-off runs record
+their figures in `runs/signoff.csv` (`--record`), which later runs of the
+command are held to. `make scan-chains` rewrites the chain descriptions under
+`scripts/scan_chains/` from the final netlists; the scan shift check fails when
+they are stale. `scripts/hold_buffers.tcl` counts a database's hold buffers by
+path class.
 
 ### Mutant survivors
 

@@ -66,24 +66,29 @@ Power grid and bumps
 
 The engines carry their own grid on M1 to M6. The top adds M7 straps every
 7.2 um across the die, which meet the engines' M6 straps, and M8 and M9 straps
-that carry the bumps. The M9 straps are the block's supply pins.
+that carry the bumps. The M9 straps are the block's supply pins. Each line of
+bumps runs over a pair of 2 um straps whose centres stand 3.6 um either side of
+the line.
 
-======  ==========  =====  ============================  ============================
-layer   direction   width  VSS straps                    VDD straps
-======  ==========  =====  ============================  ============================
-M8      horizontal  2 um   y = 13.58 + 50 j, j = 0 to 7  y = 38.58 + 50 j, j = 0 to 6
-M9      vertical    2 um   x = 13.58 + 50 i, i = 0 to 4  x = 38.58 + 50 i, i = 0 to 3
-======  ==========  =====  ============================  ============================
+======  ==========  ===============  ==================================  ==================================
+layer   direction   strap width      VSS lines                           VDD lines
+======  ==========  ===============  ==================================  ==================================
+M8      horizontal  2 um, in pairs   y = 13.58 + 50 j, j = 0 to 6;       y = 38.58 + 50 j, j = 0 to 6
+                                     one strap at y = 359.98
+M9      vertical    2 um, in pairs   x = 13.58 + 50 i, i = 0 to 4        x = 38.58 + 50 i, i = 0 to 3
+======  ==========  ===============  ==================================  ==================================
 
-A bump stands at each crossing of an M9 and an M8 strap of the same net: 40 VSS
-bumps at (13.58 + 50 i, 13.58 + 50 j) and 28 VDD bumps at (38.58 + 50 i,
-38.58 + 50 j), with the ranges of the table. Each rail has a 50 um pitch in both
-directions, and the VDD grid is offset from the VSS grid by 25 um in x and in y.
-Each bump has a 16 um pad that lands on the M9 strap. Sign-off feeds each rail
-at five points along each pad (``signoff/coati_cls_power.toml``, written from
-the grid by ``scripts/bumps.tcl``). Note that the top row of VSS bumps
-(y = 363.58 um) stands 3.89 um inside the north edge, so its pad reaches 4.11 um
-beyond the outline. The chip's bump plan must allow for that row.
+A bump stands at each crossing of an M9 line and an M8 line of the same net: 40
+VSS bumps at (13.58 + 50 i, 13.58 + 50 j), the top row at y = 359.98 um, and 28
+VDD bumps at (38.58 + 50 i, 38.58 + 50 j), with the ranges of the table. Each
+rail has a 50 um pitch in both directions, and the VDD grid is offset from the
+VSS grid by 25 um in x and in y. Each bump has a 16 um pad that lands on both
+M9 straps of its line. Sign-off feeds each rail at five points along each of
+those straps under each pad (``signoff/coati_cls_power.toml``, written from the
+grid by ``scripts/bumps.tcl``). The north strap of the top VSS line would fall
+outside the die, so that line is a single strap at y = 359.98 um, 7.49 um inside
+the north edge, and the pads of its bumps reach 0.51 um beyond the outline. The
+chip's bump plan must allow for that row.
 
 IR drop
 =======

@@ -913,10 +913,14 @@ Grid and IR budget
 The engines carry their own grid from M1 to M6, with power pins on the M6
 straps. The top adds M7 to M9 and joins the engines' M6 from M7. Bumps at 50 um
 pitch over the whole block land on M9, with VDD and VSS alternating in both
-directions. The M7 straps stand 7.2 um apart and the M8 and M9 straps are 2.0 um
-wide, their widest, because 10.8 um and 1.6 um gave a drop of 2.06% on the first
-routed top. Sign-off feeds each rail at its bumps, five points along each 16 um
-pad (``signoff/coati_cls_power.toml``, written by ``make coati_cls-bumps``).
+directions. The M7 straps stand 7.2 um apart. Each M8 and M9 line under a row or
+column of bumps is a pair of straps of 2.0 um, the widest the layers allow,
+7.2 um apart, so that both lie under the bump's 16 um pad. Single straps of
+10.8 um and 1.6 um gave a drop of 2.06% on the first routed top, single straps
+of 2.0 um 2.03% in the March C- window, and most of the top's drop lay between
+a bump and the engines' pins. Sign-off feeds each rail at its bumps, five points
+along each M9 strap under each pad (``signoff/coati_cls_power.toml``, written by
+``make coati_cls-bumps``).
 
 The static IR limit of 3% at 1.25 times peak power is 3 / 1.25 = 2.4% at the
 peak that the sign-off power check computes, because static drop scales with

@@ -199,11 +199,21 @@ proc branch_of {iterm} {
   }
 }
 
-# Each branch is placed by the middle of its sinks' arrivals, early and late
-# averaged: the skew limit binds the extremes, not the mean.
+# Each branch is placed by the middle of its sinks' late arrivals at the slow
+# corner, which is what the skew limit binds: flat timing measures the spread
+# of the late arrivals at SS. The session holds both corners, and a pin's
+# arrival_min is the fast corner's early arrival, so an average of the two
+# mixed corners: the branches were balanced on about three quarters of the
+# top's SS delay but on the whole of the engines' SS insertion (from the slow
+# view), and the top's branches came out 60 to 110 ps after the engines'
+# flops at SS. The slow view's min clock-tree arc is the earliest sink under
+# the early derate (0.95) and its max arc the latest under the late derate
+# (1.05, constraints/common/environment.tcl), so the engine's late arrivals
+# span from the min arc scaled by 1.05 / 0.95 to the max arc.
 proc branch_arrivals {} {
   global engine_min engine_max
   estimate_parasitics -placement
+  set engine_first [expr {$engine_min * 1.05 / 0.95}]
   set ranges [dict create]
   foreach pin [all_registers -clock_pins -clock [get_clocks {clk clk_axi}]] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -211,9 +221,9 @@ proc branch_arrivals {} {
     if {$branch eq ""} {
       continue
     }
-    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set arrival [get_property $pin arrival_max_rise]
     if {[string match cls_engine* [[[$iterm getInst] getMaster] getName]]} {
-      set first [expr {$arrival + $engine_min}]
+      set first [expr {$arrival + $engine_first}]
       set last [expr {$arrival + $engine_max}]
     } else {
       set first $arrival
@@ -240,15 +250,27 @@ read_sdc $::env(FLOW_SDC)
 set delay_master BUFx2_ASAP7_75t_L
 set delay_step 18.0
 set delay_count 0
+# The delay buffers of a round stand on their branch's gate until legalized;
+# legalizing before each measurement counts the wire that the move adds (up to
+# 20 ps on the action branch when legalized only after the loop).
+set_placement_padding -global -left 0 -right 0
 for {set round 1} {$round <= 6} {incr round} {
+  if {$round > 1} {
+    detailed_placement
+  }
   set middles [branch_arrivals]
-  set target 0.0
-  dict for {branch middle} $middles {
-    set target [expr {max($target, $middle)}]
+  # The target is the latest branch of the first round. Chasing the latest
+  # branch of each round raised every branch by one buffer a round, since
+  # rounding leaves some branch a few ps over the others.
+  if {$round == 1} {
+    set target 0.0
+    dict for {branch middle} $middles {
+      set target [expr {max($target, $middle)}]
+    }
   }
   set added 0
   dict for {branch middle} $middles {
-    set count [expr {int(round(($target - $middle) / $delay_step))}]
+    set count [expr {max(0, int(round(($target - $middle) / $delay_step)))}]
     puts [format "CTS round %d branch %-40s middle %6.1f ps, %d delay buffers" $round $branch $middle $count]
     if {$count == 0} {
       continue

@@ -33,6 +33,16 @@ if {$source eq "8_final.odb"} {
   load_design $build_dir/$source placement
 }
 
+# MODE PINS
+# The views serve every mode of the top. The engine's functional constraints
+# hold bist_mode and the register behind it at 0, which left the views with no
+# arc at that pin: the top's sign-off, which times the engines through their
+# views, did not time the paths into it in any mode, while flat timing did.
+if {$design eq "cls_engine"} {
+  unset_case_analysis [get_ports bist_mode]
+  unset_case_analysis [get_pins -of_objects [get_cells {u_bist_port.mode*}] -filter "direction == output"]
+}
+
 # GENERATED CLOCKS
 # write_timing_model relates arcs only to clocks on input ports, so the top's
 # AXI4-Lite ports, timed on clk_axi and axi_aclk, got no arcs at all. Without

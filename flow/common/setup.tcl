@@ -125,6 +125,25 @@ proc load_design {odb {parasitics ""}} {
     }
   }
   read_sdc $::env(FLOW_SDC)
+  free_test_enables
+}
+
+# TEST-MODE CLOCK GATES
+# In shift and capture mode test_mode holds every clock gate's SE at 1, and
+# OpenSTA then passes no rising edge through the gate: the registers behind it
+# went untimed in the flow's sessions of those modes, while sign-off times
+# them. The top's BIST mode register missed hold by 1.4 ps at FF in both modes
+# at sign-off and read no path at all in the flow; with SE at 0 the flow read
+# the same -1.4 ps. SE at 0 leaves the clock passing the gate as a clock gate,
+# so the registers behind it are timed; the mode's other constants stay.
+proc free_test_enables {} {
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $gates] == 0} {
+    return
+  }
+  foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+    set_case_analysis 0 $pin
+  }
 }
 
 # FLOORPLAN HELPERS

@@ -135,6 +135,45 @@ foreach net [$block getNets] {
 }
 puts "CTS $far_count far registers on buffers of their own"
 
+# GATE OUTPUTS
+# The tree builder puts a branch's first buffer among the branch's sinks, so
+# each ICGx1 drove that wire itself: the action gate's output had 58 ps of slew
+# at FF on 8.7 fF, and once routed the action branch came out 45 ps later than
+# the branches' middle while the placement estimate had it within 10 ps. A
+# clock buffer beside each gate of the top's own logic drives the branch
+# instead, so the weak gate sees only its neighbour. The engines' gates get
+# theirs below.
+set gate_buffer_count 0
+foreach iterm $branch_drivers {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [$gate findITerm GCLK]
+  set branch_net [$output getNet]
+  set engine_branch 0
+  foreach load [$branch_net getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "cls_engine"} {
+      set engine_branch 1
+    }
+  }
+  if {$engine_branch} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set name clkbuf_gate_[incr gate_buffer_count]
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block ${name}_net]
+  $gate_net setSigType CLOCK
+  $output disconnect
+  $output connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $branch_net
+}
+puts "CTS $gate_buffer_count gate outputs on buffers beside their gates"
+
 # ENGINE CLOCK PINS
 # An ICGx1 drove each engine's clock pin directly, with 215 ps of slew at SS.
 # The engine's views are written for a sharp edge at the pin, and flat timing
@@ -244,16 +283,28 @@ proc branch_arrivals {} {
   return $middles
 }
 
+# The loop estimates the tree's wires at M6. Against the routed top at
+# 3f1c68f, eight of the ten branches' middles read within 13 ps with M6 and
+# 8 to 30 ps late with M5, the flow's layer for clock wires; the routed tree
+# runs on M4 to M7. The two others hung on a gate that drove its branch's wire
+# directly, which the gate buffers above remove. M5 returns after the loop.
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set delay_master BUFx2_ASAP7_75t_L
-set delay_step 18.0
 set delay_count 0
 # The delay buffers of a round stand on their branch's gate until legalized;
 # legalizing before each measurement counts the wire that the move adds (up to
 # 20 ps on the action branch when legalized only after the loop).
 set_placement_padding -global -left 0 -right 0
+# A delay buffer adds 18 to 22 ps on most branches and 33 ps on the action
+# branch. The first round counts 25 ps a buffer, later rounds each branch's
+# own step from its last round, and the count is rounded down, so that a
+# branch comes up to the target from below: a buffer too many cannot be taken
+# back.
+set steps [dict create]
+set previous [dict create]
 for {set round 1} {$round <= 6} {incr round} {
   if {$round > 1} {
     detailed_placement
@@ -270,11 +321,21 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   set added 0
   dict for {branch middle} $middles {
-    set count [expr {max(0, int(round(($target - $middle) / $delay_step)))}]
-    puts [format "CTS round %d branch %-40s middle %6.1f ps, %d delay buffers" $round $branch $middle $count]
+    if {![dict exists $steps $branch]} {
+      dict set steps $branch 25.0
+    }
+    if {[dict exists $previous $branch]} {
+      lassign [dict get $previous $branch] last_middle last_count
+      dict set steps $branch [expr {max(8.0, ($middle - $last_middle) / $last_count)}]
+      dict unset previous $branch
+    }
+    set step [dict get $steps $branch]
+    set count [expr {max(0, int(floor(($target - $middle) / $step)))}]
+    puts [format "CTS round %d branch %-40s middle %6.1f ps, step %4.1f ps, %d delay buffers" $round $branch $middle $step $count]
     if {$count == 0} {
       continue
     }
+    dict set previous $branch [list $middle $count]
     set inst [$block findInst $branch]
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
@@ -293,4 +354,5 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
+set_wire_rc -clock -layer M5
 puts "CTS $delay_count delay buffers in front of the branches"

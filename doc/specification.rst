@@ -608,20 +608,28 @@ The top cannot use the builder's own balancing, which stacks every gated branch
 on the engines' insertion delay. We build one tree per branch instead: one below
 each of the nine clock gates and one for the ungated flops, which move to a
 buffer of their own beside the gates. The port drives one root buffer there,
-and delay buffers (``BUFx2``, LVT like the tree, about 18 ps each at SS) in
-front of each branch bring the middle of its sinks' arrivals to that of the
-latest branch. The middle, not the mean, is balanced because the skew limit
-binds the earliest and latest sinks. For an engine branch the sinks are the
-engine's flops, which lie between the slow view's two clock-tree path arcs
-behind the pin (129 and 185 ps in the last routed engine).
+and delay buffers (``BUFx2``, LVT like the tree, 18 to 35 ps each at SS) in
+front of each branch bring the middle of its sinks' late arrivals at SS up to
+that of the latest branch. The middle, not the mean, is balanced because the
+skew limit binds the earliest and latest sinks, and the late arrival at SS is
+what the limit is measured on. For an engine branch the sinks are the engine's
+flops, which lie behind the pin between the slow view's min clock-tree arc,
+taken from the early to the late derate, and its max arc (141 and 185 ps in the
+last routed engine). The balance estimates the tree's wires at M6, where the
+routed tree, on M4 to M7, lies closest; the rest of the flow keeps M5. Each
+branch comes up to the target from below, a buffer too many cannot be taken
+back.
 
 The engine's views are written for a sharp edge at its clock pin. Each engine
 gate (``ICGx1``) therefore drives a ``BUFx16f`` beside it, and that buffer
 drives the pin. Driven straight from the gate, the pin saw 215 ps of slew at SS,
 the engine's first buffer slowed down, and flat timing placed the engine's
-flops 40 to 60 ps away from where the top had balanced them. A register that
-the builder left more than 40 um from its leaf buffer gets a buffer of its own,
-fed from the net above that leaf so that it stays at the leaf's depth.
+flops 40 to 60 ps away from where the top had balanced them. The gates of the
+top's own logic drive a ``BUFx16f`` beside them in the same way: driving their
+branch's first wire themselves, they were slow and the routed branches left the
+estimate by up to 40 ps. A register that the builder left more than 40 um from
+its leaf buffer gets a buffer of its own, fed from the net above that leaf so
+that it stays at the leaf's depth.
 
 Hold is repaired in sessions of one corner. With both corners loaded, the
 generated AXI clocks take the slow corner's source latency at the fast corner

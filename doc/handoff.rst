@@ -314,11 +314,12 @@ failed the comparison.
 Release
 =======
 
-Release 1.0 takes its views from the closure-signoff run: ``make signoff``
-rebuilt both levels from an empty ``build/`` and ran ``make handoff`` and
-``make abstract-check`` as its last steps, the second time at commit 1841762
-with every flow stage unchanged. The table of results above is of handoff-1;
-the release's own check is summarized below.
+Release 1.1 takes its views from the closure-signoff-2 run: ``make signoff``
+rebuilt both levels from an empty ``build/`` at 91a4b1b and ran again at
+4e0868f, from the top's tree stage on, with ``make handoff`` and ``make
+abstract-check`` as its last steps (the clone at c831a24, which changed only
+documentation). The table of results above is of handoff-1; the release's own
+check is summarized below.
 
 .. list-table::
    :header-rows: 1
@@ -329,30 +330,35 @@ the release's own check is summarized below.
      - release run and commit
    * - engine GDS, netlists, LEF, Liberty
      - ``8_final`` of the engine, views by ``flow/common/abstract.tcl``
-     - closure-signoff, 1841762
+     - closure-signoff-2, c831a24
    * - top GDS, netlists, LEF, Liberty
      - ``8_final`` of the top, views by ``flow/common/abstract.tcl``
-     - closure-signoff, 1841762
+     - closure-signoff-2, c831a24
    * - SPEF (SS, TT, FF)
      - sign-off's extraction, the same as the flow's ``8_final.spef``
-     - closure-signoff, 1841762
+     - closure-signoff-2, c831a24
    * - SDC, every mode and corner
      - ``scripts/handoff_sdc.tcl``
-     - closure-signoff, 1841762
+     - closure-signoff-2, c831a24
    * - abstract check
      - ``make abstract-check``
-     - closure-signoff, 1841762: ABSTRACT FAIL, largest difference +399.0 ps at ``rst_n`` (top alone, SS setup, an estimate), +396.5 ps at ``axi_aresetn`` away from SRAM paths; hold at the top's outputs up to +295.4 ps (``key_ready[3]``) and at the engines' outputs in the top up to +89.3 ps (``u_engine1/key_ready``); 16 pin checks of ``bist_mode`` timed only flat
+     - closure-signoff-2, c831a24: ABSTRACT PASS, largest difference +297.2 ps at ``rst_n`` (top alone, SS setup, an estimate), +294.8 ps at ``axi_aresetn`` away from SRAM paths; hold at the top's outputs up to +292.2 ps (``key_ready[3]``) and at the engines' outputs in the top up to +81.4 ps (``u_engine0/match_action[1]``); no pin timed on one side only
+
+The engine's views are written with ``bist_mode`` and the register behind it
+free (``flow/common/abstract.tcl``), so that they carry arcs at that pin for
+every mode of the top. Held at 0 by the engine's functional constraints, the
+pin had no arc, and the top's sign-off did not time the paths into it.
 
 Open items
 ==========
 
-- Hold at the views' outputs is optimistic by up to 340 ps (top) and 74 ps
+- Hold at the views' outputs is optimistic by up to 292 ps (top) and 81 ps
   (engine in the top). ``write_timing_model`` writes one delay for an arc, so
   the chip must not take hold at the block's outputs from these views without
   the margins above. The top's own sign-off reads hold at the engines' outputs
-  through the engine's view in the same way.
-- The engines' ``bist_mode`` paths are timed only flat.
-- The views are of the functional mode only. The SDC of the test modes hold
-  for the block's ports, but their paths inside are timed by the functional
-  arcs.
+  through the engine's view in the same way; flat timing, which passes, covers
+  those paths.
+- The views are of the functional mode, with ``bist_mode`` free. The SDC of the
+  test modes hold for the block's ports, but their paths inside are timed by
+  the functional arcs.
 - The reset bounds need the insertion delay taken off at the chip.

@@ -105,29 +105,28 @@ only about half of the MBIST run (``+test=bist_axi``), between table loads,
 commits and traffic, so we take its drop over one group of March C- alone (2.845 us, the rule-bank group of its
 first AXI4-Lite start), with each engine counted at its own power in that
 window. Both figures are the sign-off IR check's worst rail (VDD in every run),
-at 0.7 V, in closure-signoff.
+at 0.7 V, in closure-signoff-2.
 
 ======  =============  ===============  ===============  ==============  ==============
 level   share at peak  functional       March C- group   1.25 x heavier  limit at 1.25x
 ======  =============  ===============  ===============  ==============  ==============
 engine  0.5%           0.149%           0.322%           0.40%           0.625%
-top     1.9%           1.409%           2.029%           2.54%           2.375%
-both    2.4%           1.558%           2.351%           2.94%           3%
+top     1.9%           0.727%           1.292%           1.61%           2.375%
+both    2.4%           0.876%           1.614%           2.02%           3%
 ======  =============  ===============  ===============  ==============  ==============
 
 The MBIST IR runs are ``scripts/power/cls_engine_mbist_ir.toml`` and
-``coati_cls_mbist_ir.toml``, run by ``make signoff-power`` on the closure-signoff
-databases. The top misses its share while March C- runs (2.029% against 1.9%,
-worst at the action clock's buffer ``clkbuf_1_1_0_action_clk`` near the action
-banks). Both levels together stay within 3% at 1.25 times that peak, which
-leaves the chip 0.06% (0.4 mV) for its own drop.
+``coati_cls_mbist_ir.toml``, run by ``make signoff-power`` on the
+closure-signoff-2 databases. The top's worst node in that window is at the
+staging buffer's SRAM (``u_update_sequencer.u_staging.u_macro``), 9.0 mV down.
+Both levels together stay within 3% at 1.25 times that peak, which leaves the
+chip 0.98% (6.9 mV) for its own drop.
 
 In that window every SRAM of the engine draws the same 2.56 mW of Liberty power,
 against 1.48 mW averaged over the functional run, because the kit's SRAM models
 draw power on their clock alone and every engine's clock runs throughout
-March C-. A lower peak needs March C- regrouped so that fewer engines run at
-once, with the others' clock gates closed. That is an RTL change, so the miss
-stays open.
+March C-. With one 2 um strap a bump line on M8 and M9 the top read 2.029% in
+that window (closure-signoff); the pairs of straps brought it to 1.292%.
 
 Power
 =====
@@ -140,14 +139,14 @@ its activity, so the SRAM share is an estimate.
 ========================================  ===================  ========  ========
 workload                                  run                  block mW  cells mW
 ========================================  ===================  ========  ========
-functional (``+test=workload``)           closure-signoff      141.8     18.16
-MBIST, whole run (``+test=bist_axi``)     closure-signoff      144.9     19.33
-March C-, one group (peak)                closure-signoff      200.1     33.72
-idle (``+test=tap`` after reset)          closure-signoff      n/a       1.94
+functional (``+test=workload``)           closure-signoff-2    141.8     18.13
+MBIST, whole run (``+test=bist_axi``)     closure-signoff-2    144.9     19.31
+March C-, one group (peak)                closure-signoff-2    200.1     33.71
+idle (``+test=tap`` after reset)          closure-signoff-2    n/a       1.89
 ========================================  ===================  ========  ========
 
 At peak the block draws 286 mA at 0.7 V, or 10.2 mA for each VDD bump on
-average. In the idle run the cells draw 10.7% of their functional power. The
+average. In the idle run the cells draw 10.4% of their functional power. The
 block figure of that run counts each engine at its functional power (sign-off's
 default for a hardened block), so it is not an idle figure and is left out.
 
@@ -158,8 +157,8 @@ The chip supplies two clocks, and the block forwards a third.
 
 - ``clk``, the core clock, 1.111 ns (900 MHz) and 10 ns in scan shift, enters
   on M6 at the west edge (y = 185.62 um in R0) and drives one root buffer at the
-  die centre. Its mean arrival at the top's registers is 406.2 ps after the
-  pin at SS, 306.7 ps at TT and 249.7 ps at FF (closure-signoff, as the top's
+  die centre. Its mean arrival at the top's registers is 323.2 ps after the
+  pin at SS, 248.6 ps at TT and 206.6 ps at FF (closure-signoff-2, as the top's
   views were written).
 - ``tck``, at most 50 MHz (20 ns), is asynchronous to ``clk``. Its mean arrival
   at the TAP's port registers was 175.0 ps at SS in final-signoff.

@@ -262,11 +262,11 @@ We split the macros into these groups to keep MBIST below the load on which
 the power grid and its IR budget rest. All 37 macros at once would draw about
 30% more than full-rate classification, and each group stays below it (64% and
 82% in the estimate of "Coati-CLS specification", section MBIST against
-functional power). In closure-signoff the whole MBIST run (the bist_axi
+functional power). In closure-signoff-2 the whole MBIST run (the bist_axi
 workload) drew 144.9 mW against 141.8 mW on the functional workload, but one
 group of March C- alone drew 200.1 mW, because the SRAM views draw power on
 every clock edge and every engine is clocked through March C-. In that window
-the top's static IR drop is 2.029% against its 1.9% share, an open miss
+the top's static IR drop is 1.292% against its 1.9% share
 ("Coati-CLS integration notes", section IR drop).
 
 .. table:: One run, from acceptance of the start (cycles of clk at 1.111 ns)

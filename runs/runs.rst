@@ -163,10 +163,44 @@ sign-off's DRC verdict. Area is the die outline.
      - 0
      - pass
      - 224.424 x 367.47
+   * - top-tree-experiment (top)
+     - 3f1c68f with the tree script of 4e0868f (scratch build)
+     - coati_cls on the closure-signoff-2 engine
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 224.424 x 367.47
+   * - `closure-signoff-2 <closure_signoff_2.rst>`_ (engine)
+     - 91a4b1b to c831a24
+     - cls_engine
+     - sign-off
+     - +12.0
+     - 0
+     - +3.1
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `closure-signoff-2 <closure_signoff_2.rst>`_ (top)
+     - 91a4b1b to c831a24
+     - coati_cls
+     - sign-off
+     - +27.7
+     - 0
+     - +2.9 (flat +3.1)
+     - 0
+     - pass
+     - 224.424 x 367.47
+
+The top-tree-experiment was an incremental build of the top from its tree stage
+in the clone of 3f1c68f; only its clock arrivals were read (the skew figure in
+the record of closure-signoff-2), and it was stopped in the ECO.
 
 The pictures of the latest placement of each level are ``cls_engine_placement.png``
 and ``coati_cls_placement.png`` beside this file, from ``make LEVEL-image``; the routed
-pictures (``*_routed.png``) are of closure-signoff, from ``flow/common/image.tcl``
+pictures (``*_routed.png``) are of closure-signoff-2, from ``flow/common/image.tcl``
 with ``FLOW_IMAGE=routed``. The
 worst-path excerpts in the records come from ``scripts/worst_paths.tcl`` on the
 repaired database, and the overflow from ``global_route`` on the same database in a

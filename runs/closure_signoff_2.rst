@@ -3,8 +3,8 @@ closure-signoff-2: both levels signed off
 
 ``make signoff NUM_CORES=8`` ran in a fresh clone with an empty ``build/`` at
 91a4b1b from 13:54 on 2026-12-25. Both levels' flow finished at 14:56, the
-engine's and the top's scan shift checks passed, and the pass was stopped in the
-engine's sign-off, because sign-off at 3f1c68f (an incremental build in another
+engine's scan shift check passed, and the pass was stopped in the top's scan
+shift check (its chain trace and description had passed), because sign-off at 3f1c68f (an incremental build in another
 clone, below) had shown that the top's tree still missed skew across the
 hierarchy. The clone was fast-forwarded to 4e0868f, which changes only the top's
 tree script, and ``make signoff`` ran again from 14:58 to 16:36: the stage hashes

@@ -20,84 +20,74 @@ are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The RTL is frozen at commit 64b94a5 (see below). Both levels were rebuilt from a
-clean checkout by `make signoff` in the run closure-signoff
-([runs/closure_signoff.rst](runs/closure_signoff.rst)). **`cls_engine` is signed
-off** (`SIGNOFF PASS cls_engine`). **`coati_cls` is not signed off**: its
-sign-off is `SIGNOFF OPEN` on two slew pins, and the project's own checks miss skew across
-the hierarchy, flat hold at the engines' match outputs and the top's IR drop in
-the March C- window. Each miss stands in `signoff/pending` with its figure and
-cause.
+clean checkout by `make signoff` in the run closure-signoff-2
+([runs/closure_signoff_2.rst](runs/closure_signoff_2.rst)). **Both levels are
+signed off**: `SIGNOFF PASS cls_engine` and `SIGNOFF PASS coati_cls`, and every
+project check of `make signoff` passes (scan shift, four-state reset, idle and
+MBIST power and IR, flat timing, targets, hand-off, abstract check). Nothing
+stands open, so there is no `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | closure-signoff, bench |
-| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | closure-signoff, bench |
-| clock | 900 MHz (1.111 ns) at SS | setup +12.0 ps engine, +26.2 ps top, every mode | closure-signoff |
-| hold at SS and FF | not negative | +3.1 ps engine, +3.1 ps top (sign-off); **-9.0 ps SS, -6.1 ps FF flat** at the engines' match outputs | closure-signoff |
-| slew, capacitance, fanout | within the kit's limits | engine clean; **top 2 pins at 346 and 342 ps against 320 ps** | closure-signoff |
-| cells as placed | about 101,000 | 93,902 (4 x 19,318 + 16,630); 20,919 and 13,308 at synthesis | closure-signoff |
-| engine utilization | 54% of the core less banks and halos | 53.8% (2,710 of 5,038 um²) | closure-signoff, targets |
-| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²) | closure-signoff |
-| channels between engines | at most 12 um | 11.90 um | closure-signoff, targets |
-| skew within an engine | at most 80 ps | 38.2 ps (sign-off), 42.0 ps (flat) | closure-signoff |
-| skew across the hierarchy | at most 100 ps | **136.2 ps at SS**, 82.8 ps at FF (flat timing) | closure-signoff |
-| SLVT share | at most 25% | 14.4% (engine 16.6%, top 4.1%) | closure-signoff, targets |
-| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 1.409%; March C- window 0.322% and **2.029%**; 1.25 x heavier: 0.40%, **2.54%**, 2.94% together | closure-signoff, signoff-power, targets |
-| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift check passes against the committed chain description | closure-signoff |
-| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | closure-signoff, gatesim |
+| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | closure-signoff-2, bench |
+| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | closure-signoff-2, bench |
+| clock | 900 MHz (1.111 ns) at SS | setup +12.0 ps engine, +27.7 ps top (sign-off), +14.4 ps flat, every mode | closure-signoff-2 |
+| hold at SS and FF | not negative | +3.1 ps engine, +2.9 ps top (sign-off); +25.2 ps SS, +3.1 ps FF flat | closure-signoff-2 |
+| slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 314.3 ps engine, 294.5 ps top, against 320 ps | closure-signoff-2 |
+| cells as placed | about 101,000 | 94,335 (4 x 19,318 + 17,063); 20,919 and 13,308 at synthesis | closure-signoff-2 |
+| engine utilization | 54% of the core less banks and halos | 53.8% (2,710 of 5,038 um²) | closure-signoff-2, targets |
+| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²) | closure-signoff-2 |
+| channels between engines | at most 12 um | 11.90 um | closure-signoff-2, targets |
+| skew within an engine | at most 80 ps | 42.0 ps (flat) | closure-signoff-2 |
+| skew across the hierarchy | at most 100 ps | 91.6 ps at SS, 71.6 ps at FF (flat timing) | closure-signoff-2 |
+| SLVT share | at most 25% | 14.4% (engine 16.6%, top 4.3%) | closure-signoff-2, targets |
+| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 0.727%; March C- window 0.322% and 1.292%; 1.25 x heavier: 0.40%, 1.61%, 2.02% together | closure-signoff-2, signoff-power, targets |
+| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift check passes against the committed chain description | closure-signoff-2 |
+| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | closure-signoff-2, gatesim |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | closure-signoff |
 | mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 29 / 17 | closure-signoff |
-| DRC, LVS, routing | clean | clean on both levels | closure-signoff |
-| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.7% (1.94 of 18.16 mW); MBIST 144.9 mW against 141.8 mW on the whole bist_axi run, 200.1 mW in its March C- window | closure-signoff, targets |
+| DRC, LVS, routing | clean | clean on both levels | closure-signoff-2 |
+| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.4% (1.89 of 18.13 mW); MBIST 144.9 mW against 141.8 mW on the whole bist_axi run | closure-signoff-2, targets |
 
-Figures marked in bold miss their target. Timing through the SRAMs rests on
-their typical-only views with a 10% derate, so it is an estimate, and so is
-power and IR, since the SRAMs' power is the figure their views and the locked
-limits give.
+Timing through the SRAMs rests on their typical-only views with a 10% derate, so
+it is an estimate, and so is power and IR, since the SRAMs' power is the figure
+their views and the locked limits give. The margins that are thin are listed in
+the run record: skew across the hierarchy (91.6 of 100 ps, set by the late
+action branch), the top's port skew at SS (49.8 of 55.6 ps) and flat hold at FF
+(+3.1 ps, the ECO's margin).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 1841762. `make signoff` ran end to end in a clean clone
-(closure-signoff): from an empty `build/` at c8254b4, fast-forwarded while the
-flow ran through commits that changed no input of a stage already run, and then
-once more at 1841762, where every flow stage reported its inputs unchanged and
-every check ran again. The second pass's verdicts are the release's:
+Release 1.1 is commit c831a24 (the records follow at later commits). `make
+signoff` ran in a clean clone (closure-signoff-2): from an empty `build/` at
+91a4b1b through the flow of both levels, and then, fast-forwarded to 4e0868f
+(the top's tree script only), once more, where the stage hashes kept the engine
+and the top up to scan and the top ran again from its tree stage. That pass's
+verdicts are the release's:
 
 | step | verdict |
 |---|---|
 | `signoff run signoff/cls_engine.toml` | SIGNOFF PASS cls_engine: 28 passed |
-| `signoff run signoff/coati_cls.toml` | SIGNOFF OPEN coati_cls (not signed off): 28 passed; open: electrical |
+| `signoff run signoff/coati_cls.toml` | SIGNOFF PASS coati_cls: 29 passed |
 | scan shift, both levels | SCAN SHIFT PASS |
 | four-state reset check | RESET_X PASS |
-| idle and MBIST power and IR | POWER FAIL: the top's IR in the March C- window |
-| flat timing | FLAT FAIL: skew across the hierarchy and hold at the engines' match outputs |
-| targets | TARGETS FAIL: 2 of 11, skew across the hierarchy and the top's IR at 1.25 times the MBIST peak |
+| idle and MBIST power and IR | POWER PASS |
+| flat timing | FLAT PASS |
+| targets | TARGETS PASS: 11 targets |
 | hand-off views | HANDOFF PASS |
-| abstract fitness | ABSTRACT FAIL: the views' reset bounds, hold at outputs and the engines' bist_mode pins |
+| abstract fitness | ABSTRACT PASS: largest difference +297.2 ps at `rst_n` (the reset bounds) |
 
-The design is **not signed off**: `cls_engine` gives SIGNOFF PASS and
-`coati_cls` stays open on the items above, so `signoff run --release` was not
-run. The release goes out from the closure-signoff databases with these open
-items:
+RELEASE_RUN_LINE
 
-- two slew pins of the top (346 and 342 ps against 320 ps at SS), after three
-  attempts;
-- skew across the hierarchy of 136.2 ps at SS (82.8 ps at FF) in flat timing:
-  the top's branches, balanced within 13 ps by the tree's loop, are 40 to
-  110 ps apart by the end of the tree stage, for a cause not isolated yet;
-- flat hold of -9.0 ps at SS and -6.1 ps at FF at the engines' match outputs,
-  which the engine's Liberty view reads optimistic;
-- the top's static IR in the March C- window, 2.029% against its 1.9% share;
-- the hand-off views' fitness: the largest difference from flat timing is
-  +399.0 ps at `rst_n` (the reset bounds, which the views fold the clock delay
-  into), hold at the views' outputs reads up to 295 ps optimistic (one arc per
-  output, the longest path's), and the engines' `bist_mode` pins are timed only
-  flat.
-
-Closed in this release: hold at both levels in every mode and corner, the
-engine's slew pin, engine utilization (53.8%), the flow's correlation with
-sign-off, the stitched flat timing, the chain description, the test and
-integration notes and the hand-off views.
+Closed since release 1.0: the top's two slew pins (its wires are cut at 120 um),
+skew across the hierarchy and flat hold at the engines' outputs (the top's tree
+was balanced on a mix of the fast and the slow corner; it now balances the slow
+corner's late arrivals, and a buffer beside each clock gate drives its branch),
+the top's IR in the March C- window (M8 and M9 lines as pairs of straps), hold in
+shift and capture mode behind the top's clock gates (untimed in the flow), and
+the views' `bist_mode` pins (no arc while the engine's functional constraints
+held the pin). The diagnoses, the fixes and the figures before and after are in
+the run record.
 
 `make handoff` writes, for each level under `build/handoff/LEVEL/`: the GDS,
 LEF, Liberty at SS, TT and FF, the final netlist with and without physical
@@ -107,9 +97,9 @@ and the checks against them are described in
 [doc/handoff.rst](doc/handoff.rst).
 
 Wall time on this machine (8 threads): the flow of both levels from an empty
-`build/` took 59 minutes and the first pass of `make signoff` 2 hours 7 minutes
-in all (08:34 to 10:41); the second pass, with the flow cached, took
-1 hour 14 minutes (10:42 to 11:56), 5 minutes of it in `make handoff`. CI (`.ci/run` in a clean clone with an empty HOME) took 19 minutes 20 seconds at 076b37b, with the release build running beside it on the same machine (17 minutes 43 seconds at 0bdc195).
+`build/` took 62 minutes (13:54 to 14:56); the second pass, with the top from
+its tree stage, took 1 hour 37 minutes (14:58 to 16:36), 27 minutes of it in
+the top's flow. CI_LINE
 
 ## RTL freeze
 
@@ -125,8 +115,8 @@ The locked `cells` limits (44,000 per engine, 26,000 for the top) are ceilings
 at twice the specification's estimates, so that synthesis settings alone cannot
 fail the size check. The planned size is the specification's: about 22,000 cells
 per engine and 13,000 for the top, about 101,000 in all as placed. The engine
-synthesizes to 20,927 cells and the top to 13,308; as placed in final-signoff
-they are 21,211 and 19,353 (104,197 in all).
+synthesizes to 20,919 cells and the top to 13,308; as placed in closure-signoff-2
+they are 19,318 and 17,063 (94,335 in all, macros aside).
 
 ## Layout
 
@@ -237,6 +227,7 @@ The runs mutants-1 and mutants-2 are `signoff run signoff/LEVEL.toml --only lock
 
 ## Open items
 
-Every miss of the last sign-off runs stands in `signoff/pending` with its figure
-and cause. The project's own checks that did not pass are listed there too,
-under keys without a colon.
+No sign-off item and no project check is open at release 1.1, so there is no
+`signoff/pending`. The run record lists the weaknesses that remain: the thin
+margins above, and the views' optimism for hold at outputs and at the reset
+inputs, which flat timing covers.

@@ -31,6 +31,18 @@ the clone; it is committed at 2c45100. The engine came out identical to
 closure-signoff's: its DEF and netlist at 91a4b1b have the same checksums as
 those of 3f1c68f, and its views the same clock-tree arcs (127.4 and 184.8 ps).
 
+After the pass, with ``signoff/pending`` removed (2c45100), ``signoff run
+signoff/LEVEL.toml --release`` ran in the same clone on the same databases, the
+engine first (16:38 to 16:49, 7 jobs) and then the top (16:49 to 17:06, 8 jobs):
+
+.. code-block:: text
+
+   SIGNOFF PASS cls_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS coati_cls: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared their figures with ``runs/signoff.csv`` (``record``: 19 and 20 items
+passed).
+
 .. list-table:: Wall time of each stage (s, 8 threads)
    :header-rows: 1
 

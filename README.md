@@ -24,8 +24,9 @@ clean checkout by `make signoff` in the run closure-signoff-2
 ([runs/closure_signoff_2.rst](runs/closure_signoff_2.rst)). **Both levels are
 signed off**: `SIGNOFF PASS cls_engine` and `SIGNOFF PASS coati_cls`, and every
 project check of `make signoff` passes (scan shift, four-state reset, idle and
-MBIST power and IR, flat timing, targets, hand-off, abstract check). Nothing
-stands open, so there is no `signoff/pending`.
+MBIST power and IR, flat timing, targets, hand-off, abstract check). The release
+bars (`signoff run --release`) pass at both levels too. Nothing stands open, so
+there is no `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,8 +45,8 @@ stands open, so there is no `signoff/pending`.
 | static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 0.727%; March C- window 0.322% and 1.292%; 1.25 x heavier: 0.40%, 1.61%, 2.02% together | closure-signoff-2, signoff-power, targets |
 | scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift check passes against the committed chain description | closure-signoff-2 |
 | MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | closure-signoff-2, gatesim |
-| coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | closure-signoff |
-| mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 29 / 17 | closure-signoff |
+| coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | closure-signoff-2, --release |
+| mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 29 / 17 | closure-signoff-2, --release |
 | DRC, LVS, routing | clean | clean on both levels | closure-signoff-2 |
 | idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.4% (1.89 of 18.13 mW); MBIST 144.9 mW against 141.8 mW on the whole bist_axi run | closure-signoff-2, targets |
 
@@ -77,7 +78,10 @@ verdicts are the release's:
 | hand-off views | HANDOFF PASS |
 | abstract fitness | ABSTRACT PASS: largest difference +297.2 ps at `rst_n` (the reset bounds) |
 
-RELEASE_RUN_LINE
+`signoff run signoff/LEVEL.toml --release` then ran on the same databases, the
+engine first: `SIGNOFF PASS cls_engine: 29 passed` and `SIGNOFF PASS coati_cls:
+30 passed`, with the recorded figures of `runs/signoff.csv` compared
+(16:38 to 17:06).
 
 Closed since release 1.0: the top's two slew pins (its wires are cut at 120 um),
 skew across the hierarchy and flat hold at the engines' outputs (the top's tree
@@ -99,7 +103,9 @@ and the checks against them are described in
 Wall time on this machine (8 threads): the flow of both levels from an empty
 `build/` took 62 minutes (13:54 to 14:56); the second pass, with the top from
 its tree stage, took 1 hour 37 minutes (14:58 to 16:36), 27 minutes of it in
-the top's flow. CI_LINE
+the top's flow. CI (`.ci/run` in a clean clone with an empty HOME) took
+19 minutes 11 seconds at 2c45100, with the release runs beside it on the same
+machine.
 
 ## RTL freeze
 

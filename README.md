@@ -105,7 +105,7 @@ Wall time on this machine (8 threads): the flow of both levels from an empty
 its tree stage, took 1 hour 37 minutes (14:58 to 16:36), 27 minutes of it in
 the top's flow. CI (`.ci/run` in a clean clone with an empty HOME) took
 19 minutes 11 seconds at 2c45100, with the release runs beside it on the same
-machine.
+machine, and 16 minutes 8 seconds at 6d06aa8 with nothing else running.
 
 ## RTL freeze
 

@@ -15,12 +15,93 @@ and every engine holds its own copy of the search tables. The top carries keys
 to the engines, turns each winning rule into a 64-bit action through a shared
 action table, and holds the table update path, the AXI4-Lite slave, the MBIST
 controller and an IEEE 1149.1 TAP. The block contains 37 SRAM macros (32 in the
-engines, 5 at the top) and about 101,000 cells (an estimated 22,000 per engine
-and 13,000 at the top).
+engines, 5 at the top) and about 94,300 placed cells, about 19,300 in each
+engine and 17,100 at the top.
 
 Each engine is built to sustain one classification every 6.7 cycles at
 worst-case depth with updates running, against the specification's limit of 8.
 A key reaches its result in 43 cycles without contention, against a limit of 62.
+
+Size
+----
+
+A placed cell is any standard cell of the final database other than tap and end
+cells and fill, as sign-off counts them (``placed_cells``). In closure-signoff-2
+(release 1.1, c831a24) an engine has 19,318 placed cells and the top 17,063, so
+the block has 4 x 19,318 + 17,063 = 94,335. The planned size is these counts,
+rounded.
+
+The first plan estimated 22,000 cells per engine and 13,000 at the top, about
+101,000 in all. Both were counts at synthesis, to which the floorplan added 12%
+of cell area for the clock tree and hold buffers. The floorplan tables keep
+them, because the outlines were sized from them, and the engine outline was
+later confirmed from its measured cell area (section Floorplan). The engine came
+out below its estimate and the top above it:
+
+.. table:: Planned size against the first estimate (closure-signoff-2)
+
+   ======  ========  ===========  ======  ==============================================
+   level   estimate  synthesized  placed  reason
+   ======  ========  ===========  ======  ==============================================
+   engine  22,000    20,919       19,318  Smaller. Eight walk contexts are the most the
+                                          parameter allows, and placement removes more
+                                          synthesis buffers than the flow adds back.
+   top     13,000    13,308       17,063  Larger. Hold buffers for the 0 ps hold
+                                          budgets of the inputs, a buffer at nearly
+                                          every port, and repair buffers.
+   block   101,000   96,984       94,335  Four engines and the top.
+   ======  ========  ===========  ======  ==============================================
+
+The counts are those of the design as specified. No cells are added to bring
+the engine up to its estimate, and no function is taken out of the top to bring
+it down. The sizing rule sets ``NUM_CONTEXTS`` to the value whose synthesis
+comes nearest 22,000 cells (engine-trial-2). A context costs about 1,250 cells,
+and with eight the engine synthesizes to 20,919.
+
+.. table:: From synthesis to placement by kind of cell (closure-signoff-2, final databases)
+
+   ==========================================================  ======  ======
+   kind                                                        engine  top
+   ==========================================================  ======  ======
+   standard cells at synthesis (``synth_cells``)               20,919  13,308
+   synthesis buffers, removed before global placement          -4,227  -1,443
+   repair buffers kept from timing-driven global placement     +1,191  +1,288
+   port buffers                                                +312    +865
+   repair buffers of later stages (fanout, slew, wire length)  +684    +925
+   hold buffers                                                +307    +1,666
+   clock tree buffers                                          +125    +226
+   scan lockup latches and scan port buffers                   +8      +101
+   tie cells, one per load                                     -1      +127
+   placed (``placed_cells``)                                   19,318  17,063
+   ==========================================================  ======  ======
+
+The kinds are counted by instance name in the final databases of
+closure-signoff-2, and each column adds up to sign-off's count. Of the engine's
+20,919 cells at synthesis, 16,691 are logic and flops, 4,227 are buffers and
+one is a tie cell. The flow removes every synthesis buffer before global
+placement and buffers the placed netlist again, which takes 2,187 buffers with
+the ports. The clock tree and hold add 432 more and scan adds 8 output buffers,
+so the engine ends 1,601 cells below its synthesized count.
+
+The top grows by 3,755 cells from synthesis:
+
+- Hold buffers are the largest share (1,666). The hold side of every port
+  budget is 0 ps (section Port budgets), and ``scripts/hold_buffers.tcl`` on the
+  final database puts 826 of them between input ports and registers, 527 between
+  registers, 140 at SRAM pins, 32 at the staging buffer and 141 on scan paths.
+- Repair adds 2,213 buffers, 1,288 of them during global placement, and the
+  ports take 865.
+- The clock tree has 203 buffers and the 23 delay buffers in front of its
+  branches. The nine clock gates are RTL cells and are counted at synthesis.
+- Scan adds 37 lockup latches and a buffer at each of the 32 scan inputs and 32
+  scan outputs.
+- Each tie cell drives one load, so 2 tie cells at synthesis become 129.
+
+Scan flops replace plain flops one for one at both levels (2,562 in the engine
+and 2,279 at the top) and add no cells. The top's cell area grows 1.37 times
+from synthesis (1,662 to 2,274 um\ :sup:`2`) rather than the 1.12 that the
+floorplan assumed, which the spine holds because its width is set by the buses
+that run along it.
 
 Classification function
 =======================

@@ -35,7 +35,7 @@ there is no `signoff/pending`.
 | clock | 900 MHz (1.111 ns) at SS | setup +12.0 ps engine, +27.7 ps top (sign-off), +14.4 ps flat, every mode | closure-signoff-2 |
 | hold at SS and FF | not negative | +3.1 ps engine, +2.9 ps top (sign-off); +25.2 ps SS, +3.1 ps FF flat | closure-signoff-2 |
 | slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 314.3 ps engine, 294.5 ps top, against 320 ps | closure-signoff-2 |
-| cells as placed | about 101,000 | 94,335 (4 x 19,318 + 17,063); 20,919 and 13,308 at synthesis | closure-signoff-2 |
+| cells as placed | about 94,300 (19,300 per engine, 17,100 top) | 94,335 (4 x 19,318 + 17,063); 20,919 and 13,308 at synthesis | closure-signoff-2 |
 | engine utilization | 54% of the core less banks and halos | 53.8% (2,710 of 5,038 um²) | closure-signoff-2, targets |
 | outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²) | closure-signoff-2 |
 | channels between engines | at most 12 um | 11.90 um | closure-signoff-2, targets |
@@ -117,12 +117,20 @@ its free area and the die from the engines. The locked limits carry both as
 `die_area_um2` goals: the engine at most 15,880 um² and the top at most
 83,750 um².
 
-The locked `cells` limits (44,000 per engine, 26,000 for the top) are ceilings
-at twice the specification's estimates, so that synthesis settings alone cannot
-fail the size check. The planned size is the specification's: about 22,000 cells
-per engine and 13,000 for the top, about 101,000 in all as placed. The engine
-synthesizes to 20,919 cells and the top to 13,308; as placed in closure-signoff-2
-they are 19,318 and 17,063 (94,335 in all, macros aside).
+The planned size is the placed size of closure-signoff-2: about 19,300 cells per
+engine and 17,100 for the top, about 94,300 in all (macros, tap and end cells
+and fill aside). It replaces the first estimates of 22,000, 13,000 and 101,000,
+which were counts at synthesis. No cells were added to the engine or function
+taken out of the top to meet them.
+
+| level | estimate | synthesized | placed | reason |
+|---|---|---|---|---|
+| engine | 22,000 | 20,919 | 19,318 | Eight contexts are the most the parameter allows. The 4,227 synthesis buffers and the one tie cell go, and repair, ports, tree, hold and scan add back 2,627. |
+| top | 13,000 | 13,308 | 17,063 | The flow adds 1,666 hold buffers (826 of them for the 0 ps hold budgets of the inputs), 2,213 repair buffers, 865 port buffers, 226 clock tree buffers, 101 scan cells and 127 tie cells, and removes 1,443 synthesis buffers. |
+
+The growth by kind of cell is in the Coati-CLS specification, section Size. The
+locked `cells` limits (44,000 per engine, 26,000 for the top) stay at twice the
+first estimates, so that synthesis settings alone cannot fail the size check.
 
 ## Layout
 

@@ -29,14 +29,15 @@ Liberty views.
        GDS. The SRAMs have no layout in the kit and stay black boxes.
    * - LEF
      - ``LEVEL.lef``
-     - ``flow/common/abstract.tcl``, slow session:
+     - ``flow/common/abstract.tcl``, functional slow session:
        ``write_abstract_lef -bloat_occupied_layers``
    * - Liberty
      - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``flow/common/abstract.tcl``, one openroad session a corner, on
-       ``8_final.odb`` with ``8_final.spef``: ``write_timing_model``.
-       ``make cls_engine-abstract`` for the engine, ``make coati_cls-views``
-       for the top.
+     - ``flow/common/views.sh``: ``flow/common/abstract.tcl`` in one openroad
+       session a mode and corner, on ``8_final.odb`` with ``8_final.spef``,
+       then ``flow/common/liberty_view.py`` for each corner (section Liberty
+       views). ``make cls_engine-abstract`` for the engine, ``make
+       coati_cls-views`` for the top.
    * - netlist
      - ``LEVEL.v``
      - sign-off's export of the final layout (``layout/final.v``), without
@@ -81,36 +82,68 @@ line.
 Liberty views
 =============
 
-Each view is written in a session with one corner loaded, because with
-several loaded the fast view took the slow corner's clock-to-output. The
-constraints are the level's ``func.sdc``, read with ``TIMING_VIEW`` set, so
-that no driving cell sits on the clock ports. Clocks are propagated on the
-routed database and its extraction, and the views carry the block's insertion
-delay in every arc.
+Each view is measured mode by mode and corner by corner, one openroad session
+each, on ``8_final.odb`` with ``8_final.spef`` and propagated clocks
+(``flow/common/views.sh`` runs the sessions of ``flow/common/abstract.tcl``).
+With several corners loaded the fast view took the slow corner's
+clock-to-output, so no session loads more than one. The engine is measured in
+func, shift, capture and mbist, the top in those and tap.
+``flow/common/liberty_view.py`` then merges the modes of a corner into one
+view. We chose one view per corner that holds the arcs of every mode, rather
+than a view per mode, because the top's sign-off reads one view per corner in
+all of its modes; a view of the functional mode alone left the top's shift and
+capture paths into the engines timed by functional arcs. Each arc is the worst
+over the modes: the latest late delay, the earliest early delay and the
+largest setup, hold, recovery and removal values.
+
+``write_timing_model`` still writes each session's model, but the views take
+only its pins, capacitances and the slope of each output table over load from
+it. It writes one delay for a clock-to-output arc, that of the latest path,
+and gave hold constraints at the inputs up to 40 ps too small (for
+``upd_bank[0]`` 46.7 ps where the flat path needs 86 ps). The arcs therefore
+come from the session's own paths:
+
+- Setup, hold, recovery and removal at each input. The session times every
+  input from the clock edge at the block's pin and reads the path to every
+  register behind the pin (``find_timing_paths``, one path per endpoint). The
+  value is the data's delay from the first pin behind the port, plus the
+  register's own setup or hold time, against the capture clock's latency from
+  the block's pin. It keeps the constraints' 5% derate, since a chip applies
+  none to a check arc. The reset pins of the top are bounded by
+  ``set_max_delay -ignore_clock_latency``, which the hand-off SDC carries, so
+  their arcs leave the latency out. The same constraints give them no hold
+  check, so they have no removal arc.
+- Clock to output. Each output has two arcs from its clock, in the Liberty
+  modes ``late`` and ``early`` of ``mode_definition (timing_path)``, with the
+  latest and the earliest launch at the constraints' load (10 fF). The table's
+  slope over load is the model's. Both Liberty modes are active unless a tool
+  is told otherwise, so a timer takes the late arc for setup and the early one
+  for hold (OpenSTA does). These arcs are nominal, without the derate, because
+  the chip derates a view's delay arcs as its own cells. The SRAMs keep the
+  other half of their 10% derate.
+- Static test inputs that reach an output through gates (the top's
+  ``test_mode`` to ``key_ready`` and the AXI4-Lite handshake outputs) have a
+  combinational arc, late and early, at the constraints' load.
+- ``clk`` carries ``min_clock_tree_path`` and ``max_clock_tree_path``: the
+  earliest and the latest arrival at any register, nominal, with an engine's
+  registers counted through its own view. The merge stops if the minimum lies
+  above the maximum.
+
+The shift session frees ``scan_en`` and ``test_mode``, which every mode holds
+by case analysis, so the views have arcs at both. The engine's ``test_mode``
+has none, since no engine cell reads it. The engine's functional session frees
+``bist_mode`` and the register behind it, which its functional constraints
+hold at 0.
 
 ``write_timing_model`` relates arcs only to clocks on input ports. The top's
 AXI4-Lite registers run on ``clk_axi``, which the clock gate in
-``u_clock_unit`` generates, and its interface is timed on ``axi_aclk``, which
-is generated on an output port. With those clocks the top's view had no arc
-at any AXI4-Lite port, and ``axi_aclk`` had an arc from itself.
-``abstract.tcl`` therefore deletes every generated clock before it writes a
-view. ``clk`` then reaches those registers and ``axi_aclk`` through the gate,
-and the arcs count from ``clk``. The engine has no generated clock, and its
-views came out byte for byte the same with and without the change.
+``u_clock_unit`` generates, and its interface is timed on ``axi_aclk``.
+``abstract.tcl`` therefore deletes every generated clock before it measures, and
+the arcs count from ``clk`` through the gate. The hand-off SDC divides it
+again.
 
-The views have these limits, which the abstract check measures:
-
-- They hold the functional mode. Case analysis on ``test_mode``, ``scan_en``
-  and the engine's ``bist_mode`` removes the arcs of those pins.
-- A clock-to-output arc has a single delay, that of the latest path, and hold
-  at an output is timed with it.
-- The SRAM macros have typical-only views with a 10% derate, so every arc
-  through an SRAM is an estimate at the slow and the fast corner.
-- In the top's slow view ``clk`` has a ``min_clock_tree_path`` of 347.5 ps and
-  a ``max_clock_tree_path`` of 253.5 ps. The fast view has 205.1 and 286.5 ps.
-  ``write_timing_model`` gave the same order before the generated clocks were
-  deleted (349.2 and 253.5 ps), so a tool that balances the chip's tree on
-  these values must not take them from the slow view.
+The SRAM macros have typical-only views with a 10% derate, so every arc
+through an SRAM is an estimate at the slow and the fast corner.
 
 SDC
 ===
@@ -139,11 +172,9 @@ Any other command that names an inner pin, cell or net stops the script, so a
 new constraint cannot drop out unseen.
 
 The reset bounds (``set_max_delay -ignore_clock_latency`` from ``rst_n`` and
-``axi_aresetn``) are kept as they are. The view's reset arcs already subtract
-the clock's insertion delay, so timed through the view these bounds read
-looser by about that delay (361 ps at SS, 216 ps at FF, see below). The chip
-must meet them with the insertion delay taken off, which leaves more than
-690 ps at both corners in the run below.
+``axi_aresetn``) are kept as they are. The views' arcs at those pins leave the
+clock's latency out (section Liberty views), so timed through a view the
+bounds read as they do flat.
 
 Abstract check
 ==============

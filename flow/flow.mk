@@ -154,14 +154,16 @@ $(FLOW_BUILD)/cls_engine/eco.stamp: $(FLOW_BUILD)/cls_engine/route.stamp flow-fo
 $(FLOW_BUILD)/cls_engine/final.stamp: $(FLOW_BUILD)/cls_engine/eco.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/final.tcl $(FLOW_SCRIPTS)/common/stream.py $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/8_final.gds,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/final.tcl) && $(call flow_stream,cls_engine,$(ENGINE_MACRO_LEFS),))
 
-# Block views come from the routed engine, one corner a session, so that
-# the fast view keeps the fast clock-to-output. Sign-off also wants a typical view.
+# Block views come from the routed engine, one corner and one mode a session,
+# so that the fast view keeps the fast clock-to-output. Sign-off also wants a typical view.
 # CI takes them from the repaired engine (ABSTRACT_FROM="repair 5_repair.odb"),
 # which is enough for the early checks of the top.
 ABSTRACT_FROM ?= final 8_final.odb
+# The routed engine's views hold the arcs of every mode; the early ones serve the top's functional checks.
+ENGINE_VIEW_MODES = $(if $(filter final,$(word 1,$(ABSTRACT_FROM))),func shift capture mbist,func)
 
 $(FLOW_BUILD)/cls_engine/abstract.stamp: $(FLOW_BUILD)/cls_engine/$(word 1,$(ABSTRACT_FROM)).stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/abstract/cls_engine_fast.lib,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl) && env FLOW_CORNER=typical $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl) && env FLOW_CORNER=fast $(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/abstract.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(FLOW_SCRIPTS)/common/views.sh $(FLOW_SCRIPTS)/common/liberty_view.py $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/abstract/cls_engine_fast.lib,env $(call flow_env,cls_engine) bash $(FLOW_SCRIPTS)/common/views.sh "$(ENGINE_VIEW_MODES)")
 
 # TOP
 # The top reads the engine's views, so a new engine abstract reruns it all.

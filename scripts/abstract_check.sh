@@ -3,8 +3,12 @@ set -u
 reports=${ABSTRACT_REPORTS:-build/own/abstract}
 handoff=${HANDOFF_DIR:-build/handoff}
 corners=${ABSTRACT_CORNERS:-"SS FF"}
-jobs=${ABSTRACT_JOBS:-2}
-setups="flat engine_view top_view engine_flat engine_view_alone"
+jobs=${ABSTRACT_JOBS:-4}
+top_setups="flat engine_view top_view"
+engine_setups="engine_flat engine_view_alone"
+top_modes=${ABSTRACT_TOP_MODES:-"func shift capture mbist tap"}
+engine_modes=${ABSTRACT_ENGINE_MODES:-"func shift capture mbist"}
+tolerance=${ABSTRACT_TOLERANCE:-10}
 export ABSTRACT_REPORTS=${reports} HANDOFF_DIR=${handoff}
 
 for tool in sta python3; do
@@ -35,31 +39,42 @@ for corner in ${corners}; do
 done
 
 # SESSIONS
-# One setup and one corner a session, the flat ones first, since they take longest.
-for setup in ${setups}; do
-    for corner in ${corners}; do
-        echo "${setup} ${corner}"
+# One setup, mode and corner a session, the flat ones first, since they take longest.
+sessions() {
+    for setup in ${top_setups}; do
+        for mode in ${top_modes}; do
+            for corner in ${corners}; do
+                echo "${setup} ${mode} ${corner}"
+            done
+        done
     done
-done | xargs -P "${jobs}" -L 1 sh -c \
-    'env ABSTRACT_SETUP=$0 ABSTRACT_CORNER=$1 timeout 3600 sta -no_splash -threads 4 -exit scripts/abstract_check.tcl > "$ABSTRACT_REPORTS/$0_$1.log" 2>&1'
+    for setup in ${engine_setups}; do
+        for mode in ${engine_modes}; do
+            for corner in ${corners}; do
+                echo "${setup} ${mode} ${corner}"
+            done
+        done
+    done
+}
+sessions | xargs -P "${jobs}" -L 1 sh -c \
+    'env ABSTRACT_SETUP=$0 ABSTRACT_MODE=$1 ABSTRACT_CORNER=$2 timeout 3600 sta -no_splash -threads 2 -exit scripts/abstract_check.tcl > "$ABSTRACT_REPORTS/$0_$1_$2.log" 2>&1'
 
 failed=0
-for setup in ${setups}; do
-    for corner in ${corners}; do
-        log=${reports}/${setup}_${corner}.log
-        if ! grep -q "^ABSTRACT DONE ${setup} ${corner}$" "${log}"; then
-            failed=$((failed + 1))
-            if ! grep -h '^ABSTRACT FAIL' "${log}"; then
-                echo "ABSTRACT FAIL ${setup} ${corner}: no verdict, see ${log}"
-                tail -5 "${log}"
-            fi
+while read -r setup mode corner; do
+    log=${reports}/${setup}_${mode}_${corner}.log
+    if ! grep -q "^ABSTRACT DONE ${setup} ${mode} ${corner}$" "${log}"; then
+        failed=$((failed + 1))
+        if ! grep -h '^ABSTRACT FAIL' "${log}"; then
+            echo "ABSTRACT FAIL ${setup} ${mode} ${corner}: no verdict, see ${log}"
+            tail -5 "${log}"
         fi
-    done
-done
+    fi
+done < <(sessions)
 if [ ${failed} -gt 0 ]; then
     echo "ABSTRACT FAIL: ${failed} sessions failed; logs in ${reports}"
     exit 1
 fi
 
 # COMPARISON
-python3 scripts/abstract_check.py compare "${reports}" --corners "${corners}" --run "${ABSTRACT_RUN:-}"
+python3 scripts/abstract_check.py compare "${reports}" --corners "${corners}" --top-modes "${top_modes}" \
+    --engine-modes "${engine_modes}" --tolerance "${tolerance}" --run "${ABSTRACT_RUN:-}"

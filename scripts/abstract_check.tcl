@@ -6,11 +6,11 @@ source [file join [file dirname [info script]] sta_common.tcl]
 
 set setup [setting ABSTRACT_SETUP flat]
 set corner [setting ABSTRACT_CORNER SS]
-set failure_prefix "ABSTRACT FAIL $setup $corner"
+set mode [setting ABSTRACT_MODE func]
+set failure_prefix "ABSTRACT FAIL $setup $mode $corner"
 if {$corner ni {SS FF}} {
   give_up "corner must be SS or FF"
 }
-set mode [setting ABSTRACT_MODE func]
 set report_dir [setting ABSTRACT_REPORTS build/own/abstract]
 set view_corner [dict get {SS slow FF fast} $corner]
 set handoff [setting HANDOFF_DIR build/handoff]
@@ -56,7 +56,7 @@ if {![info exists ::env(FLOW_HOME)]} {
   give_up "FLOW_HOME is not set"
 }
 file mkdir $report_dir
-set name ${setup}_$corner
+set name ${setup}_${mode}_$corner
 
 # LIBRARIES
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -238,6 +238,12 @@ if {$setup in {top_view engine_view_alone}} {
 }
 if {[catch {read_sdc $sdc} message]} {
   give_up "read_sdc $sdc: $message"
+}
+# The hand-off SDC leaves the derates to the chip, which applies its on-chip variation to a view's
+# delay arcs as to its own cells.
+if {$setup in {top_view engine_view_alone}} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
 }
 set_propagated_clock [all_clocks]
 read_parasitics
@@ -427,4 +433,4 @@ if {[llength $rows] == 0 || $timed == 0} {
 }
 puts [format "ABSTRACT %s %s: %d boundary pins and %d clock pins, %d timed, worst setup %.1f ps, hold %.1f ps, in %s" $setup $corner \
   [llength $rows] $clock_pins $timed [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $table]
-puts "ABSTRACT DONE $setup $corner"
+puts "ABSTRACT DONE $setup $mode $corner"

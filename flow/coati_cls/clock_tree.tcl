@@ -245,14 +245,17 @@ proc branch_of {iterm} {
 # mixed corners: the branches were balanced on about three quarters of the
 # top's SS delay but on the whole of the engines' SS insertion (from the slow
 # view), and the top's branches came out 60 to 110 ps after the engines'
-# flops at SS. The slow view's min clock-tree arc is the earliest sink under
-# the early derate (0.95) and its max arc the latest under the late derate
-# (1.05, constraints/common/environment.tcl), so the engine's late arrivals
-# span from the min arc scaled by 1.05 / 0.95 to the max arc.
+# flops at SS. The slow view's clock-tree arcs are the earliest and latest
+# sink without the derate, so the latest late arrival is the max arc under the
+# late derate (1.05, constraints/common/environment.tcl). The first is taken
+# as the min arc scaled by 1.05 / 0.95, as release 1.1's tree was balanced:
+# that view's min arc was nominal and its max arc derated, and the factor
+# keeps the balance that flat timing passed.
 proc branch_arrivals {} {
   global engine_min engine_max
   estimate_parasitics -placement
   set engine_first [expr {$engine_min * 1.05 / 0.95}]
+  set engine_last [expr {$engine_max * 1.05}]
   set ranges [dict create]
   foreach pin [all_registers -clock_pins -clock [get_clocks {clk clk_axi}]] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -263,7 +266,7 @@ proc branch_arrivals {} {
     set arrival [get_property $pin arrival_max_rise]
     if {[string match cls_engine* [[[$iterm getInst] getMaster] getName]]} {
       set first [expr {$arrival + $engine_first}]
-      set last [expr {$arrival + $engine_max}]
+      set last [expr {$arrival + $engine_last}]
     } else {
       set first $arrival
       set last $arrival

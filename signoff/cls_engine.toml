@@ -47,6 +47,17 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# ENGINE BENCH
+# Drives the engine's own ports, beside the top's bench that tests the engine where it stands. Together its
+# runs simulate about 30,000 cycles.
+[[extra_bench]]
+top = "cls_engine_tb"
+files = ["tb/cls_engine_tb_pkg.sv", "tb/cls_engine_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=traffic +case=mixed", "+test=traffic +case=updates +seed=2", "+test=rate", "+test=aged",
+            "+test=bist", "+test=bist +stuck_macro=u_rule_bank1. +stuck_bit=5", "+test=resets"]
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"

@@ -49,7 +49,7 @@ model = ["models/fakeram7_128x64.sv"]
 
 # ENGINE BENCH
 # Drives the engine's own ports, beside the top's bench that tests the engine where it stands. Together its
-# runs simulate about 30,000 cycles.
+# runs simulate about 25,000 cycles.
 [[extra_bench]]
 top = "cls_engine_tb"
 files = ["tb/cls_engine_tb_pkg.sv", "tb/cls_engine_tb.sv"]

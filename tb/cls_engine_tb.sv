@@ -115,7 +115,6 @@ module cls_engine_tb;
   bit     armed = 0;                    // checks start once the first reset has acted
   int     reset_left = 4;               // cycles of rst_n = 0 still to drive
   logic   rst_prev = 1'b0;              // rst_n of the last cycle
-  longint reset_edge_cycle = -100;      // last cycle that began with a reset edge
 
   // KEYS
   typedef struct {
@@ -132,7 +131,6 @@ module cls_engine_tb;
   int        keys_lost = 0;             // taken at a reset edge
   int        results = 0;
   int        result_hits = 0;
-  longint    last_take_cycle = 0;
 
   bit        out_busy [256];
   key_item_t out_item [256];
@@ -150,6 +148,7 @@ module cls_engine_tb;
   ready_mode_t ready_mode = READY_HIGH;
   int        ready_percent = 50;
   int        low_full_cycles = 0;       // cycles of key_ready = 0 while match_ready is held low
+  int        backups = 0;
   bit        match_held = 0;            // a match was presented and not taken in the last cycle
   logic [19:0] match_held_fields;
 
@@ -173,19 +172,21 @@ module cls_engine_tb;
   longint    write_take_cycle = 0;
   longint    write_wait_max = 0;
   bit        write_late = 0;
+  int        rule_writes_aged = 0;      // rule writes that waited the full 16 cycles
   int        writes_done = 0;
   int        swaps = 0;                 // swaps presented since the last reset
   longint    swap_cycle = -100;
   logic      gen_model = 1'b0;
   logic [63:0] root_of [$];             // root word of every generation number since the last reset
   bit        root_valid_of [$];
-  bit        root_valid_now = 0;
 
   // DRAIN
   // Keys taken before the last swap may still walk the old tree; drained must follow them.
   int        old_keys = 0;
   longint    old_done_cycle = -100;     // cycle of the last old key's match handshake
   longint    drained_seen_cycle = -1;   // first cycle after the swap with drained = 1
+  bit        old_match_last = 0;        // a match of the old generation was presented in the last cycle
+  int        match_held_generation = 0;
 
   // BIST
   typedef struct {
@@ -215,7 +216,6 @@ module cls_engine_tb;
   // BUSY
   bit        work_last = 0;             // the engine held or took work in the last cycle
   int        idle_cycles = 0;
-  int        busy_checks = 0;
 
   // HELPERS
   task automatic clocks(int count);
@@ -245,15 +245,14 @@ module cls_engine_tb;
     root_valid_of.delete();
     root_of.push_back('0);
     root_valid_of.push_back(0);
-    root_valid_now = 0;
     old_keys = 0;
     old_done_cycle = -100;
     drained_seen_cycle = -1;
+    old_match_last = 0;
     fail_model = '0;
     fail_due.delete();
     clear_due = -1;
     bist_busy_until = -1;
-    reset_edge_cycle = cycle;
     for (int b = 0; b < 8; b++) for (int a = 0; a < 256; a++) bist_image[b][a] = 2'd2;
   endtask
 
@@ -280,6 +279,7 @@ module cls_engine_tb;
     key_item_t item;
 
     fields = {match_hit, match_tag, match_action, match_gen};
+    old_match_last = 0;
     if (match_valid !== 1'b1) begin
       if (match_valid !== 1'b0) fail($sformatf("match_valid is %b", match_valid));
       if (match_held) fail("match_valid fell before the match was taken");
@@ -293,6 +293,7 @@ module cls_engine_tb;
     if (match_held) begin
       if (fields !== match_held_fields) fail($sformatf("match fields changed from %h to %h before the handshake",
                                                        match_held_fields, fields));
+      old_match_last = match_held_generation < swaps;
       return;
     end
     match_held_fields = fields;
@@ -310,10 +311,12 @@ module cls_engine_tb;
                      out_swaps[match_tag], match_gen));
       return;
     end
-    if (candidate < swaps && drained_seen_cycle >= 0 && cycle >= drained_seen_cycle - 1) begin
+    if (candidate < swaps && drained_seen_cycle >= 0) begin
       fail($sformatf("tag %h of the old generation presented after drained was 1 in cycle %0d", match_tag,
                      drained_seen_cycle));
     end
+    match_held_generation = candidate;
+    old_match_last = candidate < swaps;
     want = expected_walk(candidate, item.key);
     if (!want.known) begin
       fail($sformatf("reference walk of key %h reads a row never written (bench table)", item.key));
@@ -359,6 +362,7 @@ module cls_engine_tb;
     // drained
     if (swaps > 0 && cycle >= swap_cycle + 2) begin
       if (drained && drained_seen_cycle < 0) drained_seen_cycle = cycle;
+      if (drained && old_match_last) fail("drained is 1 although an old-generation match waited in the last cycle");
       if (old_keys == 0 && cycle >= old_done_cycle + 3 && cycle >= swap_cycle + 3 && drained !== 1'b1) begin
         fail($sformatf("drained is 0 although every key taken before the swap in cycle %0d has returned",
                        swap_cycle));
@@ -366,7 +370,6 @@ module cls_engine_tb;
     end
 
     // busy
-    busy_checks++;
     if (work_last && busy !== 1'b1) fail("busy is 0 in the cycle after the engine held or took work");
     if (idle_cycles >= 2 && busy !== 1'b0) fail($sformatf("busy is 1 after %0d idle cycles", idle_cycles));
 
@@ -392,6 +395,7 @@ module cls_engine_tb;
         ready = 0;
         low_full_cycles = key_ready ? 0 : low_full_cycles + 1;
         if (low_full_cycles >= 6) begin
+          backups++;
           ready_mode = READY_HIGH;
           ready = 1;
         end
@@ -441,7 +445,6 @@ module cls_engine_tb;
         order_generation.push_back(-1);
         take_order++;
         outstanding++;
-        last_take_cycle = cycle;
       end
       next_tag++;
     end
@@ -462,11 +465,13 @@ module cls_engine_tb;
       write_held = 0;
       writes_done++;
       if (cycle - write_take_cycle > write_wait_max) write_wait_max = cycle - write_take_cycle;
+      if (cycle - write_take_cycle == WRITE_WAIT_LIMIT && write_held_item.kind == 2'b01) rule_writes_aged++;
     end
     if (write_held && !bist_mode && cycle - write_take_cycle > WRITE_WAIT_LIMIT && !write_late) begin
       write_late = 1;
-      fail($sformatf("write to %s bank %0d row %0d taken in cycle %0d still held", write_held_item.kind ? "rule" : "node",
-                     write_held_item.bank, write_held_item.row, write_take_cycle));
+      fail($sformatf("write to %s bank %0d row %0d taken in cycle %0d still held",
+                     write_held_item.kind ? "rule" : "node", write_held_item.bank, write_held_item.row,
+                     write_take_cycle));
     end
     if (!update_active && update_queue.size() > 0 && reset_left == 0) begin
       update_offer = update_queue.pop_front();
@@ -488,7 +493,6 @@ module cls_engine_tb;
       gen_model = ~gen_model;
       root_of.push_back(update_offer.data[63:0]);
       root_valid_of.push_back(1);
-      root_valid_now = 1;
       old_keys = outstanding;
       old_done_cycle = cycle;
       drained_seen_cycle = -1;
@@ -561,7 +565,6 @@ module cls_engine_tb;
       check_flags();
       check_match();
     end
-    if (!armed && !rst_prev && reset_left == 0) armed = 1;
 
     drive_match();
     drive_update();
@@ -572,6 +575,7 @@ module cls_engine_tb;
       $display("cycle %0d, first cycle after a reset: key_valid %b, upd_valid %b (kind %b), bist_valid %b", cycle,
                key_valid, upd_valid, upd_kind, bist_valid);
     end
+    if (!armed && !rst_prev && rst_n) armed = 1;
     rst_prev = reset_left == 0;
     if (reset_left > 0) reset_left--;
 
@@ -601,8 +605,8 @@ module cls_engine_tb;
 
   task automatic finish_run();
     check_generation_order();
-    $display("%0d keys taken, %0d results (%0d hits), %0d writes, %0d swaps, longest write wait %0d cycles",
-             keys_taken, results, result_hits, writes_done, swaps, write_wait_max);
+    $display("%0d cycles, %0d keys taken, %0d results (%0d hits), %0d writes, %0d swaps, longest write wait %0d cycles",
+             cycle, keys_taken, results, result_hits, writes_done, swaps, write_wait_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;

@@ -223,7 +223,9 @@ task automatic run_traffic();
   end
   wait_keys_done(20000);
   plan_on = 0;
-  $display("traffic: %0d results, longest key to match %0d cycles", results, latency_max);
+  $display("traffic: %0d results, longest key to match %0d cycles, queue backed up %0d times", results, latency_max,
+           backups);
+  if (backups == 0) fail("traffic: the key queue never backed up while match_ready was low");
 endtask
 
 // RATE AND LATENCY
@@ -248,6 +250,8 @@ task automatic run_rate();
   int tree;
   int next;
   int count;
+  int key;
+  longint lone_max;
   real per_key;
   key_item_t item;
   open_case("worst_depth");
@@ -258,16 +262,18 @@ task automatic run_rate();
   keys_on = 1;
 
   // lone keys
+  lone_max = 0;
   for (int i = 0; i < 8; i++) begin
     clocks(1 + int'(random_below(13)));
-    item.key = key_value(600 + int'(random_below(600)));
-    item.case_key = -1;
+    key = 600 + int'(random_below(600));
+    item.key = key_value(key);
+    item.case_key = key;
     key_pool.push_back(item);
     wait_keys_done(400);
-    if (latency_last > ENGINE_LATENCY) fail($sformatf("lone key took %0d cycles, limit %0d", latency_last,
-                                                      ENGINE_LATENCY));
+    if (latency_last > lone_max) lone_max = latency_last;
   end
-  $display("rate: lone key at worst depth %0d cycles from handshake to match_valid", latency_last);
+  $display("rate: lone keys at worst depth, at most %0d cycles from handshake to match_valid", lone_max);
+  if (lone_max > ENGINE_LATENCY) fail($sformatf("a lone key took %0d cycles, limit %0d", lone_max, ENGINE_LATENCY));
 
   // full rate with the next load's writes running
   next = next_load_end(tree);
@@ -292,7 +298,7 @@ task automatic run_rate();
   end
 
   // swap to the new tree and send its keys at full rate with random match_ready
-  wait_updates_sent(20000);
+  wait_commit_ready(20000);
   update_queue.push_back('{kind: 2'b10, bank: 2'b00, row: 8'h00, data: {64'h0, batch_root(next)}});
   committed = next;
   wait_updates_sent(100);
@@ -407,6 +413,8 @@ task automatic run_aged();
     wait_keys_done(20000);
   end
   update_queue.delete();
+  $display("aged: %0d rule writes waited the full 16 cycles", rule_writes_aged);
+  if (rule_writes_aged == 0) fail("aged: no rule write had to wait for the contexts");
 endtask
 
 // BIST

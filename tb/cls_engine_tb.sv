@@ -154,7 +154,7 @@ module cls_engine_tb;
 
   // UPDATES
   // A write that has waited 16 cycles takes its bank in the next, and upd_ready, a register, rises one cycle
-  // after that: 18 cycles from the handshake.
+  // later, 18 cycles after the handshake.
   localparam int WRITE_WAIT_LIMIT = 18;
 
   typedef struct {
@@ -181,7 +181,7 @@ module cls_engine_tb;
   bit        root_valid_of [$];
 
   // DRAIN
-  // Keys taken before the last swap may still walk the old tree; drained must follow them.
+  // Keys taken before the last swap may still walk the old tree, and drained must follow them.
   int        old_keys = 0;
   longint    old_done_cycle = -100;     // cycle of the last old key's match handshake
   longint    drained_seen_cycle = -1;   // first cycle after the swap with drained = 1
@@ -323,9 +323,9 @@ module cls_engine_tb;
       return;
     end
     if (match_hit !== want.hit || match_action !== (want.hit ? want.action : 10'h0)) begin
-      fail($sformatf("tag %h key %h: hit %b action %0d gen %b, want hit %b action %0d (generation %0d, root %h)",
-                     match_tag, item.key, match_hit, match_action, match_gen, want.hit,
-                     want.hit ? want.action : 10'h0, candidate, root_of[candidate]));
+      fail($sformatf("tag %h key %h (case line %0d): hit %b action %0d gen %b, want hit %b action %0d (generation %0d)",
+                     match_tag, item.key, item.case_key, match_hit, match_action, match_gen, want.hit,
+                     want.hit ? want.action : 10'h0, candidate));
     end
     order = out_order[match_tag];
     if (order < order_generation.size()) order_generation[order] = candidate;
@@ -370,6 +370,8 @@ module cls_engine_tb;
     end
 
     // busy
+    // busy shows the work of the cycle before: a key or update taken, a key in flight, a write held, BIST mode
+    // or a command, and a BIST read until its compare has reached bist_fail.
     if (work_last && busy !== 1'b1) fail("busy is 0 in the cycle after the engine held or took work");
     if (idle_cycles >= 2 && busy !== 1'b0) fail($sformatf("busy is 1 after %0d idle cycles", idle_cycles));
 

@@ -147,7 +147,6 @@ package cls_engine_tb_pkg;
   endfunction
 
   // CASE DATA
-  // Files of tests/cases, in the formats of their README.
   logic [63:0]  batch_lines [MAX_BATCH_LINES];
   logic [127:0] key_lines [MAX_KEYS];
   logic [135:0] expect_lines [MAX_KEYS];

@@ -535,7 +535,7 @@ task automatic bist_select_check(int rounds);
   end
 endtask
 
-// The last command before bist_mode falls is a read; its compare must still reach bist_fail, and busy must
+// The last command before bist_mode falls is a read. Its compare must still reach bist_fail, and busy must
 // cover it until then.
 task automatic bist_leave_after_read(bit mismatch, int bank);
   bist_queue.push_back(bist_op(1, 9, 1, 8'hFF));

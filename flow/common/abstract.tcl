@@ -166,7 +166,7 @@ set_timing_derate -late 1.0
 set_timing_derate -early -cell_delay 0.95 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.05 [get_lib_cells */fakeram*]
 
-if {$source eq "8_final.odb" && $corner eq "slow" && $mode eq "func"} {
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 set model $work/${design}_${mode}_$corner.lib

@@ -239,6 +239,9 @@ if {$setup in {top_view engine_view_alone}} {
 if {[catch {read_sdc $sdc} message]} {
   give_up "read_sdc $sdc: $message"
 }
+# The views are measured with this transition at the clock port (flow/common/abstract.tcl), and every
+# session gives it the same.
+set_input_transition [dict get {SS 50 FF 25} $corner] [get_ports clk]
 # The hand-off SDC leaves the derates to the chip, which applies its on-chip variation to a view's
 # delay arcs as to its own cells.
 if {$setup in {top_view engine_view_alone}} {

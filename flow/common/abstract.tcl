@@ -11,6 +11,8 @@ file mkdir $work
 # since write_timing_model would add its delay to every arc. Each mode's
 # arcs are measured in a session of their own and merged by liberty_view.py.
 set ::env(TIMING_VIEW) 1
+set input_slews {10 30 80 200 500}
+set ::env(TIMING_ARC_SLEW) [lindex $input_slews 0]
 set ::env(FLOW_SDC) $project_dir/constraints/$design/$mode.sdc
 set flow_corners $corner
 
@@ -25,6 +27,15 @@ if {$source eq "8_final.odb"} {
 } else {
   load_design $build_dir/$source placement
 }
+
+# CLOCK EDGE
+# The constraints leave the clock port without a driver, since
+# write_timing_model would add the driver's delay to every arc, and with it
+# without a transition. The engines' clock pins see 48 to 59 ps at SS in
+# closure-signoff-2's top, and the clock tree's first buffer is slower on
+# such an edge, so each corner gives the port about that transition. The
+# abstract check times flat with the same edge.
+set_input_transition [dict get {slow 50 typical 35 fast 25} $corner] [get_ports clk]
 
 # MODE PINS
 # The views serve every mode of the top. The engine's functional constraints
@@ -105,57 +116,63 @@ proc related_of {path_end} {
 # Setup, hold, recovery and removal at each input, with the constraints'
 # derates, since the top applies none to a check. The value bounds every
 # register behind the pin: the data's share of the path plus the register's
-# own margin, against the capture clock's latency from the block's pin.
+# own margin, against the capture clock's latency from the block's pin. The
+# inputs have no driver here, only a transition, swept over the table's
+# index: a slow edge at an engine pin (a lockup latch across the channel)
+# stretches the first cell's delay. Setup counts the data from the pin, with
+# the wire to the first cell; hold counts it from that first cell.
 sta::worst_slack_cmd max
 set constraint_count 0
 set through_count 0
 set unclocked_count 0
-foreach port $data_inputs {
-  set name [get_full_name $port]
-  foreach transition {rise fall} {
-    set ends [find_timing_paths -${transition}_from $port -path_delay min_max \
-      -group_path_count 1000000 -endpoint_path_count 1]
-    foreach path_end $ends {
-      if {[$path_end is_unconstrained]} {
-        continue
-      }
-      if {[$path_end target_clk] eq "NULL"} {
-        incr unclocked_count
-        continue
-      }
-      # From the first pin behind the port, after the driver that the constraints give it.
-      set points [get_property $path_end points]
-      set data [expr {[ps [$path_end data_arrival_time]] - [get_property [lindex $points 1] arrival]}]
-      if {[$path_end is_output_delay]} {
-        set to [get_full_name [$path_end pin]]
-        puts $table [join [list through $name $to [$path_end min_max] $transition $data] "\t"]
-        incr through_count
-        continue
-      }
-      set role [$path_end check_role]
-      set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
-      # The reset pins' set_max_delay ignores the clock's latency, and the
-      # hand-off SDC carries it, so their arcs leave the latency out too.
-      set latency [expr {[$path_end is_path_delay] ? 0.0 : [ps [$path_end target_clk_delay]]}]
-      set margin [ps [$path_end margin]]
-      switch -glob $role {
-        setup - recovery {
-          set value [expr {$data + $margin - $latency}]
-        }
-        hold - removal {
-          set value [expr {$margin + $latency - $data}]
-        }
-        default {
+foreach slew $input_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      set ends [find_timing_paths -${transition}_from $port -path_delay min_max \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      foreach path_end $ends {
+        if {[$path_end is_unconstrained]} {
           continue
         }
+        if {[$path_end target_clk] eq "NULL"} {
+          incr unclocked_count
+          continue
+        }
+        set late [expr {[$path_end min_max] eq "max"}]
+        set points [get_property $path_end points]
+        set from [lindex $points [expr {$late ? 0 : 1}]]
+        set data [expr {[ps [$path_end data_arrival_time]] - [get_property $from arrival]}]
+        # A path to an output port is a path through the block, also where a
+        # set_max_delay from the port bounds it.
+        if {[$path_end is_output_delay] || [[$path_end pin] is_top_level_port]} {
+          set to [get_full_name [$path_end pin]]
+          puts $table [join [list through $name $to [$path_end min_max] $transition $data] "\t"]
+          incr through_count
+          continue
+        }
+        set role [$path_end check_role]
+        set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+        # The reset pins' set_max_delay ignores the clock's latency, and the
+        # hand-off SDC carries it, so their arcs leave the latency out too.
+        set latency [expr {[$path_end is_path_delay] ? 0.0 : [ps [$path_end target_clk_delay]]}]
+        set margin [ps [$path_end margin]]
+        if {$role in {setup recovery}} {
+          set value [expr {$data + $margin - $latency}]
+        } elseif {$role in {hold removal}} {
+          set value [expr {$margin + $latency - $data}]
+        } else {
+          continue
+        }
+        puts $table [join [list constraint $name [related_of $path_end] ${role}_$edge $transition $slew \
+          [format %.4f $value]] "\t"]
+        incr constraint_count
       }
-      puts $table [join [list constraint $name [related_of $path_end] ${role}_$edge $transition \
-        [format %.4f $value]] "\t"]
-      incr constraint_count
     }
   }
 }
-puts "ABSTRACT $mode $corner: $constraint_count constraint ends, $through_count through paths, $unclocked_count with no clock"
+puts "ABSTRACT $mode $corner: $constraint_count constraint ends at [llength $input_slews] input slews, $through_count through paths, $unclocked_count with no clock"
 
 # NOMINAL DELAYS
 # The top derates a view's delay arcs as its own cells, so they are measured

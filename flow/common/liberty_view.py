@@ -5,6 +5,7 @@ import sys
 from collections import defaultdict
 
 TABLES = ("cell_rise", "rise_transition", "cell_fall", "fall_transition")
+SLEWS = [10.0, 30.0, 80.0, 200.0, 500.0]
 
 
 class ViewError(Exception):
@@ -69,7 +70,7 @@ def read_measurements(path, mode, corner):
     for number, line in enumerate(lines[1:-1], start=2):
         fields = line.split("\t")
         kind = fields[0]
-        expected = {"constraint": 6, "tree": 5, "delay": 9, "through": 6}.get(kind)
+        expected = {"constraint": 7, "tree": 5, "delay": 9, "through": 6}.get(kind)
         if expected != len(fields):
             raise ViewError(f"{path}:{number}: cannot read '{line}'")
         rows.append(fields)
@@ -100,30 +101,33 @@ def merge(modes, corner, folder, design):
     delays = {}
     tree = {}
     through = {}
+    rows = []
     for mode in modes:
-        for fields in read_measurements(f"{folder}/{design}_{mode}_{corner}.tsv", mode, corner):
-            kind = fields[0]
-            if kind == "constraint":
-                _, pin, related, check, transition, value = fields
-                key = (pin, related, check, transition)
-                constraints[key] = max(constraints.get(key, float("-inf")), float(value))
-            elif kind == "tree":
-                _, clock, bound, transition, value = fields
-                key = (clock, bound, transition)
-                pick = min if bound == "min" else max
-                tree[key] = pick(tree[key], float(value)) if key in tree else float(value)
-            elif kind == "delay":
-                _, pin, related, edge, check, transition, load, delay, slew = fields
-                key = (pin, related, edge, check, transition)
-                pick = max if check == "late" else min
-                value = (float(delay), float(slew), float(load), mode)
-                delays[key] = pick(delays[key], value) if key in delays else value
-            else:
-                _, source, pin, bound, _, value = fields
-                check = "late" if bound == "max" else "early"
-                key = (pin, source, check)
-                pick = max if check == "late" else min
-                through[key] = pick(through[key], float(value)) if key in through else float(value)
+        rows += [(mode, fields) for fields in read_measurements(f"{folder}/{design}_{mode}_{corner}.tsv", mode, corner)]
+    for mode, fields in rows:
+        kind = fields[0]
+        if kind == "constraint":
+            _, pin, related, check, transition, slew, value = fields
+            key = (pin, related, check, transition)
+            table_of = constraints.setdefault(key, {})
+            table_of[float(slew)] = max(table_of.get(float(slew), float("-inf")), float(value))
+        elif kind == "tree":
+            _, clock, bound, transition, value = fields
+            key = (clock, bound, transition)
+            pick = min if bound == "min" else max
+            tree[key] = pick(tree[key], float(value)) if key in tree else float(value)
+        elif kind == "delay":
+            _, pin, related, edge, check, transition, load, delay, slew = fields
+            key = (pin, related, edge, check, transition)
+            pick = max if check == "late" else min
+            value = (float(delay), float(slew), float(load), mode)
+            delays[key] = pick(delays[key], value) if key in delays else value
+        else:
+            _, source, pin, bound, _, value = fields
+            check = "late" if bound == "max" else "early"
+            key = (pin, source, check)
+            pick = max if check == "late" else min
+            through[key] = pick(through[key], float(value)) if key in through else float(value)
     return constraints, delays, tree, through
 
 
@@ -144,8 +148,13 @@ def pin_groups(pin, direction, capacitance, constraints, delays, through, shapes
         for transition in ("rise", "fall"):
             key = (pin, related, check, transition)
             if key in constraints:
-                text += (f"{indent}  {transition}_constraint(scalar) {{\n"
-                         f"{indent}    values(\"{constraints[key]:.5f}\");\n{indent}  }}\n")
+                slews = sorted(constraints[key])
+                if slews != SLEWS:
+                    raise ViewError(f"{pin} {check} {transition} was measured at {slews} ps, not at every slew")
+                index = ", ".join(f"{slew:.1f}" for slew in slews)
+                values = ", ".join(f"{constraints[key][slew]:.5f}" for slew in slews)
+                text += (f"{indent}  {transition}_constraint(constraint_template) {{\n"
+                         f"{indent}    index_1(\"{index}\");\n{indent}    values(\"{values}\");\n{indent}  }}\n")
         text += f"{indent}}}\n"
     arcs = sorted({(related, edge) for (name, related, edge, _, _) in delays if name == pin})
     for related, edge in arcs:
@@ -242,6 +251,11 @@ def write_view(design, corner, modes, folder, out):
         raise ViewError(f"arcs at pins the model does not list: {', '.join(unknown[:5])}")
     if not re.search(r"is_macro_cell : true;", text):
         raise ViewError("the model is not a macro cell")
+    template = ("  lu_table_template(constraint_template) {\n    variable_1 : constrained_pin_transition;\n"
+                f"    index_1(\"{', '.join(f'{slew:.1f}' for slew in SLEWS)}\");\n  }}\n")
+    if "lu_table_template(template_1)" not in text:
+        raise ViewError("the model has no table template")
+    text = text.replace("  lu_table_template(template_1)", template + "  lu_table_template(template_1)", 1)
     text = text.replace("is_macro_cell : true;", "is_macro_cell : true;\n    mode_definition (timing_path) {\n"
                         "      mode_value (late) {\n      }\n      mode_value (early) {\n      }\n    }", 1)
     text = text.replace('comment                        : "";',

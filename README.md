@@ -200,18 +200,23 @@ path class.
 
 ### Mutant survivors
 
-We answered the twelve survivors of the mutant check (top 4 of 30 and 4 of 20 in control, engine 1 of 30 and 3 of 20). One now has a test that kills it. The others are listed below, each with the reason no test can kill it. Eight are equivalent at the pins, either on their own or where the engine stands in the top. Three change only the order of results within a pipeline, which the specification leaves free. The RTL is unchanged.
+We answered the twelve survivors of the mutant check (top 4 of 30 and 4 of 20 in control, engine 1 of 30 and 3 of 20). Four now have a test that kills them: one at the top and the three engine mutants that only a bench at the engine's own ports can reach. The others are listed below, each with the reason no test can kill it. Five are equivalent at the pins, either on their own or where the engine stands in the top. Three change only the order of results within a pipeline, which the specification leaves free. The RTL is unchanged.
 
 | level | before (all, control) | after (all, control) | run |
 |---|---|---|---|
 | top | 26 of 30, 16 of 20 | 26 of 30, 17 of 20 | mutants-1 (before), mutants-2 (after) |
 | engine | 30 of 30 (22 set aside), 17 of 20 | 29 of 30, 17 of 20 | mutants-1 (before), mutants-2 (after) |
+| engine, with the engine bench | 29 of 30, 17 of 20 (mut0, without it) | 30 of 30, 20 of 20 | mut1, mut2 |
 
-The figures come from `signoff run ... --only lock,design,bench,coverage,mutants -j 4` on each level. Every other group in those runs passed. Engine mutant 22 was set aside by the unused-read rule in the first engine run and survived in the second, with no change to the engine's benches. So the analysis does not decide it the same way every time, and we give the argument below.
+The figures come from `signoff run ... --only lock,design,bench,coverage,mutants -j 4` on each level. Every other group in those runs passed. The engine bench (`tb/cls_engine_tb.sv`) drives the engine's own ports and stands in `signoff/cls_engine.toml` as an `[[extra_bench]]`, since `designs/cls_engine.json` holds one bench and that is the top's, which tests the engine where it stands and gives its power. The command counts an extra bench for coverage and mutants but not at `--release`, where the engine stays at 29 of 30 and 17 of 20 (85%) by the top's bench alone; runs mut1 and mut2 (at b854c9d) are the engine's check with both benches, mut0 the same check without the engine bench (4 min 11 s, against 3 min 42 s with it). Its gate-level runs are not part of the command's gatesim check, which runs the design's bench only; all 7 runs passed on the synthesized and final netlists of closure-signoff-2 from the four starts (56 runs, compiled outside the repository). Engine mutant 22 was set aside by the unused-read rule in the first engine run and survived in the second, with no change to the engine's benches. So the analysis does not decide it the same way every time, and we give the argument below.
 
 #### Killed
 
 - **94** (top, control). `cls_tap.sv:116`: the TAP copies the held status word at every `tck` edge instead of only on the synchronized request. This shows the status about two `tck` cycles early. The `tap` run now calls `status_lag` twice. The first call is the original sweep, with refusals 10.5 to 22 ns after the falling edge that begins the walk. The second sweep (30 trials, 6 idle lengths by 5 offsets from 1.5 ns) puts the refusal just after the rising edge two cycles before Capture-DR. A capture must not show a refusal made after that edge. The mutant shows one in 4 of the 30 trials and fails the run. The design shows none (18 of 30 refusals fell in the checked window). The `tap` run grew from 49 to 94 us of simulated time, 0.42 s of wall time.
+
+- **91** (engine, control). `cls_bank_arbiter.sv:102`: the rule banks go to a waiting context even when an aged rule write takes them. The engine bench's `aged` run holds `match_ready` high and loads a tree in which every walk makes one node read, so contexts return to the rule banks fast enough; 36 rule writes waited the full 16 cycles, and with the mutant a context read the aged write's row and returned its action 1023. The top cannot reach this: its case trees gave at most 10 waiting cycles in a row.
+- **96** (engine, control). `cls_engine.sv:522`: `compare_pending` is dropped from the engine's BIST busy term. The engine bench's `resets` run ends a BIST episode right after a read and checks that busy stays 1 until that read's compare reaches `bist_fail`. The specification does not give busy cycle by cycle, so this is the bench's reading of it, stricter than the top needs: at the top the mutant stays harmless, as the controller's 16 drain cycles cover the compare.
+- **109** (engine, control). `cls_walk_context.sv:106`: slot 4 keeps its last action index when it leaves ROOT. The `bist +stuck_macro` run of the engine bench sees a miss come back with a nonzero `match_action`; the engine's match outputs are its own ports, and the top's action table hides the index of a miss.
 
 #### Equivalent
 
@@ -221,13 +226,10 @@ The figures come from `signoff run ... --only lock,design,bench,coverage,mutants
 
 #### Equivalent where the engine stands in the top
 
-The engine has no bench of its own. It is tested through the top, whose bench may not reach inside the design. The five mutants below change an engine output, but no input that the top can apply makes the change reach a pin.
+The top's bench may not reach inside the design. The two mutants below change an engine output, but no input that the top can apply makes the change reach a pin of the top.
 
 - **97** (top, control). `cls_engine.sv:514`: `key_ready` is inverted in the key term of engine 0's busy flag. Busy is read only by the wake logic. The mutant drops busy in the cycle after a key handshake, when the wake logic's three-cycle hold from the same handshake keeps the gate open and idle low. It raises busy only while the queue is full, when `queue_valid` already does.
 - **102** (top, control). `cls_engine_status.sv:45`: the arrival terms (key, update, BIST command) are dropped from busy in engine 0. Each arrival is already in the wake rule. A key or update handshake starts the three-cycle hold, and an update not yet taken keeps `update_hold` high. A swap taken while ready is low meets a pending write, which keeps busy high. BIST commands reach an engine only while `bist_busy` is 1, which wakes every engine and blocks a new start. The engine's busy is 0 again before the controller's TAIL ends.
-- **91** (engine, control). `cls_bank_arbiter.sv:102`: the rule banks go to a waiting context even when an aged rule write takes them. The two grants meet only when a rule write has waited 16 cycles with a context waiting in each of them, and one context still waits in the 17th, so that run must hold 17 separate rule-bank visits. A context returns to the rule banks at least 8 cycles after its grant (compare, done, release, dispatch, root, one node step). Each return needs a release from the match register. That register takes a new match at most every second cycle, because the spine stage in front of it is empty only every other cycle. In 17 cycles this allows at most 8 first visits and 5 returns (releases in cycles 3, 5, 7, 9 and 11 of the run), which is 13 visits, not 17. A bench that drove `match_ready` high in every cycle could reach the case. The longest run of waiting cycles we measured in the existing runs was 10 (updates run, on an instrumented copy outside the repository).
-- **96** (engine, control). `cls_engine.sv:522`: `compare_pending` is dropped from the engine's BIST busy term. It is 1 only in the cycle after a BIST read. The controller keeps `bist_mode` high for 16 drain cycles after its last command, so the engine's registered mode covers that cycle. A core reset during BIST clears the command bus and, two cycles later, the engine. The gates are held open through the reset, and busy is cleared with the engine.
-- **109** (engine, control). `cls_walk_context.sv:106`: slot 4 keeps its last action index when it leaves ROOT. Only misses are affected. A rule compare always loads the action (0 when nothing matches), so a hit is correct, but a miss returns the previous index with `match_hit = 0`. The action table reads a bank only for a hit and returns `res_action = 0` for a miss, so the stale index never reaches a pin.
 
 #### Order of results only
 
@@ -237,7 +239,7 @@ These three differ from the design at the pins only in which of several equal wa
 - **27** (top). `cls_clock_gate.sv:9`: the enable of engine 1's gate is stuck at 1. The wake rule already opens the gate whenever the engine has work. The extra edges only turn engine 1's slot rotation, as for mutant 26.
 - **101** (top, control). `cls_bank_arbiter.sv:115`: `rule_last_q` loads in every cycle, so after a cycle with no context grant the rotation starts again from context 0 instead of after the last winner. The rule banks still serve one waiting context at a time, at its own row.
 
-The runs mutants-1 and mutants-2 are `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4`, before and after commit 87a7e63. Engine mutants 91, 96 and 109 would need a bench that drives the engine's ports directly, which the project does not have; they stay listed as survivors with the arguments above, and so do 26, 27 and 101.
+The runs mutants-1 and mutants-2 are `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4`, before and after commit 87a7e63. Top mutants 26, 27 and 101 stay listed as survivors with the arguments above.
 
 ## Open items
 

@@ -246,16 +246,22 @@ proc branch_of {iterm} {
 # top's SS delay but on the whole of the engines' SS insertion (from the slow
 # view), and the top's branches came out 60 to 110 ps after the engines'
 # flops at SS. The slow view's clock-tree arcs are the earliest and latest
-# sink without the derate, so the latest late arrival is the max arc under the
-# late derate (1.05, constraints/common/environment.tcl). The first is taken
-# as the min arc scaled by 1.05 / 0.95, as release 1.1's tree was balanced:
-# that view's min arc was nominal and its max arc derated, and the factor
-# keeps the balance that flat timing passed.
+# sink without the derate, measured with a 50 ps edge at the engine's clock
+# pin. Release 1.1's tree, which flat timing passed at 91.6 ps with the
+# engines' flops the earliest sinks, was balanced on a view measured with an
+# ideal edge, whose min arc was nominal and max arc derated, and it spanned an
+# engine from the min arc x 1.05 / 0.95 to the max arc. The loop keeps that
+# balance: it takes the edge's share (12.3 ps at the min arc, 11.9 ps at the
+# max arc, from the engine of closure-signoff-2 measured both ways) back off
+# the arcs. Spanning the engines by their true late arrivals would clock
+# their flops about 9 ps earlier, against the latest top branch.
+set engine_edge_min 12.3
+set engine_edge_max 11.9
 proc branch_arrivals {} {
-  global engine_min engine_max
+  global engine_min engine_max engine_edge_min engine_edge_max
   estimate_parasitics -placement
-  set engine_first [expr {$engine_min * 1.05 / 0.95}]
-  set engine_last [expr {$engine_max * 1.05}]
+  set engine_first [expr {($engine_min - $engine_edge_min) * 1.05 / 0.95}]
+  set engine_last [expr {($engine_max - $engine_edge_max) * 1.05}]
   set ranges [dict create]
   foreach pin [all_registers -clock_pins -clock [get_clocks {clk clk_axi}]] {
     set iterm [sta::sta_to_db_pin $pin]

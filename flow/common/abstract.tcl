@@ -194,7 +194,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $model
 # engine's counted to its own registers through its view.
 set tree {}
 set fall_edge [ps [lindex [[get_clocks clk] waveform] 1]]
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
   set inside_min 0.0

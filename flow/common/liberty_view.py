@@ -185,7 +185,8 @@ def pin_groups(pin, direction, capacitance, constraints, delays, through, shapes
         shape = next((value for key, value in shapes.items() if key[0] == pin), None)
         if shape is None:
             raise ViewError(f"{source} reaches {pin}, which has no clocked arc to take a slope from")
-        for check in ("late", "early"):
+        # A reset pin has no hold check, so its path through has a late arc alone.
+        for check in [check for check in ("late", "early") if (pin, source, check) in through]:
             delay = through[(pin, source, check)]
             text += f"{indent}timing() {{\n{indent}  related_pin : \"{source}\";\n{indent}  timing_sense : non_unate;\n"
             text += f"{indent}  timing_type : combinational;\n{indent}  mode (timing_path, \"{check}\");\n"

@@ -235,3 +235,12 @@ cls_engine-scan-shift: cls_engine-final
 	$(CURDIR)/scripts/scan_shift/run.sh cls_engine
 coati_cls-scan-shift: cls_engine-final coati_cls-final
 	$(CURDIR)/scripts/scan_shift/run.sh coati_cls
+
+# SCAN CAPTURE
+# Random patterns loaded through the chains and captured with two pulses,
+# against the same state forced into the flops of the same netlists.
+.PHONY: cls_engine-scan-capture coati_cls-scan-capture
+cls_engine-scan-capture: cls_engine-final
+	$(CURDIR)/scripts/scan_capture/run.sh cls_engine
+coati_cls-scan-capture: cls_engine-final coati_cls-final
+	$(CURDIR)/scripts/scan_capture/run.sh coati_cls

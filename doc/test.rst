@@ -8,9 +8,8 @@ edge, shifted at 100 MHz and captured at speed (900 MHz, launch on capture). Its
 37 SRAM macros are tested by a March C- controller in the top, which the chip
 starts and reads from the IEEE 1149.1 TAP or over AXI4-Lite. These notes give
 the pin settings, the clocking and the register sequences that the test
-program needs. Every sequence below, except the at-speed capture, is one that
-a run of ours performs on the final netlist, and the run is named with it
-(section Runs).
+program needs. Every sequence below is one that a run of ours performs on the
+final netlist, and the run is named with it (section Runs).
 
 Port formats and the register map are given in the interface document
 ("Coati-CLS interface", sections Top ports, Register map and TAP). The design
@@ -64,8 +63,8 @@ functional     not used             part of the pattern              idle, ingre
 inputs                                                               closed
 =============  ===================  ===============================  ==================
 
-No run simulates the capture column (section Open points), and there we keep
-the TAP pins as in shift. test_mode and scan_en have no timing budget, since
+The scan capture check simulates the capture column with the TAP pins as in
+shift (section Capture check). test_mode and scan_en have no timing budget, since
 every mode holds them by case analysis. A change of scan_en between shift and
 capture must therefore settle through its buffer tree while clk is stopped.
 
@@ -195,10 +194,13 @@ then returns to 1 and the unload shifts out while the next pattern shifts in.
   when it holds 0. The slave's 104 flops therefore capture once per pattern.
 - The scan outputs are not timed at speed, since they are read only in shift.
 
-The capture mode was timed in closure-signoff with the other modes. Setup is
-met at SS (+26.2 ps top, +12.0 ps engine) and hold at FF and SS at both levels
-(+3.1 ps worst). Flat timing of the capture mode misses hold by 6.1 ps at FF at
-the engines' match outputs, as in func. No run of ours simulates a capture.
+The scan capture check performs this sequence on the final netlists of both
+levels (section Capture check). Its simulation has no delays, so the timing of
+the sequence rests on the capture mode's sign-off. In closure-signoff-2 (release
+1.1) sign-off met setup at SS (+27.7 ps top, +12.0 ps engine) and hold at SS and
+FF at both levels (+3.1 ps worst, the engine at FF). Flat timing of the capture
+mode in the same run reads setup +14.4 ps at SS and hold +25.2 ps at SS and
++3.1 ps at FF.
 
 Lockup latches
 --------------
@@ -231,6 +233,135 @@ Resets and clock gates under test
   flop too, and rst_n reaches no gate enable.
 - ``trst_n`` resets the TAP asynchronously. The shift run holds trst_n and
   tck at 0, which keeps the TAP in Test-Logic-Reset.
+
+Capture check
+-------------
+
+``scripts/scan_capture/run.sh LEVEL`` simulates random patterns on a level's
+final netlist in two ways and compares the results bit by bit, as a test team
+checks its patterns.
+
+- Serial: each pattern is shifted in from scan_in, captured as in section
+  Capture, and shifted out to scan_out while the next one shifts in. scan_out
+  is read with clk low before each shift edge.
+- Parallel: the same state is forced into every scan flop of the same netlist
+  with clk low, and the same two pulses are applied. Every flop is then read.
+  The lockup latches need no forcing, since they are transparent while clk is
+  low.
+
+The patterns are drawn for the flops of the chain description, and the
+description maps each unloaded bit to its flop and polarity, as it would for a
+pattern tool. A netlist whose chains differ from the description therefore
+loads and unloads the wrong flops. We run both sides in Icarus, which keeps X
+apart from 0 and 1. The cell models are those of the scan shift check (Yosys
+models from the typical Liberty, a latch and an AND for each clock gate), and the
+macros use the models in ``models/``.
+
+=====================  ============================================================
+pin                    both sides
+=====================  ============================================================
+clk                    10 ns in shift, then two pulses 1.111 ns apart, each 0.555 ns
+                       high
+test_mode              1
+scan_en                1 in shift, 0 from 4 ns before the first pulse to 4 ns after
+                       the second
+rst_n, axi_aresetn     1 throughout
+trst_n, tck, tms, tdi  0
+other inputs           random for each pattern, held from the start of its load
+                       through the capture
+=====================  ============================================================
+
+The clock gates follow their enables as in section Capture, so the loaded state
+decides which branches receive each pulse. ``u_clock_unit.axi_edge`` is loaded
+with both values, so clk_axi passes the launch pulse in some patterns and the
+capture pulse in others.
+
+The check fails on a bit that differs, an X in any unloaded bit or on the
+parallel side, a flop that did not take its forced state, or a flop that was
+not loaded with both a 0 and a 1. A missing file, a simulation that stops or
+runs past 900 s, and a comparison without a verdict fail too. It prints one
+line, ``SCAN CAPTURE PASS`` or ``SCAN CAPTURE FAIL`` with the level, and exits
+non-zero on a failure. ``make signoff`` runs it on ``build/`` as the steps
+``cls_engine-scan-capture`` and ``coati_cls-scan-capture``, after the scan shift
+checks. ``SCAN_BUILD`` names another build folder, ``SCAN_CAPTURE_PATTERNS``
+another pattern count and ``SCAN_CAPTURE_JOBS`` the number of simulations at
+once (4).
+
+State outside the chains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM macros are clocked in shift, because scan_en opens every clock gate
+and nothing holds their chip enables, so a load writes them with chain data.
+After the load, with clk low, both sides therefore write the same words into
+every row of every macro and into its read register, from a xorshift stream
+seeded for each pattern. The macros then start the capture alike on both
+sides, and a capture that reads one takes defined data.
+
+The rest of the state outside the chains starts alike as well. Each
+clock-gate latch follows its enable while clk is low. The parallel side gives
+four shift cycles before it forces each pattern, which brings the reset
+synchronizers and the TAP bridge's synchronizers on clk to the values they hold
+after a load. The TAP stays in reset, and its two synchronizers on tck are never
+clocked and stay X on both sides. No unloaded bit was X, so they reached no
+chain flop in these patterns.
+
+Pattern count
+~~~~~~~~~~~~~
+
+A flop misses one of the two values in n random patterns with probability
+2^(1-n). At 24 patterns that is 12,527 x 2^-23, or 0.15%, for the whole top, so
+24 patterns load every flop with both a 0 and a 1. We call this toggling every
+flop both ways, and the check counts it from the forced states rather than
+trusting the odds. A load of the engine simulates in about a tenth of the time
+of a load of the top, so the engine takes 128 patterns, which raises its
+capture coverage.
+
+From the parallel side the check also counts the flops that rise and fall at one
+of the two pulses and those that capture both a 0 and a 1. These figures are
+reported but not required. Random states rarely open the wider enables (walk
+context and key queue entries, update data), and in the engine's run six flops
+captured the same value in every pattern (``u_rule_compare.candidate_q[3:0]``
+and ``u_rule_compare.read_context_q[0]`` always 0, ``u_engine_status.busy``
+always 1). ``toggles.txt`` in the work folder lists every flop.
+
+.. table:: At c4ce19f on the final netlists of closure-signoff-2, 4 jobs, on a
+   shared machine with a load average of 17 to 19
+
+   ========================================  ==============  ================
+   figure                                    cls_engine      coati_cls
+   ========================================  ==============  ================
+   verdict                                   PASS            PASS
+   patterns                                  128             24
+   shift cycles in a load                    321             392
+   bits compared                             327,936         300,648
+   bits that differ, X bits                  0, 0            0, 0
+   flops loaded as 0 and as 1                2,562 of 2,562  12,527 of 12,527
+   flops that capture 0 and 1                2,556 of 2,562  12,064 of 12,527
+   flops that rise and fall at a pulse       1,932 of 2,562  4,332 of 12,527
+   wall time                                 275 s           569 s
+   ========================================  ==============  ================
+
+Seen failing
+~~~~~~~~~~~~
+
+We ran the check at c4ce19f on copies of the final netlists (outside the
+repository) with three faults:
+
+- Swapped chain segment. Flop 20 of chain 3 and flop 20 of chain 4 exchange
+  their scan inputs in the top, so the two chains exchange their flops from
+  position 20 on, with lengths and polarities unchanged:
+  ``SCAN CAPTURE FAIL coati_cls: 24 patterns, 4792 bits differ``
+- Removed lockup latch. ``scan_lockup_0_1``, in front of engine 0 on chain 0,
+  replaced by a buffer: ``SCAN CAPTURE PASS coati_cls: 24 patterns, 300648 bits
+  equal``. A simulation without delays updates every flop only after all clock
+  edges of the time step, so it cannot see the race that a lockup latch
+  prevents. The scan shift check fails on the same copy, from its chain trace
+  (``chain 0: no lockup in front of u_engine0``).
+- Undriven data input. The D pin of the engine flop
+  ``u_key_queue.entry_q[175]`` left open: ``SCAN CAPTURE FAIL cls_engine: 128
+  patterns, 129 bits differ, 129 unloaded bits X, 257 parallel bits X``. The
+  flop is X after each launch and each capture, and in one pattern its X
+  reached a second flop at the capture pulse.
 
 MBIST
 =====
@@ -427,8 +558,8 @@ Runs
 
 The sequences above are those of the following runs, each on the final
 netlist. The testbench runs are selected by plusargs and were run in the gate
-simulation of closure-signoff, each from four starting states (random seeds 1 to
-3 and all ones).
+simulation of closure-signoff-2, each from four starting states (random seeds
+1 to 3 and all ones).
 
 .. list-table::
    :header-rows: 1
@@ -474,13 +605,22 @@ simulation of closure-signoff, each from four starting states (random seeds 1 to
        +fail_bit=6``
      - fail bit 6 alone, in BIST_FAIL and BIST_STATUS
      - pass
-   * - at-speed capture
-     - none
-     - timed in the capture mode only
-     - not run
+   * - launch and capture, 32 chains
+     - ``scripts/scan_capture/run.sh coati_cls`` (``make
+       coati_cls-scan-capture``) on the final netlists of both levels
+     - 24 random patterns shifted through the chains and captured with two
+       pulses, against the same state forced into every flop, every bit and
+       no X
+     - PASS, 300,648 bits
+   * - launch and capture, engine
+     - ``scripts/scan_capture/run.sh cls_engine``
+     - the same with 128 patterns through the engine's 8 chains
+     - PASS, 327,936 bits
 
 The scan shift check compares each chain with the committed description and
-passes on the final netlists of closure-signoff. The stuck bits
+passed on the final netlists of closure-signoff-2. The scan capture check passed
+at c4ce19f on the final netlists of closure-signoff-2 (section Capture check,
+with its figures and the faults it was seen to fail on). The stuck bits
 are injected by the macro simulation models ("Coati-CLS specification",
 section Fault injection). The runs that wait over AXI4-Lite poll STATUS every
 200 cycles and saw done after about 5,260 cycles, the 5,146 of the run plus
@@ -489,12 +629,21 @@ the polling.
 Open points
 ===========
 
-- No run simulates a launch and capture. The capture sequence rests on the
-  capture mode's timing, and a pattern tool's own simulation of its patterns
-  on the final netlist would be the first one.
+- The capture check simulates without delays. It checks which flops take which
+  pulse and what they capture, and the timing rests on the capture mode's
+  sign-off. A missing lockup latch passes it (section Capture check) and is
+  caught by the scan shift check's chain trace. Patterns from a pattern tool
+  have not been simulated.
+- The SRAM macros are written in shift, since nothing holds their chip enables
+  while scan_en = 1. A capture that reads a macro therefore takes what the load
+  left there. The check fills the macros alike on both sides, and a pattern tool
+  must either mask those bits or model the writes of the load.
+- Random patterns make 4,332 of the top's 12,527 flops and 1,932 of the
+  engine's 2,562 rise and fall at a pulse. The others are compared, but their
+  capture transitions are not exercised.
 - The settling time of scan_en between shift and capture is not budgeted.
-- Flat timing misses hold at the engines' match outputs by up to 6.1 ps at FF
-  in every mode, the capture mode included.
+- Flat hold at FF is +3.1 ps in every mode, the capture mode included
+  (closure-signoff-2), which is the ECO's 3 ps margin and no more.
 - IDCODE carries manufacturer 0. The value is the parameter IDCODE_VALUE of
   ``cls_tap``, and the chip's own code is for the chip team to set.
 - A TAP-only start after rst_n, without any AXI4-Lite access, follows from the

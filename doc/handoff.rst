@@ -91,28 +91,33 @@ func, shift, capture and mbist, the top in those and tap.
 ``flow/common/liberty_view.py`` then merges the modes of a corner into one
 view. We chose one view per corner that holds the arcs of every mode, rather
 than a view per mode, because the top's sign-off reads one view per corner in
-all of its modes; a view of the functional mode alone left the top's shift and
-capture paths into the engines timed by functional arcs. Each arc is the worst
-over the modes: the latest late delay, the earliest early delay and the
-largest setup, hold, recovery and removal values.
+all of its modes. A view of the functional mode alone left the top's shift and
+capture paths into the engines timed by functional arcs. Each arc of the merged
+view is the worst over the modes: the latest late delay, the earliest early
+delay and the largest setup, hold, recovery and removal values.
 
-``write_timing_model`` still writes each session's model, but the views take
-only its pins, capacitances and the slope of each output table over load from
-it. It writes one delay for a clock-to-output arc, that of the latest path,
-and gave hold constraints at the inputs up to 40 ps too small (for
-``upd_bank[0]`` 46.7 ps where the flat path needs 86 ps). The arcs therefore
-come from the session's own paths:
+``write_timing_model`` still writes a model in each session, but the views
+take only its pins, capacitances and the slope of each output table over load
+from it. It writes one delay for a clock-to-output arc, that of the latest
+path, and gave hold constraints at the inputs up to 40 ps too small (for the
+engine's ``upd_bank[0]`` 46.7 ps, where the flat path needs 86 ps). The arcs
+come from the session's own paths instead:
 
 - Setup, hold, recovery and removal at each input. The session times every
-  input from the clock edge at the block's pin and reads the path to every
+  input from the clock edge at the block's pin and takes the path to every
   register behind the pin (``find_timing_paths``, one path per endpoint). The
-  value is the data's delay from the first pin behind the port, plus the
-  register's own setup or hold time, against the capture clock's latency from
-  the block's pin. It keeps the constraints' 5% derate, since a chip applies
-  none to a check arc. The reset pins of the top are bounded by
-  ``set_max_delay -ignore_clock_latency``, which the hand-off SDC carries, so
-  their arcs leave the latency out. The same constraints give them no hold
-  check, so they have no removal arc.
+  value is the data's delay plus the register's own setup or hold time, against
+  the capture clock's latency from the block's pin, and it keeps the
+  constraints' 5% derate, since a chip applies none to a check arc. The inputs
+  have no driver in these sessions, only a transition, and each arc is a table
+  over the input transition (10, 30, 80, 200 and 500 ps). A slow edge matters:
+  a lockup latch drives each engine's ``scan_in`` across the channel, and the
+  engine's first cell then takes over 100 ps. Setup counts the data from the
+  pin, with the wire to the first cell, and hold from that first cell, so each
+  leaves the wire on its pessimistic side.
+- The top's reset pins are bounded by ``set_max_delay -ignore_clock_latency``,
+  which the hand-off SDC carries, so their arcs leave the clock's latency out.
+  The same constraints give them no hold check, so they have no removal arc.
 - Clock to output. Each output has two arcs from its clock, in the Liberty
   modes ``late`` and ``early`` of ``mode_definition (timing_path)``, with the
   latest and the earliest launch at the constraints' load (10 fF). The table's
@@ -121,26 +126,36 @@ come from the session's own paths:
   for hold (OpenSTA does). These arcs are nominal, without the derate, because
   the chip derates a view's delay arcs as its own cells. The SRAMs keep the
   other half of their 10% derate.
-- Static test inputs that reach an output through gates (the top's
-  ``test_mode`` to ``key_ready`` and the AXI4-Lite handshake outputs) have a
-  combinational arc, late and early, at the constraints' load.
+- A path from an input to an output has a combinational arc, late and early,
+  at the constraints' load: at the top, ``test_mode`` to ``key_ready`` and the
+  AXI4-Lite handshake outputs, and ``rst_n`` to ``key_ready`` (late only, as the
+  reset has no hold check).
 - ``clk`` carries ``min_clock_tree_path`` and ``max_clock_tree_path``: the
-  earliest and the latest arrival at any register, nominal, with an engine's
-  registers counted through its own view. The merge stops if the minimum lies
-  above the maximum.
+  earliest and the latest arrival at any register on ``clk``, nominal, with an
+  engine's registers counted through its own view. The merge stops if the
+  minimum lies above the maximum.
+- ``axi_aclk``, the clock that the top forwards, has no launch of its own and
+  keeps the model's arcs from ``clk``.
+
+The sessions give ``clk`` a 50 ps transition at SS (35 ps at TT, 25 ps at FF).
+The constraints leave the clock port without a driver, because
+``write_timing_model`` adds its delay to every arc, and so without a
+transition; the engines' clock pins see 48 to 59 ps at SS in closure-signoff-2's
+top, and the engine's tree is 12 ps slower on such an edge. The abstract check
+gives the clock port the same edge.
 
 The shift session frees ``scan_en`` and ``test_mode``, which every mode holds
 by case analysis, so the views have arcs at both. The engine's ``test_mode``
 has none, since no engine cell reads it. The engine's functional session frees
-``bist_mode`` and the register behind it, which its functional constraints
-hold at 0.
+``bist_mode`` and the register behind it, which its functional constraints hold
+at 0.
 
-``write_timing_model`` relates arcs only to clocks on input ports. The top's
-AXI4-Lite registers run on ``clk_axi``, which the clock gate in
-``u_clock_unit`` generates, and its interface is timed on ``axi_aclk``.
-``abstract.tcl`` therefore deletes every generated clock before it measures, and
-the arcs count from ``clk`` through the gate. The hand-off SDC divides it
-again.
+``write_timing_model`` relates arcs only to clocks on input ports, and the
+measurement names the clock port of each arc. The top's AXI4-Lite registers
+run on ``clk_axi``, which the clock gate in ``u_clock_unit`` generates, and its
+interface is timed on ``axi_aclk``. ``abstract.tcl`` therefore deletes every
+generated clock before it measures, and the arcs count from ``clk`` through the
+gate. The hand-off SDC divides it again.
 
 The SRAM macros have typical-only views with a 10% derate, so every arc
 through an SRAM is an estimate at the slow and the fast corner.

@@ -276,20 +276,32 @@ if {$setup in {flat engine_view engine_flat}} {
 # SLACK THROUGH A BOUNDARY PIN
 # The worst slack of the paths through a pin: at the pin itself where it is a leaf, else over the
 # leaf pins that it feeds across the boundary (inside an engine for an input, outside for an output).
-# A pin held by case analysis has no paths, although the timer gives it a slack. Clock pins are left
-# out, since the paths through them are every path of the block.
+# A pin held by case analysis has no paths. The slack is read from the worst path through the pin:
+# OpenSTA's pin property read up to 51 ps above its own path report behind a view's output that has
+# an early and a late arc. Clock pins are left out, since the paths through them are every path of
+# the block.
 proc slack_of {pins side} {
   set worst ""
   foreach pin $pins {
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
       continue
     }
-    set slack [get_property $pin slack_$side]
-    if {$slack eq "" || ![string is double $slack]} {
-      give_up "no slack_$side on [get_full_name $pin]: $slack"
+    set delay [expr {$side eq "max" ? "max" : "min"}]
+    if {[catch {find_timing_paths -through $pin -path_delay $delay -group_path_count 1 \
+        -endpoint_path_count 1} ends]} {
+      give_up "no paths through [get_full_name $pin]: $ends"
     }
-    if {abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
+    foreach path_end $ends {
+      if {[$path_end is_unconstrained]} {
+        continue
+      }
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![string is double $slack]} {
+        give_up "slack '$slack' through [get_full_name $pin]"
+      }
+      if {abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
     }
   }
   return $worst

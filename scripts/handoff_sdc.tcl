@@ -51,6 +51,9 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   give_up "$sdc: $message"
 }
+# The views are measured with this edge at the clock port (flow/common/abstract.tcl), so the budgets'
+# reference arrivals count from it too.
+set_input_transition [dict get {SS 50 TT 35 FF 25} $corner] [get_ports clk]
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 sta::worst_slack_cmd max

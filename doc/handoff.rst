@@ -195,9 +195,12 @@ Abstract check
 ==============
 
 ``make abstract-check`` (``scripts/abstract_check.sh``) times the handed-off
-files in sta, one setup and one corner a session, setup and hold at SS and
-FF, all in the functional mode. Every session reads the SDC as the views were
-written, without a driving cell on the clock ports.
+files in sta, one setup, mode and corner a session, setup and hold at SS and FF,
+in every mode of each level (func, shift, capture and mbist, and tap at the
+top). Every session reads the SDC as the views were written, without a driving
+cell on the clock ports, and gives the clock port the views' edge (50 ps at SS,
+25 ps at FF). A view session adds the 5% derate that the hand-off SDC leaves
+to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -224,19 +227,48 @@ the flat design is then annotated in full. In the flat top, the port budgets
 count from the top's own registers, as in sign-off, where the engines are
 views.
 
-The figure at a pin is the worst slack of the paths through it. For a leaf pin
-that is the pin's own slack. For an engine pin in the flat design it is the
-worst slack of the leaf pins the pin feeds across the boundary. The check
-compares the view's figure with the flat one (view minus flat, so that a
-positive difference is an optimistic view) and writes ``abstract_check.csv``
-and ``abstract_check.txt``. It fails if a session cannot run (a missing or
+The figure at a pin is the slack of the worst path through it, from
+``find_timing_paths``. For a leaf pin that is the pin itself. For an engine pin
+in the flat design it is the worst over the leaf pins the pin feeds across the
+boundary. OpenSTA's pin property ``slack_min`` read up to 51 ps above the
+timer's own path report behind an output of a view with an early and a late
+arc (``u_engine2/match_action[6]``: 170.6 ps against a reported path of
+119.4 ps), so the check no longer reads it. The check compares the view's
+figure with the flat one (view minus flat, so that a positive difference is an
+optimistic view) and writes ``abstract_check.csv`` and ``abstract_check.txt``.
+
+It fails where a view is optimistic by more than 10 ps, where flat timing has a
+check at a pin and the view has none, if a session cannot run (a missing or
 unreadable file, a view of another cell or corner by its library name or its
-nominal voltage, a driver short of parasitics, an empty pin list) or if the
-table has an unreadable line. It also fails if a pin is timed on one side
-only. Pins on a path that starts or ends at an SRAM are marked as estimates.
+nominal voltage, a driver short of parasitics, an empty pin list), or if the
+table has an unreadable line. A pin timed only through the view is noted, since
+the view is then pessimistic. Pins on a path that starts or ends at an SRAM are
+marked as estimates.
+
+The tolerance is the part of the on-chip variation margin that the block's
+share of a boundary path carries. Sign-off derates every cell and net by 5%,
+and the block's share of the shortest boundary paths is about 200 ps at SS (an
+engine's clock to its match register is 145 ps and the register to its port
+about 100 ps more), so 5% of it is 10 ps. An error of the view within that is
+inside the margin that flat timing and the chip's own sign-off add anyway.
 
 Results
 -------
+
+The check with its tolerance was first run on release 1.1's hand-off
+(closure-signoff-2's views and SDC, functional mode, run views-1.1). It failed,
+as it should, with 5,931 pin checks optimistic by more than 10 ps:
+
+.. code-block:: text
+
+   engine in top func SS hold outputs: 168 pins, from +15.9 ps at u_engine1/bist_fail[4] to +47.4 ps at u_engine2/gen
+   top alone     func SS hold outputs: 372 pins, from -22.0 ps at axi_rdata[14] to +254.2 ps at key_ready[3]
+   engine alone  func SS hold inputs : 284 pins, from +13.4 ps at bist_bank_sel[4] to +35.5 ps at upd_bank[0]
+   ABSTRACT FAIL: most optimistic +296.3 ps at rst_n (input, estimate; flat 1045.8, view 1342.1)
+   [top alone, func, SS setup]; 5931 pin checks optimistic by more than 10.0 ps
+
+The check before this release, which failed only on a pin timed on one side,
+had passed the same views (``ABSTRACT PASS``, largest difference +297.2 ps).
 
 Run handoff-1 covered the views and SDC written by ``make handoff`` at commit
 f4438c0 with uncommitted changes to the hand-off scripts, on the databases of
@@ -360,51 +392,72 @@ failed the comparison.
 Release
 =======
 
-Release 1.1 takes its views from the closure-signoff-2 run: ``make signoff``
-rebuilt both levels from an empty ``build/`` at 91a4b1b and ran again at
-4e0868f, from the top's tree stage on, with ``make handoff`` and ``make
-abstract-check`` as its last steps (the clone at c831a24, which changed only
-documentation). The table of results above is of handoff-1; the release's own
-check is summarized below.
+Release 1.2 takes its views from the release-1.2 run: one ``make signoff`` at
+e25baa0 from an empty ``build/``, with ``make handoff`` and ``make
+abstract-check`` as its last steps. Every view was built there: the engine's
+GDS, netlists and SPEF are those of closure-signoff-2 (the engine's flow did
+not change), the top was rebuilt on the engine's new views, and both levels'
+Liberty views and SDC are new.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
+The run's abstract check failed with 645 pin checks optimistic by more than
+10 ps, against 5,931 with release 1.1's views (run views-1.1):
 
-   * - view
-     - source
-     - release run and commit
-   * - engine GDS, netlists, LEF, Liberty
-     - ``8_final`` of the engine, views by ``flow/common/abstract.tcl``
-     - closure-signoff-2, c831a24
-   * - top GDS, netlists, LEF, Liberty
-     - ``8_final`` of the top, views by ``flow/common/abstract.tcl``
-     - closure-signoff-2, c831a24
-   * - SPEF (SS, TT, FF)
-     - sign-off's extraction, the same as the flow's ``8_final.spef``
-     - closure-signoff-2, c831a24
-   * - SDC, every mode and corner
-     - ``scripts/handoff_sdc.tcl``
-     - closure-signoff-2, c831a24
-   * - abstract check
-     - ``make abstract-check``
-     - closure-signoff-2, c831a24: ABSTRACT PASS, largest difference +297.2 ps at ``rst_n`` (top alone, SS setup, an estimate), +294.8 ps at ``axi_aresetn`` away from SRAM paths; hold at the top's outputs up to +292.2 ps (``key_ready[3]``) and at the engines' outputs in the top up to +81.4 ps (``u_engine0/match_action[1]``); no pin timed on one side only
+.. code-block:: text
 
-The engine's views are written with ``bist_mode`` and the register behind it
-free (``flow/common/abstract.tcl``), so that they carry arcs at that pin for
-every mode of the top. Held at 0 by the engine's functional constraints, the
-pin had no arc, and the top's sign-off did not time the paths into it.
+   engine in top func SS setup inputs : 1140 pins, from -1.9 ps at u_engine3/upd_bank[0] to +17.8 ps at u_engine0/bist_bank_sel[0]
+   engine in top func FF setup outputs:  136 pins, from -8.9 ps at u_engine0/gen to +18.9 ps at u_engine1/bist_fail[1]
+   engine in top shift SS hold outputs:  168 pins, from -8.2 ps at u_engine1/bist_fail[1] to +22.5 ps at u_engine0/scan_out[2]
+   top alone shift SS setup outputs: 372 pins, from -1048.0 ps at axi_awready to +295.4 ps at key_ready[0]
+   top alone shift FF setup inputs : 554 pins, from -36.2 ps at axi_wdata[25] to +151.3 ps at rst_n
+   ABSTRACT FAIL: most optimistic +295.4 ps at key_ready[0] (output; flat 213.5, view 508.9)
+   [top alone, shift, SS setup]; 645 pin checks optimistic by more than 10.0 ps
+
+The engine alone agrees within +0.7 ps in every mode and at both corners. What
+is left is of two kinds:
+
+- Long wires at the engines' pins. Several engine pins reach the spine, the
+  BIST controller or the lockup latches by long wires, driven by a latch or a
+  repair buffer. Flat timing sees the edge degrade along the wire; a view sees
+  a table's ramp at its pin and the wire behind it as the top's parasitics
+  alone. The difference reaches +17.8 ps for setup into an engine, +18.9 ps for
+  setup out of one and +22.5 ps for hold out of one, and the top's view
+  inherits the last at its own ``scan_out`` ports.
+- The reset path through the top in the test modes. ``rst_n`` reaches
+  ``key_ready`` through gates when ``test_mode`` bypasses the synchronizers, and
+  that path is bounded by ``set_max_delay -ignore_clock_latency``. The
+  hand-off SDC gives ``key_ready`` one output budget, with the reference
+  register's clock latency taken off, as the clocked paths need; the bound that
+  ignores latency then gets that latency as margin (+295.4 ps at SS,
+  +151.3 ps at ``rst_n`` at FF). This is the SDC's fault, not the view's.
+
+On the same layout, the top's hold at the engines' outputs read through the
+views moved by -39.6 to 0.0 ps at SS and -21.5 to 0.0 ps at FF from release
+1.1's views to these (worst +72.6 ps at SS and +24.5 ps at FF, at
+``u_engine2/match_tag[4]``), and the top's flow repaired against the new
+values.
 
 Open items
 ==========
 
-- Hold at the views' outputs is optimistic by up to 292 ps (top) and 81 ps
-  (engine in the top). ``write_timing_model`` writes one delay for an arc, so
-  the chip must not take hold at the block's outputs from these views without
-  the margins above. The top's own sign-off reads hold at the engines' outputs
-  through the engine's view in the same way; flat timing, which passes, covers
-  those paths.
-- The views are of the functional mode, with ``bist_mode`` free. The SDC of the
-  test modes hold for the block's ports, but their paths inside are timed by
-  the functional arcs.
-- The reset bounds need the insertion delay taken off at the chip.
+- The abstract check fails on the two kinds above (``signoff/pending``, row
+  ``abstract_check``). The chip must keep 23 ps of margin on setup and hold at
+  the engines' pins and at the top's ``scan_out``, and must time the test-mode
+  path from ``rst_n`` to ``key_ready`` with a bound of 1,111 ps less the
+  output budget of the chip's own logic, not with the hand-off SDC's budget.
+- The views give ``clk`` a 50 ps edge at SS (35 ps at TT, 25 ps at FF). A chip
+  whose clock pin sees a much slower edge adds the engine tree's sensitivity,
+  about 12 ps between an ideal edge and 50 ps.
+- ``axi_aclk`` keeps ``write_timing_model``'s single arc from ``clk``, used for
+  both early and late timing.
+
+Release 1.1
+-----------
+
+Release 1.1 took its views from the closure-signoff-2 run: ``make signoff``
+rebuilt both levels from an empty ``build/`` at 91a4b1b and ran again at
+4e0868f, from the top's tree stage on, with ``make handoff`` and ``make
+abstract-check`` as its last steps (the clone at c831a24, which changed only
+documentation). Its abstract check passed under the check of that time, which
+failed only on a pin timed on one side: the largest difference was +297.2 ps at
+``rst_n``, hold at the top's outputs up to +292.2 ps (``key_ready[3]``) and at
+the engines' outputs in the top up to +81.4 ps (``u_engine0/match_action[1]``).

@@ -193,6 +193,26 @@ sign-off's DRC verdict. Area is the die outline.
      - 0
      - pass
      - 224.424 x 367.47
+   * - `release-1.2 <release_1_2.rst>`_ (engine)
+     - e25baa0
+     - cls_engine
+     - sign-off
+     - +12.0
+     - 0
+     - +3.1
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `release-1.2 <release_1_2.rst>`_ (top)
+     - e25baa0
+     - coati_cls
+     - sign-off
+     - +26.2
+     - 0
+     - +2.6 (flat +2.8)
+     - 0
+     - pass
+     - 224.424 x 367.47
 
 The top-tree-experiment was an incremental build of the top from its tree stage
 in the clone of 3f1c68f; only its clock arrivals were read (the skew figure in

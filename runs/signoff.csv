@@ -21,16 +21,16 @@ coati_cls,bench_cycles_per_key,5
 coati_cls,bench_latency_cycles,42
 coati_cls,bench_window_end_ns,18155.4
 coati_cls,bench_window_start_ns,15933.4
-coati_cls,cell_area_um2,2274.25
+coati_cls,cell_area_um2,2264.93
 coati_cls,core_area_um2,81195.3
 coati_cls,die_area_um2,82469.1
 coati_cls,excepted_endpoints,5552
 coati_cls,exceptions,25
-coati_cls,hold_slack_ns,0.002931
+coati_cls,hold_slack_ns,0.002579
 coati_cls,max_delays_ns,3.333
 coati_cls,period_ns,1.111
-coati_cls,power_mw,141.789
-coati_cls,setup_slack_ns,0.027734
+coati_cls,power_mw,141.835
+coati_cls,setup_slack_ns,0.026202
 coati_cls,synth_cells,13308
 coati_cls,timed_endpoints,33543
-coati_cls,wire_length_um,280034
+coati_cls,wire_length_um,280361

@@ -32,6 +32,14 @@ since it reads the engine's views, and it moved: 17,033 placed cells against
 17,063, setup +26.2 ps against +27.7 ps, hold +2.6 ps against +2.9 ps (shift
 mode at FF).
 
+After the run, ``signoff run signoff/LEVEL.toml --release`` ran in the same
+clone on the same databases, the engine first, with no ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cls_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (01:05 to 01:15)
+   SIGNOFF PASS coati_cls: 30 passed; not applicable: frozen, antenna, rebuilt, faults           (01:15 to 01:35)
+
 Scan checks of the top
 ----------------------
 

@@ -220,7 +220,8 @@ the record of closure-signoff-2), and it was stopped in the ECO.
 
 The pictures of the latest placement of each level are ``cls_engine_placement.png``
 and ``coati_cls_placement.png`` beside this file, from ``make LEVEL-image``; the routed
-pictures (``*_routed.png``) are of closure-signoff-2, from ``flow/common/image.tcl``
+pictures (``*_routed.png``) are of closure-signoff-2 for the engine and of release-1.2
+for the top, from ``flow/common/image.tcl``
 with ``FLOW_IMAGE=routed``. The
 worst-path excerpts in the records come from ``scripts/worst_paths.tcl`` on the
 repaired database, and the overflow from ``global_route`` on the same database in a

@@ -19,43 +19,94 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen at commit 64b94a5 (see below). Both levels were rebuilt from a
-clean checkout by `make signoff` in the run closure-signoff-2
-([runs/closure_signoff_2.rst](runs/closure_signoff_2.rst)). **Both levels are
-signed off**: `SIGNOFF PASS cls_engine` and `SIGNOFF PASS coati_cls`, and every
-project check of `make signoff` passes (scan shift, four-state reset, idle and
-MBIST power and IR, flat timing, targets, hand-off, abstract check). The release
-bars (`signoff run --release`) pass at both levels too. Nothing stands open, so
-there is no `signoff/pending`.
+The RTL is frozen at commit 64b94a5 (see below). Release 1.2 (e25baa0) was
+rebuilt from a clean checkout by one uninterrupted `make signoff` in the run
+release-1.2 ([runs/release_1_2.rst](runs/release_1_2.rst)). **Both levels are
+signed off**: `SIGNOFF PASS cls_engine` and `SIGNOFF PASS coati_cls`, and
+`signoff run --release` passes at both levels on the same databases. Of the
+project's own checks, scan shift and capture of the engine, idle and MBIST power
+and IR, flat timing, the four-state reset check, the targets and the hand-off
+pass. Three steps failed in that run: the top's scan shift and scan capture
+checks, because the committed chain description was of release 1.1's layout
+(both pass on the same netlists with the description written again, bf23eb1),
+and the abstract check, which is open in `signoff/pending` (views optimistic by
+up to 22.5 ps at long boundary wires, and a reset path that the hand-off SDC
+times 295 ps too loosely).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | closure-signoff-2, bench |
 | latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | closure-signoff-2, bench |
-| clock | 900 MHz (1.111 ns) at SS | setup +12.0 ps engine, +27.7 ps top (sign-off), +14.4 ps flat, every mode | closure-signoff-2 |
-| hold at SS and FF | not negative | +3.1 ps engine, +2.9 ps top (sign-off); +25.2 ps SS, +3.1 ps FF flat | closure-signoff-2 |
+| clock | 900 MHz (1.111 ns) at SS | setup +12.0 ps engine, +26.2 ps top (sign-off), +14.4 ps flat, every mode | release-1.2 |
+| hold at SS and FF | not negative | +3.1 ps engine, +2.6 ps top (sign-off); +9.9 ps SS, +2.8 ps FF flat | release-1.2 |
 | slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 314.3 ps engine, 294.5 ps top, against 320 ps | closure-signoff-2 |
-| cells as placed | about 94,300 (19,300 per engine, 17,100 top) | 94,335 (4 x 19,318 + 17,063); 20,919 and 13,308 at synthesis | closure-signoff-2 |
+| cells as placed | about 94,300 (19,300 per engine, 17,100 top) | 94,305 (4 x 19,318 + 17,033); 20,919 and 13,308 at synthesis | release-1.2 |
 | engine utilization | 54% of the core less banks and halos | 53.8% (2,710 of 5,038 um²) | closure-signoff-2, targets |
 | outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²) | closure-signoff-2 |
 | channels between engines | at most 12 um | 11.90 um | closure-signoff-2, targets |
 | skew within an engine | at most 80 ps | 42.0 ps (flat) | closure-signoff-2 |
-| skew across the hierarchy | at most 100 ps | 91.6 ps at SS, 71.6 ps at FF (flat timing) | closure-signoff-2 |
-| SLVT share | at most 25% | 14.4% (engine 16.6%, top 4.3%) | closure-signoff-2, targets |
-| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 0.727%; March C- window 0.322% and 1.292%; 1.25 x heavier: 0.40%, 1.61%, 2.02% together | closure-signoff-2, signoff-power, targets |
+| skew across the hierarchy | at most 100 ps | 76.9 ps at SS, 73.0 ps at FF (flat timing) | release-1.2 |
+| SLVT share | at most 25% | 14.3% (engine 16.6%, top 4.1%) | release-1.2, targets |
+| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 0.727%; March C- window 0.322% and 1.291%; 1.25 x heavier: 0.40%, 1.61%, 2.02% together | release-1.2, signoff-power, targets |
 | scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift check passes against the committed chain description | closure-signoff-2 |
 | MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | closure-signoff-2, gatesim |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | closure-signoff-2, --release |
-| mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 29 / 17 | closure-signoff-2, --release |
+| mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 29 / 17 by the top's bench (--release); engine 30 / 20 with the engine bench | release-1.2 --release; mut1, mut2 |
 | DRC, LVS, routing | clean | clean on both levels | closure-signoff-2 |
-| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.4% (1.89 of 18.13 mW); MBIST 144.9 mW against 141.8 mW on the whole bist_axi run | closure-signoff-2, targets |
+| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.6% (1.92 of 18.18 mW); MBIST 144.9 mW against 141.8 mW on the whole bist_axi run | release-1.2, targets |
 
 Timing through the SRAMs rests on their typical-only views with a 10% derate, so
 it is an estimate, and so is power and IR, since the SRAMs' power is the figure
 their views and the locked limits give. The margins that are thin are listed in
-the run record: skew across the hierarchy (91.6 of 100 ps, set by the late
-action branch), the top's port skew at SS (49.8 of 55.6 ps) and flat hold at FF
-(+3.1 ps, the ECO's margin).
+the run records: the top's port skew at SS (42.7 of 55.6 ps in release-1.2) and
+flat hold at FF (+2.8 ps in shift mode, +3.1 ps functional, the ECO's margin).
+
+## Release 1.2
+
+Release 1.2 is commit e25baa0 (the records follow at later commits). One
+uninterrupted `make signoff NUM_CORES=8` ran in a clean clone with an empty
+`build/`, from 22:25 to 01:12 (2 hours 47 minutes), in the run release-1.2:
+
+| step | verdict |
+|---|---|
+| `signoff run signoff/cls_engine.toml` | SIGNOFF PASS cls_engine: 28 passed |
+| `signoff run signoff/coati_cls.toml` | SIGNOFF PASS coati_cls: 29 passed |
+| scan shift, engine | SCAN SHIFT PASS |
+| scan capture, engine | SCAN CAPTURE PASS: 128 patterns, 327,936 bits equal |
+| scan shift and capture, top | FAIL: the committed chain description was of release 1.1's layout; PASS on the same netlists with the description written again (bf23eb1) |
+| four-state reset check | RESET_X PASS |
+| idle and MBIST power and IR | POWER PASS |
+| flat timing | FLAT PASS |
+| targets | TARGETS PASS: 11 targets |
+| hand-off views | HANDOFF PASS |
+| abstract fitness | ABSTRACT FAIL: 645 pin checks optimistic by more than 10 ps (5,931 with release 1.1's views), the most +295.4 ps at `key_ready[0]` from `rst_n` in shift mode |
+
+`signoff run signoff/LEVEL.toml --release` then ran on the same databases:
+`SIGNOFF PASS cls_engine: 29 passed` (01:05 to 01:15) and `SIGNOFF PASS coati_cls: 30 passed` (01:15 to 01:35), with the recorded figures of `runs/signoff.csv` compared.
+
+New in 1.2:
+
+- The views are measured in every mode at each corner and merged into one view
+  per corner. Each clock-to-output arc has a late and an early path, each input
+  setup, hold, recovery or removal tables over the input transition that bound
+  every register behind the pin, the test pins have arcs, and the clock's tree
+  paths are ordered (doc/handoff.rst, section Liberty views). The engine alone
+  agrees with flat timing within 0.7 ps in every mode.
+- The abstract check compares every pin of every view in every mode with flat
+  timing and fails beyond 10 ps. On this run's top, the engines' views read hold
+  at their outputs up to 39.6 ps earlier than release 1.1's views of the same
+  engine (worst +24.5 ps at FF against +37.8 ps), and the top was repaired
+  against them.
+- The engine has its own bench (`tb/cls_engine_tb.sv`, seven runs), which kills
+  the engine mutants 91, 96 and 109 (Mutant survivors, below).
+- `make signoff` runs a capture simulation of each level's final netlist
+  (`scripts/scan_capture/run.sh`): random patterns shifted in, the two capture
+  pulses, and the unloaded bits compared with the same state forced into the
+  flops (doc/test.rst, section Capture).
+- The planned size is the placed size (about 94,300 cells).
+
+CI (`.ci/run` in a clean clone with an empty HOME) passed at e25baa0 in
+16 minutes 17 seconds, with the release run beside it on the same machine.
 
 ## Release 1.1
 
@@ -167,7 +218,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs, and counts:
 - `model-test`: the reference model's tests, which also rebuild every case under
   `tests/cases` and compare it with the committed files;
 - `bench-engine`, `bench-top`: `signoff run --only lock,design,bench,coverage,mutants`
-  on each level;
+  on each level. The engine's configuration runs two benches: the top's
+  (`tb/coati_cls_tb.sv`), which tests the engines where they stand and gives
+  their power, and the engine's own (`tb/cls_engine_tb.sv`), an extra bench
+  that drives the engine's ports and checks every match against a walk of the
+  loaded tables;
 - `flow-ci`: the engine through synthesis, floorplan, power grid and global
   placement, then `flow/common/ci_checks.tcl` (fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply pin)
@@ -181,14 +236,17 @@ Flow stages per level are `make LEVEL-synth`, `-floorplan`, `-pdn`, `-place`,
 or `coati_cls`), each saving a database under `build/LEVEL/` and rerun only when
 its inputs' content changes. `-final` writes `8_final.odb`, DEF, netlist, SPEF
 and the GDS. `make cls_engine-abstract` writes the engine's LEF and its Liberty
-views, one corner per session. `make coati_cls-bumps` regenerates the top's power
+views: one session per mode and corner measures the arcs, and one view per
+corner holds those of every mode (doc/handoff.rst, section Liberty views). `make coati_cls-bumps` regenerates the top's power
 sources (`signoff/coati_cls_power.toml`) from its grid. `build/` may be a link to
 a cache folder.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` on the engine and then on the top, the idle and MBIST power runs,
-the scan shift check (`scripts/scan_shift/run.sh`), flat timing across the
-hierarchy (`scripts/flat_timing.sh`), the four-state reset check
+the scan shift check (`scripts/scan_shift/run.sh`), the scan capture check
+(`scripts/scan_capture/run.sh`, random patterns shifted in, captured at speed
+and shifted out, against the same state forced into the flops), flat timing
+across the hierarchy (`scripts/flat_timing.sh`), the four-state reset check
 (`scripts/reset_x.sh`) and the targets that the command does not measure
 (`scripts/targets.py`), then `make handoff` and `make abstract-check`, and ends
 with a summary; it takes hours and runs outside CI. Its sign-off runs record
@@ -243,7 +301,14 @@ The runs mutants-1 and mutants-2 are `signoff run signoff/LEVEL.toml --only lock
 
 ## Open items
 
-No sign-off item and no project check is open at release 1.1, so there is no
-`signoff/pending`. The run record lists the weaknesses that remain: the thin
-margins above, and the views' optimism for hold at outputs and at the reset
-inputs, which flat timing covers.
+`signoff/pending` holds one row, `abstract_check`: the views are optimistic by
+more than the 10 ps tolerance at 645 pin checks of release-1.2's abstract check.
+Two causes remain. A table model at an engine pin cannot carry the RC of the
+long wire that crosses the channel to it, which leaves up to 22.5 ps at the
+engines' pins in the top and at the top's scan outputs behind them. The
+hand-off SDC gives each output one budget with the reference register's latency
+taken off, which the reset's `set_max_delay -ignore_clock_latency` then counts
+as margin on the test-mode path from `rst_n` to `key_ready` (+295.4 ps). Flat
+timing, which passes, times both. The run records list the other weaknesses:
+the thin margins above, and the capture check's toggle figure, which is
+reported and not judged.

@@ -106,7 +106,8 @@ New in 1.2:
 - The planned size is the placed size (about 94,300 cells).
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at e25baa0 in
-16 minutes 17 seconds, with the release run beside it on the same machine.
+16 minutes 17 seconds, with the release run beside it on the same machine, and at
+b26dee7 (the records) in 16 minutes 15 seconds.
 
 ## Release 1.1
 

@@ -163,7 +163,7 @@ ABSTRACT_FROM ?= final 8_final.odb
 ENGINE_VIEW_MODES = $(if $(filter final,$(word 1,$(ABSTRACT_FROM))),func shift capture mbist,func)
 
 $(FLOW_BUILD)/cls_engine/abstract.stamp: $(FLOW_BUILD)/cls_engine/$(word 1,$(ABSTRACT_FROM)).stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(FLOW_SCRIPTS)/common/views.sh $(FLOW_SCRIPTS)/common/liberty_view.py $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/abstract/cls_engine_fast.lib,env $(call flow_env,cls_engine) bash $(FLOW_SCRIPTS)/common/views.sh "$(ENGINE_VIEW_MODES)")
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(CURDIR)/scripts/sta_common.tcl $(FLOW_SCRIPTS)/common/views.sh $(FLOW_SCRIPTS)/common/liberty_view.py $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/abstract/cls_engine_fast.lib,env $(call flow_env,cls_engine) bash $(FLOW_SCRIPTS)/common/views.sh "$(ENGINE_VIEW_MODES)")
 
 # TOP
 # The top reads the engine's views, so a new engine abstract reruns it all.

@@ -241,7 +241,7 @@ if {[catch {read_sdc $sdc} message]} {
 }
 # The views are measured with this transition at the clock port (flow/common/abstract.tcl), and every
 # session gives it the same.
-set_input_transition [dict get {SS 50 FF 25} $corner] [get_ports clk]
+set_input_transition [clock_port_transition [expr {$setup in {engine_flat engine_view_alone} ? "cls_engine" : "coati_cls"}] $corner] [get_ports clk]
 # The hand-off SDC leaves the derates to the chip, which applies its on-chip variation to a view's
 # delay arcs as to its own cells.
 if {$setup in {top_view engine_view_alone}} {
@@ -307,13 +307,16 @@ proc slack_of {pins side} {
   return $worst
 }
 
+# An input's leaf pins are those on its own net inside the engine. The net's connected pins would also
+# take those behind the engine's other pins on the same top net (the four bist_bank_sel bits of a bank
+# share one), and with them the worst slack through any of those pins.
 proc across {pin instance direction} {
   set net [expr {$direction eq "input" ? [[$pin term] net] : [$pin net]}]
   if {$net eq "NULL" || $net eq ""} {
     return {}
   }
   set found {}
-  set iterator [$net connected_pin_iterator]
+  set iterator [expr {$direction eq "input" ? [$net pin_iterator] : [$net connected_pin_iterator]}]
   while {[$iterator has_next]} {
     set other [$iterator next]
     if {[$other is_hierarchical]} {

@@ -53,7 +53,7 @@ if {[catch {read_sdc $sdc} message]} {
 }
 # The views are measured with this edge at the clock port (flow/common/abstract.tcl), so the budgets'
 # reference arrivals count from it too.
-set_input_transition [dict get {SS 50 TT 35 FF 25} $corner] [get_ports clk]
+set_input_transition [clock_port_transition $level $corner] [get_ports clk]
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 sta::worst_slack_cmd max
@@ -105,6 +105,8 @@ foreach command $commands {
 }
 
 set kept {}
+set output_shifts {}
+set unclocked_budgets {}
 set left_out {}
 set divided_ports {}
 foreach command $commands {
@@ -172,13 +174,37 @@ foreach command $commands {
     set edge [expr {$fall eq "" ? "rise" : "fall"}]
     set shift [latency $reference $clock $edge $side]
     set value [expr {$verb eq "set_input_delay" ? $value + $shift : $value - $shift}]
+    if {$verb eq "set_output_delay" && $side eq "max"} {
+      regexp {\{(\S+)\}} $ports -> port
+      dict set output_shifts $port $shift
+    }
     lappend kept [format "%s %.3f -clock \[get_clocks {%s}\] %s-%s %s%s" $verb $value $clock $fall $side $add $ports]
     continue
   }
   if {[regexp {get_(pins|cells|nets|lib_cells)} $flat]} {
     give_up "cannot write on ports: $flat"
   }
+  if {[regexp {^set_max_delay -ignore_clock_latency -from \[get_ports \{(\S+)\}\] ([0-9.]+)$} $flat -> port value]} {
+    dict set unclocked_budgets $port $value
+  }
   lappend kept $command
+}
+
+# PATHS THROUGH THE BLOCK
+# A reset budget set with -ignore_clock_latency counts an output's budget from the clock's ideal edge,
+# not from the reference register's arrival that the output delays above count from. Each path from
+# such a port to an output gets its own budget, which leaves it the required time that the block's
+# constraints give it.
+set through_budgets {}
+dict for {input value} $unclocked_budgets {
+  dict for {output shift} $output_shifts {
+    set ends [find_timing_paths -from [get_ports $input] -to [get_ports $output] -path_delay max]
+    if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
+      continue
+    }
+    lappend through_budgets [format "set_max_delay -ignore_clock_latency -from \[get_ports {%s}\] -to \[get_ports {%s}\] %.3f" \
+      $input $output [expr {$value - $shift}]]
+  }
 }
 
 # The views time the registers of a divided clock on its root clock, so the budgets at the ports
@@ -220,9 +246,13 @@ puts $channel "# Ports only, in ps and fF. Budgets that count from a register's 
 puts $channel "# Left out, as inside the block: [join $summary {, }]."
 puts $channel "current_design $level"
 puts $channel [join $kept "\n"]
+if {[llength $through_budgets] > 0} {
+  puts $channel "# Paths through the block under a reset budget, whose outputs' budgets count from the clock's ideal edge."
+  puts $channel [join $through_budgets "\n"]
+}
 if {[llength $multicycles] > 0} {
   puts $channel "# The views time the registers of [join [dict keys $divided_ports] {, }] on its root clock: the budgets span its period."
   puts $channel [join $multicycles "\n"]
 }
 close $channel
-puts "HANDOFF wrote $::env(HANDOFF_OUT): [llength $kept] commands, [llength $multicycles] multicycle paths, left out [join $summary {, }]"
+puts "HANDOFF wrote $::env(HANDOFF_OUT): [llength $kept] commands, [llength $through_budgets] budgets through the block, [llength $multicycles] multicycle paths, left out [join $summary {, }]"

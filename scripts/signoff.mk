@@ -54,7 +54,7 @@ targets:
 # HAND-OFF
 # The top's views come from the same script as the engine's, one corner a session.
 $(FLOW_BUILD)/coati_cls/views.stamp: $(FLOW_BUILD)/coati_cls/final.stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(FLOW_SCRIPTS)/common/views.sh $(FLOW_SCRIPTS)/common/liberty_view.py $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/abstract/coati_cls_fast.lib,env $(call flow_env,coati_cls) bash $(FLOW_SCRIPTS)/common/views.sh "func shift capture mbist tap")
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/abstract.tcl $(CURDIR)/scripts/sta_common.tcl $(FLOW_SCRIPTS)/common/views.sh $(FLOW_SCRIPTS)/common/liberty_view.py $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/abstract/coati_cls_fast.lib,env $(call flow_env,coati_cls) bash $(FLOW_SCRIPTS)/common/views.sh "func shift capture mbist tap")
 
 coati_cls-views: $(FLOW_BUILD)/coati_cls/views.stamp
 

@@ -176,26 +176,35 @@ puts "CTS $gate_buffer_count gate outputs on buffers beside their gates"
 
 # ENGINE CLOCK PINS
 # An ICGx1 drove each engine's clock pin directly, with 215 ps of slew at SS.
-# The engine's views are written for a sharp edge at the pin, and flat timing
-# then put the engine's flops 40 to 60 ps away from where the top's tree had
-# balanced them. A clock buffer beside each gate drives the pin instead.
+# A clock buffer drives each pin instead, beside the pin, so that every engine
+# sees the sharp edge that its views are measured with. Beside its gate, the
+# buffer of the north engines ran 52 um to their pins in release 1.2 and gave
+# them 39 to 44 ps at SS, against 14 to 17 ps for the south engines.
 set engine_buffer_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cls_engine"} {
+  set master [$inst getMaster]
+  if {[$master getName] ne "cls_engine"} {
     continue
   }
   set pin [$inst findITerm clk]
   set gate_net [$pin getNet]
-  set gate [net_driver $gate_net]
-  if {$gate eq "NULL"} {
+  if {[net_driver $gate_net] eq "NULL"} {
     error "no driver on the clock pin of [$inst getName]"
   }
-  lassign [[$gate getInst] getLocation] x y
-  set pin_net [new_buffer clkbuf_engine_[incr engine_buffer_count] $clock_root_buffer $x $y $gate_net]
+  lassign [$pin getAvgXY] - pin_x pin_y
+  set outline [$inst getBBox]
+  set buffer_width [[[ord::get_db] findMaster $clock_root_buffer] getWidth]
+  set gap [ord::microns_to_dbu 0.5]
+  if {$pin_x > ([$outline xMin] + [$outline xMax]) / 2} {
+    set x [expr {[$outline xMax] + $gap}]
+  } else {
+    set x [expr {[$outline xMin] - $gap - $buffer_width}]
+  }
+  set pin_net [new_buffer clkbuf_engine_[incr engine_buffer_count] $clock_root_buffer $x $pin_y $gate_net]
   $pin disconnect
   $pin connect $pin_net
 }
-puts "CTS $engine_buffer_count engine clock pins on buffers beside their gates"
+puts "CTS $engine_buffer_count engine clock pins on buffers beside them"
 
 # BRANCH DELAYS
 # An engine's flops lie between the slow view's two clock-tree path arcs
@@ -251,12 +260,15 @@ proc branch_of {iterm} {
 # engines' flops the earliest sinks, was balanced on a view measured with an
 # ideal edge, whose min arc was nominal and max arc derated, and it spanned an
 # engine from the min arc x 1.05 / 0.95 to the max arc. The loop keeps that
-# balance: it takes the edge's share (12.3 ps at the min arc, 11.9 ps at the
-# max arc, from the engine of closure-signoff-2 measured both ways) back off
-# the arcs. Spanning the engines by their true late arrivals would clock
-# their flops about 9 ps earlier, against the latest top branch.
-set engine_edge_min 12.3
-set engine_edge_max 11.9
+# balance: it takes the edge's share back off the arcs. Against an ideal edge
+# that share was 12.3 ps at the min arc and 11.9 ps at the max arc with a
+# 50 ps edge (the engine of closure-signoff-2 measured both ways). The views
+# are now measured with a 15 ps edge, which takes 7.8 ps off the min arc and
+# 7.5 ps off the max arc (release 1.2's engine, nominal), so 4.5 and 4.4 ps
+# remain. Spanning the engines by their true late arrivals would clock their
+# flops about 9 ps earlier, against the latest top branch.
+set engine_edge_min 4.5
+set engine_edge_max 4.4
 proc branch_arrivals {} {
   global engine_min engine_max engine_edge_min engine_edge_max
   estimate_parasitics -placement

@@ -31,11 +31,10 @@ if {$source eq "8_final.odb"} {
 # CLOCK EDGE
 # The constraints leave the clock port without a driver, since
 # write_timing_model would add the driver's delay to every arc, and with it
-# without a transition. The engines' clock pins see 48 to 59 ps at SS in
-# closure-signoff-2's top, and the clock tree's first buffer is slower on
-# such an edge, so each corner gives the port about that transition. The
-# abstract check times flat with the same edge.
-set_input_transition [dict get {slow 50 typical 35 fast 25} $corner] [get_ports clk]
+# without a transition. The port gets the edge that it sees where the level is
+# used, and the abstract check times flat with the same edge.
+source $project_dir/scripts/sta_common.tcl
+set_input_transition [clock_port_transition $design $corner] [get_ports clk]
 
 # MODE PINS
 # The views serve every mode of the top. The engine's functional constraints

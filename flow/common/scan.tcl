@@ -358,13 +358,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   if {$design eq "cls_engine"} {
-    # The output gets its own buffer, as every other output port has.
+    # The output gets its own buffer beside the pin, as every other output
+    # port has.
     set output_net [scan_output_net $chain]
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_[regsub {.*_} [[$previous getMaster] getName] {}]]
     set buffer [odb::dbInst_create $block $master scan_out_buffer_$chain]
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm Y] connect $output_net
-    $buffer setLocation {*}[$previous getLocation]
+    lassign [port_location "scan_out\[$chain\]"] x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   } else {
     set name scan_lockup_${chain}_[incr lockups]

@@ -45,14 +45,3 @@ CI_STEPS := model-test bench-engine bench-top flow-ci early-engine early-top
 
 ci:
 	ABSTRACT_FROM="repair 5_repair.odb" bash scripts/run_steps.sh $(CI_STEPS)
-
-# SCAN CHAIN DESCRIPTION
-# Rewrites the committed chain descriptions from the final netlists. They name
-# the checkout's HEAD as the netlists' commit, unless SCAN_CHAINS_COMMIT gives
-# the commit that built them.
-.PHONY: scan-chains
-scan-chains:
-	$(PYTHON) scripts/scan_chains/describe.py cls_engine $(FLOW_BUILD)/cls_engine/8_final.v \
-	  $(if $(SCAN_CHAINS_COMMIT),--commit $(SCAN_CHAINS_COMMIT)) --out scripts/scan_chains/cls_engine.chains
-	$(PYTHON) scripts/scan_chains/describe.py coati_cls $(FLOW_BUILD)/coati_cls/8_final.v $(FLOW_BUILD)/cls_engine/8_final.v \
-	  $(if $(SCAN_CHAINS_COMMIT),--commit $(SCAN_CHAINS_COMMIT)) --out scripts/scan_chains/coati_cls.chains

@@ -46,6 +46,11 @@ Liberty views.
    * - netlist with physical cells
      - ``LEVEL_physical.v``
      - ``make LEVEL-final`` (``8_final.v``), with fill and tap cells
+   * - scan chain description
+     - ``LEVEL.chains``
+     - ``scripts/scan_shift/describe.py`` on ``8_final.v``, the top's with
+       the engine's under it ("Coati-CLS test notes", section Chain
+       description)
    * - SPEF
      - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - sign-off's extraction, ``parasitics/SS.spef``, ``TT.spef`` and
@@ -77,7 +82,8 @@ export of ``8_final.odb``, with the cut resistances of its layout rules set on
 the via layers and ``extract_parasitics`` on the kit's ``rcx_patterns.rules``.
 ASAP7 has one set of extraction rules, so the three corners' files are the
 same, and in the run below they equalled ``8_final.spef`` except for the date
-line.
+line. It also reports whether the chain description equals the scan stage's
+(``scan_chains.chains``), which the scan checks require.
 
 Liberty views
 =============

@@ -83,14 +83,19 @@ The chain description is delivered with the block and is the reference for
 pattern generation. For each chain it lists the scan ports, the length, and
 every flop and lockup latch in shift order by instance path, with its clock
 branch, its active edge and the polarity of the bit it holds. Its header
-explains the format.
+explains the format. ``make handoff`` writes it from the final netlists, with
+a line in the manifest:
 
-- ``scripts/scan_chains/coati_cls.chains``: the 32 chains of the block, engine
-  elements under ``u_engine0/`` to ``u_engine3/``
-- ``scripts/scan_chains/cls_engine.chains``: the 8 chains of the engine alone
+- ``build/handoff/coati_cls/coati_cls.chains``: the 32 chains of the block,
+  engine elements under ``u_engine0/`` to ``u_engine3/``
+- ``build/handoff/cls_engine/cls_engine.chains``: the 8 chains of the engine
+  alone
 
-Both are written from the final netlists by ``make scan-chains``. The scan
-shift check compares them with the netlists (section Runs).
+The top's chains are stitched by location, so every placement of the top gives
+new chains, and the description belongs to the build rather than to the
+repository. The figures below are those of release 1.2. The description that
+the build writes at the scan stage (section Chain description) is the one that
+the scan checks hold the final netlists to.
 
 Flops by clock branch, from the description:
 
@@ -145,6 +150,78 @@ SRAM macros. MBIST covers the macros. A stuck-at fault on the ``tck`` crossing
 stops the BIST handshake, and the TAP procedure below detects it by its time-out
 ("Coati-CLS specification", section Scan).
 
+Chain description
+-----------------
+
+The scan stage of each level (``make LEVEL-scan``) stitches the chains and then,
+as a stage of its own with the stamp ``chains.stamp``, writes the stitched
+database (``5_1_scan.odb``) out as ``5_1_scan.v`` and traces the chains in it
+into ``build/LEVEL/scan_chains.chains``. The stage runs again only when the
+scan stage's stamp or one of the scripts ``write_netlist.tcl``, ``trace.py`` and
+``describe.py`` (``scripts/scan_shift/``) changes. The top's stage also hashes
+the engine's, because the engines' part of the top's chains is traced in the
+engine's ``5_1_scan.v``. We take it from there rather than from the engine's
+final netlist because that is the netlist of the engine's own description, so
+both describe the same stitched engine, and because the top's description must
+not wait for the engine's routing. CI builds both levels to their scan stage
+and takes the engine's views from its repaired database, so it writes both
+descriptions and never a final netlist. The top's checks trace the top with the
+final engine under it, so they also hold the final engine to the scan stage's
+chains.
+
+The stage adds 1.0 to 1.2 s to the engine and 1.6 s to the top (run
+chain-swap), of which writing the netlist takes 0.5 s.
+
+The scan checks trace the chains in the final netlists and compare every
+element with the scan stage's description, so a clock tree, repair, routing
+or ECO step that reorders, breaks or reclocks a chain fails them. The field
+that can legitimately differ by stage is the CLOCK column. At the scan stage
+every flop and lockup latch has its clock pin on its gate's output or on
+``clk``, and in the final netlist it hangs from the same driver through the
+buffers of the tree. The tracer passes through those buffers, and on release
+1.2's databases the descriptions of the scan stage and of the final netlists
+are identical at both levels (run chain-swap). A tree that cloned a clock gate would name the
+clone in the final netlist and fail the comparison.
+
+Run chain-swap
+~~~~~~~~~~~~~~
+
+On 2026-12-26, in a checkout of c3acc47 with this stage added and not yet
+committed, the stage's make rule wrote both descriptions from release 1.2's scan-stage databases (run
+release-1.2) in a build folder outside the repository. Both checks then ran on
+that run's final netlists with ``SCAN_BUILD`` set to the folder, and passed:
+
+=======  ======  ======  =======  ==========================  ==================================
+level    flops   chains  lockups  scan shift                  scan capture
+=======  ======  ======  =======  ==========================  ==================================
+engine   2,562   8       0        PASS, 320 to 321, 23 s      PASS, 128 patterns, 327,936 bits,
+                                                              280 s
+top      12,527  32      37       PASS, 391 to 392, 76 s      PASS, 24 patterns, 300,648 bits,
+                                                              541 s
+=======  ======  ======  =======  ==========================  ==================================
+
+The descriptions equal those traced in the final netlists and the ones
+written for release 1.2 (kept in ``runs/release_1_2/``). We then swapped two
+flops in a copy of the engine's final netlist. The SI pins of flops 10 and 20
+of chain 2 exchanged their nets, and so did those of flops 11 and 21, so the two
+flops trade places and every length, clock and polarity stays:
+
+.. code-block:: text
+
+   $ SCAN_BUILD=... SCAN_ENGINE_NETLIST=.../swap/cls_engine/8_final.v scripts/scan_shift/run.sh cls_engine
+   chain 2: element 10 is '10 flop context_slot[1].present.u_walk_context.high_q[3]$_DFF_P_ clk rise - +' in the description, '10 flop u_match_output.match_action[3]$_SDFFE_PN0P_ clk rise - +' in the netlist
+   description FAIL cls_engine: 1 of 8 chains differ from .../cls_engine/scan_chains.chains
+   shift PASS cls_engine: 8 chains, lengths 320 to 321, 898 shift cycles
+   SCAN SHIFT FAIL cls_engine in 29 s
+
+The simulation cannot see the swap, and the comparison does. The capture check
+on the same copy stops at the comparison in 1 s (``SCAN CAPTURE FAIL
+cls_engine: the netlists' chains differ from ...``). With the copy under the
+top, both top checks fail on chains 2, 10, 18 and 26, and a copy of the top's
+netlist with flops 10 and 20 of chain 5 swapped fails them on chain 5. A build
+folder without a description fails both checks at once (``SCAN SHIFT FAIL
+cls_engine: no chain description ...``).
+
 Polarity
 --------
 
@@ -170,7 +247,9 @@ We shift at 100 MHz with test_mode = 1 and scan_en = 1.
 - After a capture, the last flop of each chain is visible at scan_out before
   the first shift edge, and the flop at position p after L - p edges.
 
-The scan shift check drives the final netlists in this mode. It applies
+The scan shift check traces the chains of the final netlists and compares them
+with the scan stage's description (section Chain description), and a missing
+description fails it. It then drives the same netlists in this mode. It applies
 scan_in with clk low, reads scan_out 4 ns after each rising edge, and finds each
 chain's length and polarity from 1,040 cycles of random data. Its simulation has
 no delays, so the timing of the mode rests on the sign-off of the shift mode.
@@ -189,9 +268,10 @@ then returns to 1 and the unload shifts out while the next pattern shifts in.
   branches receive each pulse. A gate passes a pulse when its enable is 1 in
   the low phase before it.
 - The divider runs, so clk_axi passes one of the two pulses. Its enable is the
-  flop ``u_clock_unit.axi_edge`` (chain 23, position 57), which toggles on every
-  clk edge. clk_axi pulses at the launch when it holds 1, and at the capture
-  when it holds 0. The slave's 104 flops therefore capture once per pattern.
+  flop ``u_clock_unit.axi_edge`` (chain 23, position 63 in release 1.2), which
+  toggles on every clk edge. clk_axi pulses at the launch when it holds 1, and
+  at the capture when it holds 0. The slave's 104 flops therefore capture once
+  per pattern.
 - The scan outputs are not timed at speed, since they are read only in shift.
 
 The scan capture check performs this sequence on the final netlists of both
@@ -212,11 +292,11 @@ branch is clocked later. The latches sit on the scan path only and add no shift
 cycle.
 
 - The top has 37 (``scan_lockup_<chain>_<n>``): one in front of each engine
-  chain, and five more where a top segment changes clock branch (chains 11, 13,
-  21, 23 and 25, which have two each).
+  chain, and five more where a top segment changes clock branch (chains 11, 12,
+  21, 23 and 26 in release 1.2, which have two each).
 - The engine has none, because all its flops hang on its single branch.
-- They were stitched as ``DLLx1_ASAP7_75t_R``. Repair sized them, so the final
-  netlist holds 15 DLLx1, 17 DLLx2 and 5 DLLx3.
+- They were stitched as ``DLLx1_ASAP7_75t_R``. Repair sized them, so release
+  1.2's final netlist holds 14 DLLx1, 20 DLLx2 (one of them SLVT) and 3 DLLx3.
 
 Resets and clock gates under test
 ---------------------------------
@@ -249,13 +329,15 @@ checks its patterns.
   The lockup latches need no forcing, since they are transparent while clk is
   low.
 
-The patterns are drawn for the flops of the chain description, and the
-description maps each unloaded bit to its flop and polarity, as it would for a
-pattern tool. A netlist whose chains differ from the description therefore
-loads and unloads the wrong flops. We run both sides in Icarus, which keeps X
-apart from 0 and 1. The cell models are those of the scan shift check (Yosys
-models from the typical Liberty, a latch and an AND for each clock gate), and the
-macros use the models in ``models/``.
+The patterns are drawn for the flops of the scan stage's description
+(``build/LEVEL/scan_chains.chains``), and the description maps each unloaded
+bit to its flop and polarity, as it would for a pattern tool. A netlist whose
+chains differ from the description would load and unload the wrong flops, so
+the check first traces the netlists' chains and compares them with the
+description, and it fails there without simulating. We run both sides in
+Icarus, which keeps X apart from 0 and 1. The cell models are those of the scan
+shift check (Yosys models from the typical Liberty, a latch and an AND for each
+clock gate), and the macros use the models in ``models/``.
 
 =====================  ============================================================
 pin                    both sides
@@ -278,8 +360,9 @@ capture pulse in others.
 
 The check fails on a bit that differs, an X in any unloaded bit or on the
 parallel side, a flop that did not take its forced state, or a flop that was
-not loaded with both a 0 and a 1. A missing file, a simulation that stops or
-runs past 900 s, and a comparison without a verdict fail too. It prints one
+not loaded with both a 0 and a 1. Chains that differ from the description, a
+missing file (the description included), a simulation that stops or runs past
+900 s, and a comparison without a verdict fail too. It prints one
 line, ``SCAN CAPTURE PASS`` or ``SCAN CAPTURE FAIL`` with the level, and exits
 non-zero on a failure. ``make signoff`` runs it on ``build/`` as the steps
 ``cls_engine-scan-capture`` and ``coati_cls-scan-capture``, after the scan shift
@@ -362,6 +445,10 @@ repository) with three faults:
   patterns, 129 bits differ, 129 unloaded bits X, 257 parallel bits X``. The
   flop is X after each launch and each capture, and in one pattern its X
   reached a second flop at the capture pulse.
+
+The check now compares the chains with the scan stage's description before it
+simulates, so the first two faults would stop it there (section Chain
+description).
 
 MBIST
 =====
@@ -572,12 +659,12 @@ simulation of closure-signoff-2, each from four starting states (random seeds
    * - scan shift, 32 chains
      - ``scripts/scan_shift/run.sh coati_cls`` on the final netlists of both
        levels
-     - traces every chain and its lockup latches, compares them with
-       ``coati_cls.chains``, measures length and polarity by simulation
+     - traces every chain and its lockup latches, compares them with the
+       scan stage's description, measures length and polarity by simulation
      - PASS, 391 to 392 flops, 37 lockup latches
    * - scan shift, engine
      - ``scripts/scan_shift/run.sh cls_engine``
-     - the same for the engine's 8 chains and ``cls_engine.chains``
+     - the same for the engine's 8 chains
      - PASS, 320 to 321 flops
    * - TAP instructions
      - ``+test=tap``
@@ -617,8 +704,10 @@ simulation of closure-signoff-2, each from four starting states (random seeds
      - the same with 128 patterns through the engine's 8 chains
      - PASS, 327,936 bits
 
-The scan shift check compares each chain with the committed description and
-passed on the final netlists of closure-signoff-2. The scan capture check passed
+The scan shift check passed on the final netlists of closure-signoff-2, then
+against a committed description. Both scan checks passed at both levels on
+release 1.2's final netlists against the descriptions of its scan-stage
+databases (run chain-swap, section Seen failing). The scan capture check passed
 at c4ce19f on the final netlists of closure-signoff-2 (section Capture check,
 with its figures and the faults it was seen to fail on). The stuck bits
 are injected by the macro simulation models ("Coati-CLS specification",

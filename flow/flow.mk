@@ -1,6 +1,8 @@
 # PHYSICAL FLOW
 # Targets per level: LEVEL-synth, LEVEL-floorplan, LEVEL-pdn, LEVEL-place,
-# LEVEL-repair, and cls_engine-abstract for the views that the top reads.
+# LEVEL-repair, LEVEL-scan (stitching and the chain description), LEVEL-cts,
+# LEVEL-route, LEVEL-eco, LEVEL-final, and cls_engine-abstract for the views
+# that the top reads.
 # Every stamp recipe runs on each call, and a stage runs again only when the
 # hash of its inputs changes; each stage hashes the stamp of the stage before
 # it, so a changed stage reruns everything after it.
@@ -101,6 +103,15 @@ flow_eco = in=7_route.odb; spef=; for step in $(call flow_eco_steps,$(1)); do \
   done; \
   cp $(FLOW_BUILD)/$(1)/$$in $(FLOW_BUILD)/$(1)/7_3_eco.odb
 
+# $(call flow_chains,LEVEL,NETLISTS): the scan-stage netlist of LEVEL and
+# the description of its chains, traced in NETLISTS.
+FLOW_CHAINS_SCRIPTS := $(CURDIR)/scripts/scan_shift/write_netlist.tcl $(CURDIR)/scripts/scan_shift/describe.py \
+  $(CURDIR)/scripts/scan_shift/trace.py
+flow_chains = env SCAN_ODB=$(FLOW_BUILD)/$(1)/5_1_scan.odb SCAN_NETLIST=$(FLOW_BUILD)/$(1)/5_1_scan.v \
+    openroad -exit -no_init -no_splash -threads 1 $(CURDIR)/scripts/scan_shift/write_netlist.tcl && \
+  python3 $(CURDIR)/scripts/scan_shift/describe.py $(1) $(2) --platform $(PLATFORM_DIR) \
+    --out $(FLOW_BUILD)/$(1)/scan_chains.chains
+
 # The ORFS make must not see this make's command line. Synthesis takes its
 # clock period from the configuration, so the constraints do not enter its hash.
 flow_orfs = rm -rf $(FLOW_BUILD)/$(1)/orfs && \
@@ -141,6 +152,11 @@ CTS_FROM := scan 5_1_scan.odb
 
 $(FLOW_BUILD)/cls_engine/scan.stamp: $(FLOW_BUILD)/cls_engine/repair.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/scan.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/5_1_scan.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/scan.tcl))
+
+# The chains that the scan stage stitched, traced in a netlist of its database.
+# The scan checks hold the final netlist to this description.
+$(FLOW_BUILD)/cls_engine/chains.stamp: $(FLOW_BUILD)/cls_engine/scan.stamp flow-force
+	$(call flow_run,$< $(FLOW_CHAINS_SCRIPTS),$(FLOW_BUILD)/cls_engine/scan_chains.chains,$(call flow_chains,cls_engine,$(FLOW_BUILD)/cls_engine/5_1_scan.v))
 
 $(FLOW_BUILD)/cls_engine/cts.stamp: $(FLOW_BUILD)/cls_engine/$(word 1,$(CTS_FROM)).stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/cts.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/6_cts.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/cts.tcl) && $(call flow_hold,cls_engine,6_1_cts.odb,6_cts.odb))
@@ -185,6 +201,11 @@ $(FLOW_BUILD)/coati_cls/repair.stamp: $(FLOW_BUILD)/coati_cls/place.stamp flow-f
 $(FLOW_BUILD)/coati_cls/scan.stamp: $(FLOW_BUILD)/coati_cls/repair.stamp $(FLOW_BUILD)/cls_engine/scan.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/scan.tcl $(FLOW_BUILD)/cls_engine/scan_chains.txt $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/5_1_scan.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/scan.tcl))
 
+# The engines' part of the top's chains is traced in the engine's scan-stage
+# netlist, the one that the engine's own description comes from.
+$(FLOW_BUILD)/coati_cls/chains.stamp: $(FLOW_BUILD)/coati_cls/scan.stamp $(FLOW_BUILD)/cls_engine/chains.stamp flow-force
+	$(call flow_run,$< $(FLOW_BUILD)/cls_engine/chains.stamp $(FLOW_CHAINS_SCRIPTS),$(FLOW_BUILD)/coati_cls/scan_chains.chains,$(call flow_chains,coati_cls,$(FLOW_BUILD)/cls_engine/5_1_scan.v $(FLOW_BUILD)/coati_cls/5_1_scan.v))
+
 $(FLOW_BUILD)/coati_cls/cts.stamp: $(FLOW_BUILD)/coati_cls/$(word 1,$(CTS_FROM)).stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/cts.tcl $(FLOW_SCRIPTS)/coati_cls/clock_tree.tcl $(FLOW_SCRIPTS)/common/hold.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/6_cts.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/cts.tcl) && $(call flow_hold,coati_cls,6_1_cts.odb,6_cts.odb))
 
@@ -203,6 +224,7 @@ FLOW_LEVELS := cls_engine coati_cls
 FLOW_STAGES := synth floorplan pdn place repair scan cts route eco final
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval .PHONY: $(level)-$(stage))))
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(level)-$(stage): $(FLOW_BUILD)/$(level)/$(stage).stamp)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)-scan: $(FLOW_BUILD)/$(level)/chains.stamp))
 .PHONY: cls_engine-abstract
 cls_engine-abstract: $(FLOW_BUILD)/cls_engine/abstract.stamp
 
@@ -231,18 +253,19 @@ coati_cls-bumps: coati_cls-pdn
 
 # SCAN SHIFT
 # A pattern through every chain of the final netlists, the top's with the
-# engine's linked under it.
+# engine's linked under it, and the chains traced in them against the scan
+# stage's description.
 .PHONY: cls_engine-scan-shift coati_cls-scan-shift
-cls_engine-scan-shift: cls_engine-final
+cls_engine-scan-shift: cls_engine-final cls_engine-scan
 	$(CURDIR)/scripts/scan_shift/run.sh cls_engine
-coati_cls-scan-shift: cls_engine-final coati_cls-final
+coati_cls-scan-shift: cls_engine-final coati_cls-final coati_cls-scan
 	$(CURDIR)/scripts/scan_shift/run.sh coati_cls
 
 # SCAN CAPTURE
 # Random patterns loaded through the chains and captured with two pulses,
 # against the same state forced into the flops of the same netlists.
 .PHONY: cls_engine-scan-capture coati_cls-scan-capture
-cls_engine-scan-capture: cls_engine-final
+cls_engine-scan-capture: cls_engine-final cls_engine-scan
 	$(CURDIR)/scripts/scan_capture/run.sh cls_engine
-coati_cls-scan-capture: cls_engine-final coati_cls-final
+coati_cls-scan-capture: cls_engine-final coati_cls-final coati_cls-scan
 	$(CURDIR)/scripts/scan_capture/run.sh coati_cls

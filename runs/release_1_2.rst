@@ -62,6 +62,11 @@ So the release's run has these two steps passing only on their second run,
 after the description changed. A build whose layout moves needs
 ``make scan-chains`` before ``make signoff`` can pass in one go.
 
+The two descriptions of this run are kept in ``runs/release_1_2/`` as its
+record. Since run chain-swap the scan stage writes the description into the
+build folder and ``make scan-chains`` is gone ("Coati-CLS test notes", section
+Chain description).
+
 Views and the abstract check
 ----------------------------
 

@@ -53,6 +53,24 @@ for level in cls_engine coati_cls; do
         missing+=("${out}/${level}.v of this database")
     fi
 
+    # SCAN CHAINS
+    # The chains traced in the final netlists, the top's with the engine's under it. The scan checks
+    # hold them to the scan stage's description.
+    netlists=("${flow}/cls_engine/8_final.v")
+    [ "${level}" = coati_cls ] && netlists+=("${flow}/coati_cls/8_final.v")
+    chains=${out}/${level}.chains
+    if python3 scripts/scan_shift/describe.py "${level}" "${netlists[@]}" --out "${chains}"; then
+        printf '%s\t%s\t%s\n' "$(basename "${chains}")" "$(sha256sum < "${chains}" | cut -c1-16)" \
+            "scripts/scan_shift/describe.py on ${netlists[*]}" >> "${out}/manifest.tsv"
+        if cmp -s <(grep -v '^#' "${chains}") <(grep -v '^#' "${flow}/${level}/scan_chains.chains" 2> /dev/null); then
+            echo "  ${chains}: the same chains as ${flow}/${level}/scan_chains.chains"
+        else
+            echo "  ${chains}: differs from ${flow}/${level}/scan_chains.chains or it is missing"
+        fi
+    else
+        missing+=("${chains}")
+    fi
+
     # PARASITICS
     # Sign-off's extraction at each corner, which ASAP7 makes from one set of rules.
     for pair in ${corners}; do
@@ -118,4 +136,4 @@ if [ ${#missing[@]} -gt 0 ]; then
     exit 1
 fi
 rm -rf "${work}"
-echo "HANDOFF PASS: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in ${handoff}, from ${commit}"
+echo "HANDOFF PASS: GDS, LEF, Liberty, netlists, chain descriptions, SPEF and SDC of both levels in ${handoff}, from ${commit}"

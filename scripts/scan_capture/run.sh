@@ -13,7 +13,7 @@ root=$(cd "$here/../.." && pwd)
 build=${SCAN_BUILD:-$root/build}
 work=${SCAN_WORK:-$build/$level/scan_capture}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-description=${SCAN_DESCRIPTION:-$root/scripts/scan_chains/$level.chains}
+description=$build/$level/scan_chains.chains
 jobs=${SCAN_CAPTURE_JOBS:-4}
 limit=${SCAN_CAPTURE_TIMEOUT:-900}
 start=$(date +%s)
@@ -40,6 +40,15 @@ for netlist in "${netlists[@]}"; do
 done
 echo "netlists: ${netlists[*]}"
 echo "description: $description"
+
+# DESCRIPTION
+# The patterns are drawn from the scan stage's description, so the chains
+# traced in the netlists must match it before anything is simulated.
+python3 "$root/scripts/scan_shift/describe.py" "$level" "${netlists[@]}" --platform "$platform" \
+  --check "$description" > "$work/description.log" 2>&1
+status=$?
+grep -v ": as described" "$work/description.log"
+[ $status -eq 0 ] || fail "the netlists' chains differ from $description, see $work/description.log"
 
 # CELL MODELS
 # As in the scan shift check: logic, flops and latches from the typical

@@ -19,7 +19,7 @@ build=${SCAN_BUILD:-$root/build}
 work=${SCAN_WORK:-$build/$level/scan_shift}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 chains=${SCAN_CHAINS_FILE:-$build/$level/scan_chains.txt}
-description=${SCAN_DESCRIPTION:-$root/scripts/scan_chains/$level.chains}
+description=$build/$level/scan_chains.chains
 start=$(date +%s)
 
 fail() {
@@ -110,10 +110,10 @@ python3 "$here/trace.py" "$level" "$chains" "$work/cells.v" "${netlists[@]}" > "
 grep -v "lockup latches at this level" "$work/trace.log" || true
 
 # DESCRIPTION
-# The committed chain description, or the one SCAN_DESCRIPTION names, must list
-# every element of the traced chains in order with its clock and polarity, so a
-# stale description fails here.
-python3 "$root/scripts/scan_chains/describe.py" "$level" "${netlists[@]}" --platform "$platform" \
+# The scan stage's description of the chains it stitched must list every
+# element of the chains traced here in order, with its clock and polarity, so a
+# later stage that reorders, breaks or reclocks a chain fails here.
+python3 "$here/describe.py" "$level" "${netlists[@]}" --platform "$platform" \
   --check "$description" > "$work/description.log" 2>&1 || verdict=FAIL
 grep -v ": as described" "$work/description.log" || true
 

@@ -235,7 +235,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, and counts:
 Flow stages per level are `make LEVEL-synth`, `-floorplan`, `-pdn`, `-place`,
 `-repair`, `-scan`, `-cts`, `-route`, `-eco` and `-final` (LEVEL is `cls_engine`
 or `coati_cls`), each saving a database under `build/LEVEL/` and rerun only when
-its inputs' content changes. `-final` writes `8_final.odb`, DEF, netlist, SPEF
+its inputs' content changes. `-scan` also writes the stitched netlist
+`5_1_scan.v` and the description of its chains, `scan_chains.chains`, in a
+small stage of its own. `-final` writes `8_final.odb`, DEF, netlist, SPEF
 and the GDS. `make cls_engine-abstract` writes the engine's LEF and its Liberty
 views: one session per mode and corner measures the arcs, and one view per
 corner holds those of every mode (doc/handoff.rst, section Liberty views). `make coati_cls-bumps` regenerates the top's power
@@ -252,10 +254,11 @@ across the hierarchy (`scripts/flat_timing.sh`), the four-state reset check
 (`scripts/targets.py`), then `make handoff` and `make abstract-check`, and ends
 with a summary; it takes hours and runs outside CI. Its sign-off runs record
 their figures in `runs/signoff.csv` (`--record`), which later runs of the
-command are held to. `make scan-chains` rewrites the chain descriptions under
-`scripts/scan_chains/` from the final netlists; the scan shift check fails when
-they are stale. `scripts/hold_buffers.tcl` counts a database's hold buffers by
-path class.
+command are held to. The scan stage writes the description of the chains it
+stitched (`build/LEVEL/scan_chains.chains`), the two scan checks hold the final
+netlists to it, and `make handoff` delivers the final netlists' description
+("Coati-CLS test notes", section Chain description). `scripts/hold_buffers.tcl`
+counts a database's hold buffers by path class.
 
 ### Mutant survivors
 

@@ -626,6 +626,44 @@ section Fault injection). The runs that wait over AXI4-Lite poll STATUS every
 200 cycles and saw done after about 5,260 cycles, the 5,146 of the run plus
 the polling.
 
+Engine gate simulation
+======================
+
+The sign-off command simulates the design's bench on the netlists, and the
+engine's design names the top's bench. The engine bench (``tb/cls_engine_tb.sv``)
+therefore runs on the engine's synthesized and final netlists as the step
+``cls_engine-gatesim`` of ``make signoff`` (``scripts/engine_gatesim/run.sh``).
+Every run of its ``[[extra_bench]]`` in ``signoff/cls_engine.toml`` starts from
+four states, random seeds 1 to 3 and all ones, which fill every flop, every
+macro word and the bench's uninitialised variables before reset acts. The seven
+runs make 56 in all.
+
+Verilator builds one model per netlist from the cell models of the scan checks
+(``scripts/cell_models.sh``) and the macro models in ``models/``, without
+delays. A run passes when it exits normally and prints ``BENCH PASS``, with no
+``BENCH FAIL`` and no simulator error. A model that does not build, a run that
+crashes or runs past 300 s (``GATESIM_TIMEOUT``) and a run without the pass
+line all fail the step, which prints one line, ``ENGINE GATESIM PASS`` or
+``ENGINE GATESIM FAIL``. ``GATESIM_JOBS`` sets the number of simulations at
+once (``NUM_CORES`` by default), and ``GATESIM_BUILD``,
+``GATESIM_SYNTH_NETLIST`` and ``GATESIM_FINAL_NETLIST`` name other netlists.
+
+We ran the step on release 1.2's engine netlists (run gatesim-1.2, 2026-12-26,
+4 threads) and on a copy of the final netlist in which the output buffer of
+``bist_fail[5]`` was replaced by an inverter.
+
+======================================  ===========  =======  =========
+netlists                                runs passed  cycles   wall time
+======================================  ===========  =======  =========
+release 1.2                             56 of 56     202,600  56 s
+release 1.2, ``bist_fail[5]`` inverted  44 of 56     202,680  47 s
+======================================  ===========  =======  =========
+
+Building the two models takes about 40 s of the wall time, and each run takes
+about a second. With the inverted output, the ``bist``, stuck-bit and
+``resets`` runs failed on the final netlist from every start, the ``bist`` run
+first with ``bist_fail 00100000 after a clear``. The other runs passed.
+
 Open points
 ===========
 

@@ -246,3 +246,11 @@ cls_engine-scan-capture: cls_engine-final
 	$(CURDIR)/scripts/scan_capture/run.sh cls_engine
 coati_cls-scan-capture: cls_engine-final coati_cls-final
 	$(CURDIR)/scripts/scan_capture/run.sh coati_cls
+
+# ENGINE GATE SIMULATION
+# Every run of the engine bench on the synthesized and final netlists, from
+# three random starts and from all ones.
+GATESIM_JOBS ?= $(NUM_CORES)
+.PHONY: cls_engine-gatesim
+cls_engine-gatesim: cls_engine-synth cls_engine-final
+	env GATESIM_JOBS=$(GATESIM_JOBS) $(CURDIR)/scripts/engine_gatesim/run.sh

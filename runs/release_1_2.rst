@@ -160,5 +160,8 @@ Other figures
 
 What was not run: the stricter reading of the capture check's toggle figure
 (every flop changing at a pulse both ways) is reported, not judged; the
-engine bench is not part of the command's gatesim check (its netlist runs were
-made once, outside the repository, on closure-signoff-2's netlists).
+engine bench is not part of the command's gatesim check, and its netlist runs
+were not part of this run (they had been made once, on closure-signoff-2's
+netlists). They are now the step ``cls_engine-gatesim``, which passed all 56
+runs on this run's engine netlists in run gatesim-1.2 ("Coati-CLS test notes",
+section Engine gate simulation).

@@ -6,7 +6,8 @@ CHECKS_DIR := build/checks
 HANDOFF_DIR := build/handoff
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_STEPS := cls_engine-final cls_engine-abstract coati_cls-final cls_engine-scan-shift coati_cls-scan-shift \
-  cls_engine-scan-capture coati_cls-scan-capture signoff-cls_engine signoff-coati_cls signoff-power flat-timing reset-x targets handoff abstract-check
+  cls_engine-scan-capture cls_engine-gatesim coati_cls-scan-capture signoff-cls_engine signoff-coati_cls signoff-power \
+  flat-timing reset-x targets handoff abstract-check
 
 .PHONY: signoff signoff-cls_engine signoff-coati_cls signoff-power flat-timing reset-x targets handoff coati_cls-views
 

@@ -69,36 +69,7 @@ for netlist in "${netlists[@]}"; do
 done
 
 # CELL MODELS
-# Logic, flops and latches come from the typical Liberty of every Vt flavour.
-# Yosys leaves out the clock gates, whose models are written here, and the
-# physical cells, which get empty modules.
-liberty_reads=""
-for flavour in LVT RVT SLVT; do
-  for family in AO_${flavour}_TT_nldm_211120.lib.gz INVBUF_${flavour}_TT_nldm_220122.lib.gz \
-      OA_${flavour}_TT_nldm_211120.lib.gz SIMPLE_${flavour}_TT_nldm_211120.lib.gz \
-      SEQ_${flavour}_TT_nldm_220123.lib; do
-    file=$platform/lib/NLDM/asap7sc7p5t_$family
-    [ -f "$file" ] || fail "no Liberty $file"
-    liberty_reads+="read_liberty -ignore_miss_func -ignore_miss_dir $file; "
-  done
-done
-TMPDIR=/tmp yosys -q -l "$work/cells.log" -p "$liberty_reads write_verilog -noattr $work/cells.v" \
-  > /dev/null 2>&1 || fail "Yosys could not write the cell models, see $work/cells.log"
-
-{
-  for gate in $(grep -ho 'cell *( *ICG[A-Za-z0-9_]*' "$platform"/lib/NLDM/asap7sc7p5t_SEQ_*_TT_nldm_220123.lib \
-      | sed 's/.*(\s*//' | sort -u); do
-    echo "module $gate (input CLK, input ENA, input SE, output GCLK);"
-    echo "  reg open;"
-    echo "  always @* if (!CLK) open = ENA | SE;"
-    echo "  assign GCLK = CLK & open;"
-    echo "endmodule"
-  done
-  for cell in $(grep -hoE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "${netlists[@]}" | sort -u); do
-    echo "module $cell ();"
-    echo "endmodule"
-  done
-} > "$work/extra_cells.v"
+problem=$("$root/scripts/cell_models.sh" "$work" "${netlists[@]}") || fail "$problem"
 
 # CHAIN TRACE
 # The netlists are traced from each scan output back to its scan input, which

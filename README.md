@@ -246,7 +246,9 @@ a cache folder.
 `signoff run` on the engine and then on the top, the idle and MBIST power runs,
 the scan shift check (`scripts/scan_shift/run.sh`), the scan capture check
 (`scripts/scan_capture/run.sh`, random patterns shifted in, captured at speed
-and shifted out, against the same state forced into the flops), flat timing
+and shifted out, against the same state forced into the flops), the engine
+bench on the engine's synthesized and final netlists
+(`scripts/engine_gatesim/run.sh`, step `cls_engine-gatesim`), flat timing
 across the hierarchy (`scripts/flat_timing.sh`), the four-state reset check
 (`scripts/reset_x.sh`) and the targets that the command does not measure
 (`scripts/targets.py`), then `make handoff` and `make abstract-check`, and ends
@@ -267,7 +269,7 @@ We answered the twelve survivors of the mutant check (top 4 of 30 and 4 of 20 in
 | engine | 30 of 30 (22 set aside), 17 of 20 | 29 of 30, 17 of 20 | mutants-1 (before), mutants-2 (after) |
 | engine, with the engine bench | 29 of 30, 17 of 20 (mut0, without it) | 30 of 30, 20 of 20 | mut1, mut2 |
 
-The figures come from `signoff run ... --only lock,design,bench,coverage,mutants -j 4` on each level. Every other group in those runs passed. The engine bench (`tb/cls_engine_tb.sv`) drives the engine's own ports and stands in `signoff/cls_engine.toml` as an `[[extra_bench]]`, since `designs/cls_engine.json` holds one bench and that is the top's, which tests the engine where it stands and gives its power. The command counts an extra bench for coverage and mutants but not at `--release`, where the engine stays at 29 of 30 and 17 of 20 (85%) by the top's bench alone; runs mut1 and mut2 (at b854c9d) are the engine's check with both benches, mut0 the same check without the engine bench (4 min 11 s, against 3 min 42 s with it). Its gate-level runs are not part of the command's gatesim check, which runs the design's bench only; all 7 runs passed on the synthesized and final netlists of closure-signoff-2 from the four starts (56 runs, compiled outside the repository). Engine mutant 22 was set aside by the unused-read rule in the first engine run and survived in the second, with no change to the engine's benches. So the analysis does not decide it the same way every time, and we give the argument below.
+The figures come from `signoff run ... --only lock,design,bench,coverage,mutants -j 4` on each level. Every other group in those runs passed. The engine bench (`tb/cls_engine_tb.sv`) drives the engine's own ports and stands in `signoff/cls_engine.toml` as an `[[extra_bench]]`, since `designs/cls_engine.json` holds one bench and that is the top's, which tests the engine where it stands and gives its power. The command counts an extra bench for coverage and mutants but not at `--release`, where the engine stays at 29 of 30 and 17 of 20 (85%) by the top's bench alone; runs mut1 and mut2 (at b854c9d) are the engine's check with both benches, mut0 the same check without the engine bench (4 min 11 s, against 3 min 42 s with it). The command's gatesim check runs the design's bench only, so the engine bench's gate-level runs are the step `cls_engine-gatesim` of `make signoff` (`scripts/engine_gatesim/run.sh`, "Coati-CLS test notes", section Engine gate simulation). It runs all 7 runs on the synthesized and final netlists from the four starts, and in run gatesim-1.2 (2026-12-26, on release 1.2's netlists) all 56 passed, 202,600 cycles in 56 s of wall time at 4 threads. Engine mutant 22 was set aside by the unused-read rule in the first engine run and survived in the second, with no change to the engine's benches. So the analysis does not decide it the same way every time, and we give the argument below.
 
 #### Killed
 

@@ -143,12 +143,27 @@ come from the session's own paths instead:
 - ``axi_aclk``, the clock that the top forwards, has no launch of its own and
   keeps the model's arcs from ``clk``.
 
-The sessions give ``clk`` a 50 ps transition at SS (35 ps at TT, 25 ps at FF).
-The constraints leave the clock port without a driver, because
+The sessions give ``clk`` the edge that the level's clock port sees where it
+is used. The constraints leave the clock port without a driver, because
 ``write_timing_model`` adds its delay to every arc, and so without a
-transition; the engines' clock pins see 48 to 59 ps at SS in closure-signoff-2's
-top, and the engine's tree is 12 ps slower on such an edge. The abstract check
-gives the clock port the same edge.
+transition. The top drives each engine's clock pin from a BUFx16f beside the
+engine's clock gate. The south engines' gates stand beside their pins and the
+north engines' about 52 um away, so the pins see 14 to 44 ps at SS and 8 to
+40 ps at FF (release 1.2's top). The engine's tree moves by about 0.23 ps for
+each ps of edge, so the engine's views take the middle of those ranges (30 ps
+at SS, 27 ps at TT and 24 ps at FF) and are within 3.7 ps of every engine.
+The top's own views keep 50, 35 and 25 ps for the chip's edge. Release 1.2
+measured the engine at 50 ps, where its tree reads 7.5 to 7.9 ps later than at
+15 ps, and its views were optimistic at the south engines' pins. The hand-off
+SDC and the abstract check give each clock port the same edge
+(``clock_port_transition`` in ``scripts/sta_common.tcl``).
+
+A buffer beside each engine's pin would give all four the same sharp edge.
+In the trial build trial-1.3 it left the clock gates driving the wires to the
+north engines and made the engines' branches the latest by 40 to 60 ps, so the
+tree took 53 delay buffers in front of the other branches against 27 in
+release-1.2, and the top's setup after the tree read -15.1 ps at SS against
++9.9 ps (the trial's engine was new as well). The tree stays as it is.
 
 The shift session frees ``scan_en`` and ``test_mode``, which every mode holds
 by case analysis, so the views have arcs at both. The engine's ``test_mode``
@@ -197,6 +212,17 @@ The reset bounds (``set_max_delay -ignore_clock_latency`` from ``rst_n`` and
 clock's latency out (section Liberty views), so timed through a view the
 bounds read as they do flat.
 
+A path from a reset pin through the block to an output (``rst_n`` to
+``key_ready`` in the test modes, where ``test_mode`` bypasses the
+synchronizers) is timed under the same bound, which ignores latency, so the
+output's budget counts from the clock's ideal edge and not from the reference
+register's arrival that the rewritten output delay counts from. Each such pair
+of ports gets its own bound, the reset bound less that register's late
+arrival, and the chip then sees the required time that the block's own
+constraints give the path (666.0 ps at SS for ``key_ready``, 1,111 ps less the
+445 ps output budget). ``handoff_sdc.tcl`` finds the pairs by timing each
+reset pin to each output in the session.
+
 Abstract check
 ==============
 
@@ -204,8 +230,8 @@ Abstract check
 files in sta, one setup, mode and corner a session, setup and hold at SS and FF,
 in every mode of each level (func, shift, capture and mbist, and tap at the
 top). Every session reads the SDC as the views were written, without a driving
-cell on the clock ports, and gives the clock port the views' edge (50 ps at SS,
-25 ps at FF). A view session adds the 5% derate that the hand-off SDC leaves
+cell on the clock ports, and gives each clock port the views' edge (section
+Liberty views). A view session adds the 5% derate that the hand-off SDC leaves
 to the chip.
 
 .. list-table::
@@ -236,7 +262,12 @@ views.
 The figure at a pin is the slack of the worst path through it, from
 ``find_timing_paths``. For a leaf pin that is the pin itself. For an engine pin
 in the flat design it is the worst over the leaf pins the pin feeds across the
-boundary. OpenSTA's pin property ``slack_min`` read up to 51 ps above the
+boundary: for an input, the pins on its own net inside the engine, and for an
+output, the loads of the top's net. Until release 1.3 an input took every leaf
+pin inside the engine on the whole top net, so where the top ties several
+engine pins to one net (the four ``bist_bank_sel`` bits of a bank), each pin
+read the worst of them: 657.5 ps at ``u_engine0/bist_bank_sel[0]`` at SS,
+where its own paths read 665.7 ps. OpenSTA's pin property ``slack_min`` read up to 51 ps above the
 timer's own path report behind an output of a view with an early and a late
 arc (``u_engine2/match_action[6]``: 170.6 ps against a reported path of
 119.4 ps), so the check no longer reads it. The check compares the view's

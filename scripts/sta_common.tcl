@@ -60,14 +60,14 @@ proc annotation_report {path} {
 
 # CLOCK EDGE AT A LEVEL'S CLOCK PORT
 # Views are measured, and their hand-off SDC and the abstract check timed, with the edge that the clock
-# port sees where the level is used. The top takes the chip's edge. The top drives each engine's clock
-# pin from a BUFx16f beside the pin, which gave 14.0 to 17.2 ps at SS and 8.4 to 11.8 ps at FF on
-# release 1.2's engines 0 and 2. Measured at 50 ps instead, the engine's clock tree read 7.5 to 7.9 ps
-# later, and its views were optimistic by as much at the top.
+# port sees where the level is used. The top takes the chip's edge. The engines' clock pins see 14 to 44 ps
+# at SS and 8 to 40 ps at FF in release 1.2's top, and the engine's tree moves by 0.23 ps for each ps of
+# edge, so views at the middle of those ranges are within 3.7 ps of every engine. Release 1.2 measured the
+# engine at 50 ps, which put its tree 7.5 to 7.9 ps late for the engines with the sharpest edges.
 proc clock_port_transition {level corner} {
   set corner [string map {slow SS typical TT fast FF} $corner]
   return [dict get {
-    cls_engine {SS 15 TT 12 FF 10}
+    cls_engine {SS 30 TT 27 FF 24}
     coati_cls {SS 50 TT 35 FF 25}
   } $level $corner]
 }

@@ -176,35 +176,31 @@ puts "CTS $gate_buffer_count gate outputs on buffers beside their gates"
 
 # ENGINE CLOCK PINS
 # An ICGx1 drove each engine's clock pin directly, with 215 ps of slew at SS.
-# A clock buffer drives each pin instead, beside the pin, so that every engine
-# sees the sharp edge that its views are measured with. Beside its gate, the
-# buffer of the north engines ran 52 um to their pins in release 1.2 and gave
-# them 39 to 44 ps at SS, against 14 to 17 ps for the south engines.
+# The engine's views are written for a sharp edge at the pin, and flat timing
+# then put the engine's flops 40 to 60 ps away from where the top's tree had
+# balanced them. A clock buffer beside each gate drives the pin instead. The
+# south engines' gates stand beside their pins and the north engines' 52 um
+# away, which gives the pins 14 to 17 ps and 39 to 44 ps at SS. A buffer
+# beside each pin instead (trial-1.3) left the ICGx1 driving the wire and
+# made the engines' branches the latest by 40 to 60 ps, which took 53 delay
+# buffers in front of the other branches against 27.
 set engine_buffer_count 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "cls_engine"} {
+  if {[[$inst getMaster] getName] ne "cls_engine"} {
     continue
   }
   set pin [$inst findITerm clk]
   set gate_net [$pin getNet]
-  if {[net_driver $gate_net] eq "NULL"} {
+  set gate [net_driver $gate_net]
+  if {$gate eq "NULL"} {
     error "no driver on the clock pin of [$inst getName]"
   }
-  lassign [$pin getAvgXY] - pin_x pin_y
-  set outline [$inst getBBox]
-  set buffer_width [[[ord::get_db] findMaster $clock_root_buffer] getWidth]
-  set gap [ord::microns_to_dbu 0.5]
-  if {$pin_x > ([$outline xMin] + [$outline xMax]) / 2} {
-    set x [expr {[$outline xMax] + $gap}]
-  } else {
-    set x [expr {[$outline xMin] - $gap - $buffer_width}]
-  }
-  set pin_net [new_buffer clkbuf_engine_[incr engine_buffer_count] $clock_root_buffer $x $pin_y $gate_net]
+  lassign [[$gate getInst] getLocation] x y
+  set pin_net [new_buffer clkbuf_engine_[incr engine_buffer_count] $clock_root_buffer $x $y $gate_net]
   $pin disconnect
   $pin connect $pin_net
 }
-puts "CTS $engine_buffer_count engine clock pins on buffers beside them"
+puts "CTS $engine_buffer_count engine clock pins on buffers beside their gates"
 
 # BRANCH DELAYS
 # An engine's flops lie between the slow view's two clock-tree path arcs
@@ -263,12 +259,13 @@ proc branch_of {iterm} {
 # balance: it takes the edge's share back off the arcs. Against an ideal edge
 # that share was 12.3 ps at the min arc and 11.9 ps at the max arc with a
 # 50 ps edge (the engine of closure-signoff-2 measured both ways). The views
-# are now measured with a 15 ps edge, which takes 7.8 ps off the min arc and
-# 7.5 ps off the max arc (release 1.2's engine, nominal), so 4.5 and 4.4 ps
-# remain. Spanning the engines by their true late arrivals would clock their
-# flops about 9 ps earlier, against the latest top branch.
-set engine_edge_min 4.5
-set engine_edge_max 4.4
+# are now measured with a 30 ps edge, which takes 3.8 ps off the min arc and
+# 3.7 ps off the max arc (nominal, on an engine with its port buffers beside
+# the pins), so 8.5 and 8.2 ps remain. Spanning the engines by their true
+# late arrivals would clock their flops about 9 ps earlier, against the
+# latest top branch.
+set engine_edge_min 8.5
+set engine_edge_max 8.2
 proc branch_arrivals {} {
   global engine_min engine_max engine_edge_min engine_edge_max
   estimate_parasitics -placement

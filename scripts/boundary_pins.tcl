@@ -67,8 +67,10 @@ if {[llength $load_index] < 2} {
   give_up "no load index in $view"
 }
 
-set out [open $::env(BOUNDARY_OUT) w]
-if {$level eq "cls_engine"} {
+# A level's own ports, against its slow view where it has one
+proc write_ports {path view_capacitance} {
+  set block [ord::get_db_block]
+  set out [open $path w]
   puts $out [join {port direction nearest_cell distance_um net_fF view_fF} "\t"]
   foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     set name [$bterm getName]
@@ -94,7 +96,15 @@ if {$level eq "cls_engine"} {
     puts $out [join [list $name [string tolower [$bterm getIoType]] $nearest [microns $distance] \
       [net_capacitance [$net getName]] $pin_capacitance] "\t"]
   }
+  close $out
+}
+
+if {$level eq "cls_engine"} {
+  write_ports $::env(BOUNDARY_OUT) $view_capacitance
 } else {
+  # The top's own ports, without a view of the top to compare with
+  write_ports [file rootname $::env(BOUNDARY_OUT)]_ports.tsv {}
+  set out [open $::env(BOUNDARY_OUT) w]
   # The functional constraints give the input transitions and output loads.
   set ::env(TIMING_VIEW) 1
   set ::clock_tree_built 1
@@ -159,6 +169,6 @@ if {$level eq "cls_engine"} {
         [microns $distance] $capacitance $slew $load $range [expr {$inside ? "yes" : "no"}]] "\t"]
     }
   }
+  close $out
 }
-close $out
 puts "BOUNDARY wrote $::env(BOUNDARY_OUT)"

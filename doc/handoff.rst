@@ -429,15 +429,85 @@ failed the comparison.
 Release
 =======
 
-Release 1.2 takes its views from the release-1.2 run: one ``make signoff`` at
-e25baa0 from an empty ``build/``, with ``make handoff`` and ``make
-abstract-check`` as its last steps. Every view was built there: the engine's
-GDS, netlists and SPEF are those of closure-signoff-2 (the engine's flow did
-not change), the top was rebuilt on the engine's new views, and both levels'
-Liberty views and SDC are new.
+Release 1.3 takes its views from the release-1.3 run: one ``make signoff`` at
+9a9e443 from an empty ``build/``, with ``make handoff`` and ``make
+abstract-check`` as its last steps. Both levels were rebuilt, the engine with
+its port buffers beside its pins and the top on the engine's new views, so
+every file of the hand-off is new. The chain descriptions are those of the
+final netlists, and the hand-off found them equal to the scan stages' own.
 
-The run's abstract check failed with 645 pin checks optimistic by more than
-10 ps, against 5,931 with release 1.1's views (run views-1.1):
+The abstract check passed:
+
+.. code-block:: text
+
+   engine in top func    SS hold  outputs:  168 pins, from -2.6 ps at u_engine3/match_action[2] (output; flat 198.8, view 196.2) to +9.4 ps at u_engine0/scan_out[1] (output; flat 499.8, view 509.2)
+   ABSTRACT PASS: most optimistic +9.4 ps at u_engine0/scan_out[1] (output; flat 499.8, view 509.2) [engine in top, func, SS hold]
+
+Against release 1.2, view minus flat in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - check
+     - release 1.2
+     - release 1.3
+   * - engine in top
+     - setup into the engine
+     - up to +17.8 (``u_engine0/bist_bank_sel[0]``)
+     - -2.6 to +6.7
+   * - engine in top
+     - setup from the engine
+     - up to +18.9 (``u_engine1/bist_fail[1]``, FF)
+     - -6.6 to +5.0
+   * - engine in top
+     - hold into the engine
+     - up to +7.1
+     - -6.3 to +5.8
+   * - engine in top
+     - hold from the engine
+     - up to +22.5 (``u_engine0/scan_out[2]``)
+     - -2.7 to +9.4
+   * - top alone
+     - setup at the outputs
+     - up to +295.4 (``key_ready[0]``)
+     - up to +5.0 (``key_ready[0]``: -85.8)
+   * - top alone
+     - hold at the outputs
+     - up to +22.5 (``scan_out[2]``)
+     - up to +9.4
+   * - engine alone
+     - all
+     - within +0.7
+     - within +0.7
+   * - all
+     - pin checks beyond 10 ps
+     - 645
+     - 0
+
+The causes that release 1.2 left, and what was done about each:
+
+- The engine's port buffers stood up to 99 um from their pins, and a view
+  carries that wire as a lumped capacitance at the pin. They now stand beside
+  the pins, and the engine's port nets are at most 1.3 fF at an output and
+  4.3 fF at an input.
+- The views were measured with a 50 ps clock edge, and the top gives its south
+  engines 14 to 17 ps. They are now measured at the middle of the edges the
+  engines see (section Liberty views).
+- The hand-off SDC budgeted the test-mode path from ``rst_n`` to ``key_ready``
+  as a clocked output. It now has its own bound (section SDC).
+- The check compared an engine input with the worst of every engine pin on the
+  same top net (section Abstract check).
+
+The largest difference left is +9.4 ps, hold at the engines' ``scan_out``
+pins and at the top's ``scan_out`` behind them. Up to 3.5 ps of it is the
+edge. The view is 85.8 ps pessimistic on the path from ``rst_n`` to
+``key_ready``, since its combinational arc is the slowest over the input
+transitions measured (up to 500 ps) and carries the block's derate.
+
+Release 1.2 took its views from the release-1.2 run at e25baa0. Its abstract
+check failed with 645 pin checks optimistic by more than 10 ps, against 5,931
+with release 1.1's views (run views-1.1):
 
 .. code-block:: text
 
@@ -449,41 +519,25 @@ The run's abstract check failed with 645 pin checks optimistic by more than
    ABSTRACT FAIL: most optimistic +295.4 ps at key_ready[0] (output; flat 213.5, view 508.9)
    [top alone, shift, SS setup]; 645 pin checks optimistic by more than 10.0 ps
 
-The engine alone agrees within +0.7 ps in every mode and at both corners. What
-is left is of two kinds:
-
-- Long wires at the engines' pins. Several engine pins reach the spine, the
-  BIST controller or the lockup latches by long wires, driven by a latch or a
-  repair buffer. Flat timing sees the edge degrade along the wire; a view sees
-  a table's ramp at its pin and the wire behind it as the top's parasitics
-  alone. The difference reaches +17.8 ps for setup into an engine, +18.9 ps for
-  setup out of one and +22.5 ps for hold out of one, and the top's view
-  inherits the last at its own ``scan_out`` ports.
-- The reset path through the top in the test modes. ``rst_n`` reaches
-  ``key_ready`` through gates when ``test_mode`` bypasses the synchronizers, and
-  that path is bounded by ``set_max_delay -ignore_clock_latency``. The
-  hand-off SDC gives ``key_ready`` one output budget, with the reference
-  register's clock latency taken off, as the clocked paths need; the bound that
-  ignores latency then gets that latency as margin (+295.4 ps at SS,
-  +151.3 ps at ``rst_n`` at FF). This is the SDC's fault, not the view's.
-
-On the same layout, the top's hold at the engines' outputs read through the
-views moved by -39.6 to 0.0 ps at SS and -21.5 to 0.0 ps at FF from release
-1.1's views to these (worst +72.6 ps at SS and +24.5 ps at FF, at
+On that layout, the top's hold at the engines' outputs read through the views
+moved by -39.6 to 0.0 ps at SS and -21.5 to 0.0 ps at FF from release 1.1's
+views to release 1.2's (worst +72.6 ps at SS and +24.5 ps at FF, at
 ``u_engine2/match_tag[4]``), and the top's flow repaired against the new
 values.
 
 Open items
 ==========
 
-- The abstract check fails on the two kinds above (``signoff/pending``, row
-  ``abstract_check``). The chip must keep 23 ps of margin on setup and hold at
-  the engines' pins and at the top's ``scan_out``, and must time the test-mode
-  path from ``rst_n`` to ``key_ready`` with a bound of 1,111 ps less the
-  output budget of the chip's own logic, not with the hand-off SDC's budget.
-- The views give ``clk`` a 50 ps edge at SS (35 ps at TT, 25 ps at FF). A chip
-  whose clock pin sees a much slower edge adds the engine tree's sensitivity,
-  about 12 ps between an ideal edge and 50 ps.
+- The engine's views are measured at a 30 ps edge at SS (24 ps at FF), and the
+  engines' clock pins see 14 to 44 ps at SS (8 to 40 ps at FF). A chip that
+  places the top gives the engines the top's own tree, so this holds there
+  too; the views are up to 3.7 ps off at any one engine.
+- 41 engine outputs drive less than the views' lowest load index in the top
+  (0.89 to 1.44 fF), so their delays are extrapolated below the table.
+- The top's port buffers stand up to 297 um from its ports (the ``scan_out``
+  buffers beside the engines, up to 60.4 fF of port net). The top's views are
+  exact at the 10 fF load they are measured at; a chip load far from it moves
+  the delay along the model's slope rather than along the wire.
 - ``axi_aclk`` keeps ``write_timing_model``'s single arc from ``clk``, used for
   both early and late timing.
 

@@ -213,6 +213,56 @@ sign-off's DRC verdict. Area is the die outline.
      - 0
      - pass
      - 224.424 x 367.47
+   * - `trial-1.3 <release_1_3.rst>`_ (engine)
+     - f27e47c
+     - cls_engine, 6 threads
+     - sign-off
+     - +20.1
+     - 0
+     - +3.2
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `trial-1.3 <release_1_3.rst>`_ (top, clock buffers at the engine pins)
+     - f27e47c
+     - coati_cls, 8 threads
+     - tree (stopped in routing)
+     - -15.1
+     - -169.9
+     - +17.9
+     - n/a
+     - n/a
+     - 224.424 x 367.47
+   * - `trial-1.3 <release_1_3.rst>`_ (top)
+     - 9a9e443
+     - coati_cls, 6 threads
+     - sign-off
+     - +27.7
+     - 0
+     - +3.6
+     - 0
+     - pass
+     - 224.424 x 367.47
+   * - `release-1.3 <release_1_3.rst>`_ (engine)
+     - 9a9e443
+     - cls_engine
+     - sign-off
+     - +20.1
+     - 0
+     - +3.2
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `release-1.3 <release_1_3.rst>`_ (top)
+     - 9a9e443
+     - coati_cls
+     - sign-off
+     - +27.7
+     - 0
+     - +3.6 (flat +3.2)
+     - 0
+     - pass
+     - 224.424 x 367.47
 
 The top-tree-experiment was an incremental build of the top from its tree stage
 in the clone of 3f1c68f; only its clock arrivals were read (the skew figure in
@@ -220,8 +270,7 @@ the record of closure-signoff-2), and it was stopped in the ECO.
 
 The pictures of the latest placement of each level are ``cls_engine_placement.png``
 and ``coati_cls_placement.png`` beside this file, from ``make LEVEL-image``; the routed
-pictures (``*_routed.png``) are of closure-signoff-2 for the engine and of release-1.2
-for the top, from ``flow/common/image.tcl``
+pictures (``*_routed.png``) are of release-1.3 for both levels, from ``flow/common/image.tcl``
 with ``FLOW_IMAGE=routed``. The
 worst-path excerpts in the records come from ``scripts/worst_paths.tcl`` on the
 repaired database, and the overflow from ``global_route`` on the same database in a

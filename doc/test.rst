@@ -753,6 +753,9 @@ about a second. With the inverted output, the ``bist``, stuck-bit and
 ``resets`` runs failed on the final netlist from every start, the ``bist`` run
 first with ``bist_fail 00100000 after a clear``. The other runs passed.
 
+In the run release-1.3 the step passed on that release's netlists, 56 of 56
+runs and 202,600 cycles in 37 s at 8 threads.
+
 Open points
 ===========
 

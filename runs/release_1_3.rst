@@ -31,12 +31,15 @@ hand-off found the final netlists' chains equal to the scan stages'
 descriptions at both levels.
 
 After the run, ``signoff run signoff/LEVEL.toml --release`` ran in the same
-clone on the same databases, the engine's beside the abstract check:
+clone on the same databases, the engine first and beside the abstract check,
+with the recorded figures of ``runs/signoff.csv`` compared. At ``--release``
+the engine's mutants read 30 of 30 and 17 of 20 by the top's bench alone (29
+of 30 in release-1.2), with one further mutant proved equivalent:
 
 .. code-block:: text
 
    SIGNOFF PASS cls_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (05:54 to 06:04)
-   TOP_RELEASE_LINE
+   SIGNOFF PASS coati_cls: 30 passed; not applicable: frozen, antenna, rebuilt, faults              (06:05 to 06:20)
 
 Both levels moved. The engine has its port buffers beside the pins, and the
 top was rebuilt on the engine's new views:

@@ -48,8 +48,8 @@ difference +9.4 ps, within 10 ps). Nothing is open, so `signoff/pending` is gone
 | static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.148% and 0.727%; March C- window 0.322% and 1.301%; 1.25 x heavier: 0.40%, 1.63%, 2.03% together | release-1.3, signoff-power, targets |
 | scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift and capture checks pass against the scan stage's own description | release-1.3 |
 | MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | closure-signoff-2, gatesim |
-| coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | closure-signoff-2, --release |
-| mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 29 / 17 by the top's bench (--release); engine 30 / 20 with the engine bench | release-1.2 --release; mut1, mut2 |
+| coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | release-1.3 --release |
+| mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 30 / 17 by the top's bench (--release, one further mutant proved equivalent); engine 30 / 20 with the engine bench | release-1.3 --release; mut1, mut2 |
 | DRC, LVS, routing | clean | clean on both levels | release-1.3 |
 | idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.7% (1.94 of 18.17 mW); MBIST 144.9 mW against 141.8 mW on the whole bist_axi run | release-1.3, targets |
 
@@ -80,7 +80,7 @@ uninterrupted `make signoff NUM_CORES=8` ran in a clean clone with an empty
 | abstract fitness | ABSTRACT PASS: most optimistic +9.4 ps at `u_engine0/scan_out[1]` |
 
 `signoff run signoff/LEVEL.toml --release` then ran on the same databases:
-`SIGNOFF PASS cls_engine: 29 passed` (05:54 to 06:04) and TOP_RELEASE_SHORT, with the recorded figures of `runs/signoff.csv` compared.
+`SIGNOFF PASS cls_engine: 29 passed` (05:54 to 06:04) and `SIGNOFF PASS coati_cls: 30 passed` (06:05 to 06:20), with the recorded figures of `runs/signoff.csv` compared.
 
 Release 1.2's hand-off was wrong in one file at its commit: the chain
 description that it delivered (`scripts/scan_chains/`, at e25baa0) described

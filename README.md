@@ -110,7 +110,8 @@ New in 1.3:
   wire to it and the transition or load against the view's table indices.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at b7cbb6b in
-17 minutes 2 seconds, with a trial build beside it on the same machine.
+17 minutes 2 seconds, with a trial build beside it on the same machine, and at
+9c8653d (the records) in 16 minutes 36 seconds.
 
 ## Release 1.2
 

@@ -151,3 +151,66 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        return SLVERR from commit acceptance until the last staged word is read.
      - test=updates (COMMIT during the drain returns SLVERR, the batch is then
        committed and its tree matches the reference model)
+
+Release 1.4 ECO
+===============
+
+The plan for release 1.4's default action on a miss ("Release 1.4 ECO:
+default action on a miss") was checked the same way before its RTL patch was
+written: a miss in the cycle of a DEFAULT_HI write and between the two halves,
+``rst_n`` in mid-traffic, MBIST by either master, TAP access, and the result
+path's timing at SS with the new gate, worked through against release 1.3's
+RTL, netlist, chains and sign-off timing. The atomic update, the edge from which
+results carry a new word and both resets held, and the setup budgets stay
+positive with the added stage. Four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - The ungated ``clk`` branch has no leaf near the result registers (its
+       northmost sink is at y = 228 um, the registers at 290 to 365 um). Hung
+       on the nearest leaves with the flops placed by their logic, 72 of the
+       96 new clock pins exceeded the 60 ps clock slew limit, the flops were
+       clocked up to 90 ps after the rest of the branch, and every
+       ``access_wdata`` to ``default_low`` path missed hold by up to 89 ps at
+       FF.
+     - high
+     - Each new flop is placed beside an existing sink of the branch and takes
+       that sink's leaf, at most four a leaf, so it is clocked with the
+       register file. The held half sits at the root register of its bit,
+       which takes the same write data. Hold is repaired one mode and corner
+       a session, and the cell target was recounted.
+     - sign-off of ``coati_cls_eco`` (clocks, slack), run eco-1.4
+   * - E2
+     - Only 9 of the 32 chains hold flops of the ungated branch, so three new
+       flops in each chain after such a flop, with no lockup latch, cannot be
+       done.
+     - medium
+     - Eight segments of twelve flops go into eight of those chains, each
+       between two neighbouring flops of the branch, so no chain changes
+       branch and no lockup latch is needed. The chains hold 391 to 404 flops.
+     - scan shift and capture of ``coati_cls_eco``, run eco-1.4
+   * - E3
+     - The plan patched only the RTL. Release 1.3's bench expects SLVERR at
+       0x024, so it fails on the patched RTL, and no test drives a non-zero
+       default word, so mutants of the new logic survive.
+     - high
+     - ``tb.patch`` changes the axi run where the map changed and adds the run
+       test=default.
+     - test=axi and test=default on the patched RTL and on the ECO's netlist
+   * - E4
+     - The readback and RRESP enables decoded ``read_addr`` without
+       ``!access_write``. The slave keeps ``read_addr`` after a read, so a
+       later write would change ``axi_rdata`` under a waiting ``axi_rvalid``.
+     - medium
+     - The read enables include ``!access_write`` and the write clear includes
+       ``access_write``.
+     - equivalence of the ECO's netlist with the patched RTL (equiv),
+       test=default

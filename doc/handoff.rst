@@ -525,6 +525,34 @@ views to release 1.2's (worst +72.6 ps at SS and +24.5 ps at FF, at
 ``u_engine2/match_tag[4]``), and the top's flow repaired against the new
 values.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the top by an ECO on release 1.3's routed database
+(doc/eco.rst) and leaves the engine as it is. ``make handoff`` hands off the
+ECO'd top, whose design and files keep the name ``coati_cls``: its GDS,
+netlists and chain description come from ``build/coati_cls_eco/``, its LEF and
+Liberty from ``make coati_cls_eco-views`` (the same sessions as the top's, on
+the ECO's database), and its netlist without physical cells and its SPEF from
+the sign-off run of ``signoff/coati_cls_eco.toml``. The manifest's source column
+names those files. The hand-off SDC is written by the same sessions as before.
+
+The engine's views are written as for release 1.3, and they must equal those
+of the hand-off that they replace, view by view and checksum by checksum, or
+the hand-off fails. In ``make signoff`` that is release 1.3's hand-off of the
+same run (``make handoff-coati_cls``). The engine's manifest then ends with an
+``unchanged`` line that names the commit and date of the hand-off that first
+delivered these views, and a later hand-off with the same views carries that
+line on. The engine's SPEF has a date line and its chain description the
+commit of the checkout, so a hand-off after a new sign-off run of the engine or
+from another commit changes them, and the comparison says which.
+
+``make handoff HANDOFF_TOP=coati_cls`` hands off release 1.3 as before.
+``build/handoff`` holds one release at a time, and ``make abstract-check``
+(release 1.3, reports in ``build/checks/abstract``) and ``make
+abstract-check-eco`` (release 1.4, reports in ``build/checks/eco/abstract``)
+each read the top's manifest first and fail on the other release's hand-off.
+
 Open items
 ==========
 

@@ -22,6 +22,14 @@ Each engine is built to sustain one classification every 6.7 cycles at
 worst-case depth with updates running, against the specification's limit of 8.
 A key reaches its result in 43 cycles without contention, against a limit of 62.
 
+Release 1.4 adds a programmable default action on a miss, made as a functional
+ECO on release 1.3's routed top ("Release 1.4 ECO: default action on a miss").
+This specification describes release 1.3's netlist. Statements marked
+"Release 1.4 (the ECO netlist)" hold only for the top built by the ECO
+(``coati_cls_eco``), and release 1.3's netlist keeps the behaviour that the
+unmarked text gives. How the ECO is made, and the cells it adds, are described
+in that document.
+
 Size
 ----
 
@@ -235,6 +243,13 @@ action_index[1:0] and the row is action_index[9:2]. The action word is opaque
 to the block. A hit returns res_hit = 1 and the action word. A miss returns
 res_hit = 0 and res_action = 0.
 
+Release 1.4 (the ECO netlist): a miss returns res_hit = 0 and, in res_action,
+the default action word, a 64-bit word that software writes through the
+registers DEFAULT_LO and DEFAULT_HI. Misses while the roots are invalid return
+it too. A hit is unchanged. The registers, their reset value and the ``clk``
+edge from which a new word shows in results are given in the interface document
+("Coati-CLS interface", section Register map, Default action (release 1.4)).
+
 Capacity
 --------
 
@@ -337,7 +352,9 @@ The top contains:
   engine to the crossbar
 - the action table: four ``cls_sram_256x64`` banks behind a 4x4 crossbar. A
   staged action write takes its bank first, and engines that want one bank are
-  served in rotation. A miss passes without a bank read.
+  served in rotation. A miss passes without a bank read. Release 1.4 (the ECO
+  netlist): a miss takes the default action word from the register file where
+  the result registers load, in place of 0.
 - the update sequencer and its staging buffer (``cls_sram_128x64``, 128 words
   of 64 bits)
 - the AXI4-Lite slave on ``clk_axi``, and the register file on ``clk``, which
@@ -574,9 +591,10 @@ Effect on tables and roots
 
 MBIST overwrites every table, so at completion the staging buffer is marked
 empty and every engine's root is invalid (bist_mode clears root_valid). Every
-key returns a miss until the next commit loads a whole tree. done is set and
-busy cleared at completion. The fail bits stay until the next accepted start
-or rst_n.
+key returns a miss until the next commit loads a whole tree. Release 1.4 (the
+ECO netlist): these misses carry the default action word, which MBIST does not
+change. done is set and busy cleared at completion. The fail bits stay until
+the next accepted start or rst_n.
 
 Fault injection
 ---------------
@@ -771,7 +789,8 @@ of its own clock.
   ``clk_axi`` edge after ``rst_n`` is released, which is never before the core's
   own release. An access the slave had already taken and that executes while the
   core is in reset is answered with SLVERR. A response already waiting is held
-  until taken.
+  until taken. Release 1.4 (the ECO netlist): the register file's DEFAULT_LO
+  and DEFAULT_HI return to 0 as well, and with them the default action word.
 - ``axi_aresetn`` resets the AXI4-Lite slave alone. Its ready outputs and
   axi_bvalid and axi_rvalid fall at once, and transfers it had taken are dropped
   without a response. An access already passed to the register file in that

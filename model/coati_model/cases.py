@@ -8,7 +8,7 @@ from .builder import TableError, build
 from .formats import (BANKS, BRANCH, END_OF_BATCHES, PATH, RULE_LEVEL, STAGE_WORDS, decode_node, decode_rule,
                       make_key, node_kind, popcount)
 from .image import Image
-from .rules import FULL_PORTS, MISS, Rule, Table
+from .rules import FULL_PORTS, Rule, Table, check_default_action, miss_result
 from .update import encode_update
 from .walker import reachable, walk
 
@@ -91,10 +91,20 @@ def random_proto(rng):
 
 # CASE RECORD
 class Case:
-    def __init__(self, name, seed):
+    """Batches, keys and expected results of one test case.
+
+    `default_action` is the 64-bit word that every miss carries in expect.hex, for the current and the previous
+    tree alike. It is 0 by default, which gives release 1.3's results and the committed files under tests/cases.
+    A nonzero word gives the results of release 1.4 (the ECO netlist) with that word written to DEFAULT_LO and
+    DEFAULT_HI before the first key. It is checked as in rules.check_default_action (ValueError outside 64 bits,
+    TypeError for a value that is not an int, never masked) and may be changed until the case is written.
+    """
+
+    def __init__(self, name, seed, default_action=0):
         self.name = name
         self.rng = random.Random(seed)
         self.seed = seed
+        self.default_action = default_action
         self.image = Image()
         self.batches = []
         self.trees = []
@@ -103,6 +113,14 @@ class Case:
         self.tags = [0] * PIPELINES
         self.notes = []
         self.loads = []
+
+    @property
+    def default_action(self):
+        return self._default_action
+
+    @default_action.setter
+    def default_action(self, value):
+        self._default_action = check_default_action(value)
 
     def commit(self, table, label, start_rows=None, straddle=False):
         plan, batches = encode_update(self.image, table, start_rows, straddle)
@@ -127,18 +145,22 @@ class Case:
 
     # EXPECTED RESULTS
     def expect(self, key):
+        default = self.default_action
+        miss = miss_result(default)
         table, image, root = self.trees[key.batch]
-        current_walk = walk(image, key.value)
-        current = table.classify(key.value) if table else MISS
+        current_walk = walk(image, key.value, default_action=default)
+        current = table.classify(key.value, default) if table else miss
         if current_walk.result != current:
             raise CaseError(f"{self.name}: walker and linear search differ for key {key.value:026X} "
                             f"in batch {key.batch}")
         if key.batch == 0:
-            return Expect(MISS, current, None, current_walk)
+            return Expect(miss, current, None, current_walk)
         previous_table, previous_image, previous_root = self.trees[key.batch - 1]
-        previous = previous_table.classify(key.value) if previous_table else MISS
-        previous_walk = walk(image, key.value, root=previous_root) if previous_table else None
-        before_writes = walk(previous_image, key.value, root=previous_root) if previous_table else None
+        previous = previous_table.classify(key.value, default) if previous_table else miss
+        previous_walk = (walk(image, key.value, root=previous_root, default_action=default)
+                         if previous_table else None)
+        before_writes = (walk(previous_image, key.value, root=previous_root, default_action=default)
+                         if previous_table else None)
         if previous_table and (previous_walk.result != previous or before_writes.result != previous):
             raise CaseError(f"{self.name}: batch {key.batch} disturbs the tree before it for key "
                             f"{key.value:026X}")
@@ -169,6 +191,9 @@ class Case:
 
     def summary(self, expects):
         lines = [f"case {self.name} (seed {self.seed})", ""]
+        if self.default_action:
+            lines += [f"Default action {self.default_action:016X}: every miss carries it (release 1.4, the ECO "
+                      "netlist, with this word in DEFAULT_LO and DEFAULT_HI).", ""]
         lines += self.notes
         lines += ["", "batches"]
         for index, batch in enumerate(self.batches):
@@ -617,13 +642,25 @@ CASES = {
 }
 
 
+def default_action_argument(text):
+    """Parse --default-action (decimal, or hex with 0x) and check it as rules.check_default_action does."""
+    try:
+        return check_default_action(int(text, 0))
+    except (TypeError, ValueError) as error:
+        raise argparse.ArgumentTypeError(f"{text!r} is not a 64-bit word") from error
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m coati_model.cases")
     parser.add_argument("--output", type=Path, default=DEFAULT_OUTPUT)
+    parser.add_argument("--default-action", type=default_action_argument, default=0,
+                        help="64-bit word that every miss carries (release 1.4, the ECO netlist); "
+                             "0, the default, gives release 1.3's results and the committed cases")
     parser.add_argument("names", nargs="*", default=list(CASES))
     arguments = parser.parse_args(argv)
     for name in arguments.names:
         case = CASES[name]()
+        case.default_action = arguments.default_action
         expects = case.write(arguments.output / name)
         deepest = max(item.current_walk.node_reads for item in expects)
         print(f"{name}: {len(case.batches)} batches, {len(case.keys)} keys, deepest walk {deepest} node reads")

@@ -82,6 +82,30 @@ class Result:
 MISS = Result(False)
 
 
+def check_default_action(default_action):
+    """Return the default action word of a miss after checking it.
+
+    The default action word is what res_action carries on a miss in release 1.4, the netlist built by the ECO
+    (``coati_cls_eco``), where software writes it through DEFAULT_LO and DEFAULT_HI. Release 1.3 returns 0 on a
+    miss, which is the word 0 here, so 0 keeps release 1.3's results.
+
+    The word must be an int from 0 to 2**64 - 1. It is not masked: a value outside that range raises ValueError
+    and a value that is not an int (bool and None included) raises TypeError, because the hardware word cannot
+    hold it and a silently truncated word would hide a mistake in the caller.
+    """
+    if isinstance(default_action, bool) or not isinstance(default_action, int):
+        raise TypeError(f"default action {default_action!r} is not an int")
+    if not 0 <= default_action <= MASK64:
+        raise ValueError(f"default action {default_action:#x} outside 64 bits")
+    return default_action
+
+
+def miss_result(default_action=0):
+    """Result of a miss: res_hit = 0, action index 0, and the default action word (checked as in
+    check_default_action). With the word 0 it equals MISS."""
+    return Result(False, 0, check_default_action(default_action))
+
+
 @dataclass
 class Table:
     rules: tuple
@@ -99,13 +123,19 @@ class Table:
             if not 0 <= index < ACTIONS or not 0 <= value <= MASK64:
                 raise ValueError(f"action entry {index} = {value:#x} out of range")
 
-    def classify(self, key):
+    def classify(self, key, default_action=0):
+        """Result of the key by linear search over the rules.
+
+        A miss carries `default_action` (release 1.4, see check_default_action), 0 by default as in release 1.3.
+        A hit ignores it.
+        """
+        miss = miss_result(default_action)
         winner = None
         for rule in self.rules:
             if rule.matches(key) and (winner is None or rule.priority < winner.priority):
                 winner = rule
         if winner is None:
-            return MISS
+            return miss
         return Result(True, winner.action, self.actions[winner.action])
 
     def used_actions(self):

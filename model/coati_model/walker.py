@@ -2,7 +2,7 @@ from dataclasses import dataclass
 
 from .formats import (BRANCH, LEVELS, PATH, RULE_LEVEL, RULES_PER_LIST, bank_of_level, decode_node, decode_rule,
                       jump_level, level_bound, nibble, node_kind, popcount, split_key, walk_address)
-from .rules import MISS, Result
+from .rules import Result, miss_result
 
 
 class WalkError(Exception):
@@ -66,14 +66,20 @@ def select_rule(words, src_port, dst_port, proto):
     return winner
 
 
-def walk(image, key, root=None):
+def walk(image, key, root=None, default_action=0):
     """Walk the memory images for one key as the engine does.
 
     `root` overrides the root register, so a walk on the tree before a swap can be replayed.
+
+    `default_action` is the 64-bit word that a miss carries in its action, misses while the root is invalid
+    included. It is 0 by default, which is release 1.3's result. Release 1.4 (the ECO netlist) returns the word
+    written through DEFAULT_LO and DEFAULT_HI. A hit ignores it. A value outside 0 to 2**64 - 1 is rejected with
+    ValueError and one that is not an int with TypeError (rules.check_default_action), never masked.
     """
+    miss = miss_result(default_action)
     if root is None:
         if not image.root_valid:
-            return Walk(MISS, 0, 0, (), ())
+            return Walk(miss, 0, 0, (), ())
         root = image.root
     address = walk_address(key)
     level = 0
@@ -83,7 +89,7 @@ def walk(image, key, root=None):
     while True:
         pointer = next_pointer(word, level, address)
         if pointer is None:
-            return Walk(MISS, len(banks), 0, tuple(banks), tuple(levels))
+            return Walk(miss, len(banks), 0, tuple(banks), tuple(levels))
         next_level, row = pointer
         if next_level <= level or next_level > RULE_LEVEL:
             raise WalkError(f"walk moves from level {level} to level {next_level}")
@@ -102,7 +108,7 @@ def walk(image, key, root=None):
     _, _, src_port, dst_port, proto = split_key(key)
     winner = select_rule(read_rule_list(image, row), src_port, dst_port, proto)
     if winner is None:
-        return Walk(MISS, len(banks), 1, tuple(banks), tuple(levels), row)
+        return Walk(miss, len(banks), 1, tuple(banks), tuple(levels), row)
     action = image.actions[winner.action_index]
     if action is None:
         raise WalkError(f"action entry {winner.action_index} read before it was written")

@@ -43,7 +43,7 @@ coati_cls_eco-synth: $(ECO_DIR)/synth.stamp
 
 # ECO
 # The edit with electrical and setup repair, hold repair one mode and corner a
-# session, then the incremental route and fill. Extraction and the GDS follow
+# session, then the incremental route in up to three passes and fill. Extraction and the GDS follow
 # as for a level's final stage. Each step passes its database and the lists
 # of its cells and nets to the next.
 ECO_SCRIPTS := $(CURDIR)/eco/$(ECO)/common.tcl $(CURDIR)/eco/$(ECO)/eco.tcl $(CURDIR)/eco/$(ECO)/hold.tcl $(CURDIR)/eco/$(ECO)/route.tcl
@@ -55,7 +55,13 @@ eco_hold = in=eco_1_edit.odb; for step in $(ECO_HOLD_STEPS); do \
       $(call flow_openroad,coati_cls,$(CURDIR)/eco/$(ECO)/hold.tcl) || exit 1; \
     in=$$out; \
   done; \
-  env $(eco_env) ECO_INPUT=$$in $(call flow_openroad,coati_cls,$(CURDIR)/eco/$(ECO)/route.tcl)
+  rm -f $(ECO_DIR)/eco_3_route_*.odb; \
+  for pass in 1 2 3; do \
+    env $(eco_env) ECO_PASS=$$pass ECO_INPUT=$$in $(call flow_openroad,coati_cls,$(CURDIR)/eco/$(ECO)/route.tcl) || exit 1; \
+    [ -f $(ECO_DIR)/eco_3_route_$$pass.odb ] || break; \
+    [ $$pass -lt 3 ] || { echo "ECO: routing faults left after three passes"; exit 1; }; \
+    in=eco_3_route_$$pass.odb; \
+  done
 
 $(ECO_DIR)/eco.stamp: $(FLOW_BUILD)/coati_cls/final.stamp $(FLOW_BUILD)/coati_cls/chains.stamp $(ECO_DIR)/synth.stamp flow-force
 	$(call flow_run,$(FLOW_BUILD)/coati_cls/final.stamp $(FLOW_BUILD)/coati_cls/chains.stamp $(ECO_DIR)/synth.stamp $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/extract.tcl $(ECO_SCRIPTS) $(FLOW_SCRIPTS)/common/stream.py $(call flow_sdc_inputs,coati_cls),$(ECO_DIR)/8_final.gds,\

@@ -1,59 +1,103 @@
 source $::env(FLOW_COMMON)/setup.tcl
 set eco_dir $::env(ECO_BUILD)
 set ::clock_tree_built 1
+set pass $::env(ECO_PASS)
 source $project_dir/eco/default_action/common.tcl
 read_db $eco_dir/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 set_layers
 load_state
 
-# ROUTING
-# The global router gives every net its guides. Only the nets whose pins
-# changed lose their wires, and the detailed router routes them alone.
-global_route -congestion_iterations 50
-set rerouted 0
-foreach net $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-puts "ECO routing: $rerouted nets routed again"
-
-# The router can stop on a pin without an access point on a net that the ECO
-# did not touch (DRT-1231). That net loses its wires too, and the route
-# starts again.
+# WIRES AND PASSES
 file mkdir $eco_dir/reports
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $eco_dir/reports/eco_route_$attempt.log
-  set failed [catch {tee -file $route_log [list detailed_route \
-    -output_drc $eco_dir/reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]} message]
-  if {!$failed} {
-    break
-  }
-  set channel [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error "ECO: detailed route stopped: $message"
-  }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
+proc destroy_wires {net} {
+  global changed_nets
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    if {[lsearch -exact $changed_nets $net] < 0} {
+      lappend changed_nets $net
     }
-    if {$inst eq "NULL"} {
-      error "ECO: no instance for $pin"
+  }
+}
+
+# The router can also stop on a pin without an access point on a net that
+# the ECO did not touch (DRT-1231). That net loses its wires too, and the
+# pass starts again.
+proc route_pass {pass iterations} {
+  global block eco_dir
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $eco_dir/reports/eco_route_${pass}_$attempt.log
+    set failed [catch {tee -file $route_log [list detailed_route \
+      -output_drc $eco_dir/reports/eco_route_${pass}_drc.rpt -droute_end_iter $iterations -verbose 1]} message]
+    if {!$failed} {
+      return $eco_dir/reports/eco_route_${pass}_drc.rpt
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    set channel [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$attempt == 4 || [llength $pins] == 0} {
+      error "ECO: detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for $pin"
+      }
+      destroy_wires [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "ECO: the net of $pin routed again"
+    }
+  }
+}
+
+# ROUTING
+# The first pass routes the nets whose pins changed. Base wires that cross
+# the new cells' pins stay where they are in it, which leaves shorts and
+# spacing faults around the new cells, so it stops early. Each later pass, in
+# a session of its own, takes the wires off the nets in the last pass's
+# faults and routes them again with fresh guides.
+if {$pass == 1} {
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "ECO: [$net getName] routed again for $pin"
   }
+  puts "ECO route pass 1: [llength $changed_nets] nets changed"
+  set iterations 10
+} else {
+  set channel [open $eco_dir/reports/eco_route_[expr {$pass - 1}]_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {line sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        lappend names [string range $source 4 end]
+      }
+    }
+  }
+  foreach name [lsort -unique $names] {
+    destroy_wires [$block findNet $name]
+  }
+  puts "ECO route pass $pass: [llength [lsort -unique $names]] nets in faults routed again"
+  set iterations 64
 }
+global_route -congestion_iterations 50
+set report [route_pass $pass $iterations]
+set channel [open $report]
+set faults [regexp -all {violation type:} [read $channel]]
+close $channel
+puts "ECO route pass $pass: $faults faults"
+save_state
+if {$faults > 0} {
+  write_db $eco_dir/eco_3_route_$pass.odb
+  exit
+}
+set rerouted [llength $changed_nets]
 
 # FILL AND OUTPUT
 set fillers {}
@@ -73,9 +117,5 @@ foreach cell [dict keys $new_cell] {
   puts $channel [format "%s\t%s\t%.3f\t%.3f" [$cell getName] [[$cell getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 close $channel
-set channel [open $eco_dir/eco_nets.txt w]
-foreach net $changed_nets {
-  puts $channel [$net getName]
-}
-close $channel
+save_state
 puts "ECO done: [dict size $new_cell] cells added, $rerouted nets routed again"

@@ -756,6 +756,61 @@ first with ``bist_fail 00100000 after a clear``. The other runs passed.
 In the run release-1.3 the step passed on that release's netlists, 56 of 56
 runs and 202,600 cycles in 37 s at 8 threads.
 
+Release 1.4 bench
+=================
+
+Release 1.4's bench is ``tb.patch`` applied to a copy of ``tb/``
+(``build/coati_cls_eco/src/tb``). The twelve runs of release 1.3 stay as they
+were, and their output is the same line for line, except the axi run where the
+map changed. That run now checks that 0x024 and 0x028 read 0 after rst_n, that
+each can be written and read back, that a DEFAULT_LO write alone is held and
+leaves the applied word (and the misses) as they were until DEFAULT_HI is
+written, that every partial WSTRB on either register returns SLVERR and changes
+nothing, and that 0x02A, 0x02C and 0x7FC are still unmapped. After each step it
+sends the eight keys of case ``small`` with the roots invalid, and all must miss
+with the expected word.
+
+The result checker of every run expects a miss to carry the word that the bench
+has tracked from the AXI4-Lite pins: a write counts at the clk edge on which
+axi_bvalid rises, and only when it is OKAY with all four strobes, and the
+checker takes the new word one clk edge later. With the word left at 0, as in
+every run but axi and default, that is release 1.3's check.
+
+The run ``+test=default`` covers the default word itself:
+
+- A miss is presented in every cycle (ports 1 and 3 start a cycle after 0 and
+  2), and each write has a miss in the cycle in which axi_bvalid rises, and each
+  DEFAULT_HI write one in the next cycle as well, so the old word and then the
+  new word are pinned to exact edges.
+- Misses between the two halves, and keys taken before a DEFAULT_HI write whose
+  results come after it.
+- With the roots invalid, three word pairs and refused partial strobes. With a
+  committed tree, a hit beside a miss on every one of the four ports, and a hit
+  then a miss and a miss then a hit on one port.
+- rst_n with keys running, and rst_n in each of the six cycles of a DEFAULT_HI
+  write: a write that the reset meets returns SLVERR and changes nothing.
+- DEFAULT_LO written before a commit and DEFAULT_HI during it, which must use
+  DEFAULT_LO's held half and not the staging words'.
+- MBIST: the word is unchanged during and after the run, a DEFAULT_LO write
+  during MBIST is taken and held, and misses after MBIST carry the word.
+
+The sign-off command allows twelve runs, all used, so ``+test=default`` is an
+``[[extra_bench]]`` of ``signoff/coati_cls_eco.toml``. That counts it for
+coverage and mutants but does not judge its verdict, so the step
+``coati_cls_eco-default-run`` (``scripts/default_run/run.sh``) runs it on the
+patched RTL and on the ECO's final netlist from four starts (seeds 1 to 3 and
+all ones, held at scan_en = 0 and test_mode = 0), with the cell models of the
+scan checks and the macro models, and prints ``DEFAULT RUN PASS`` or ``DEFAULT
+RUN FAIL``. It failed on release 1.3's RTL (``read of 024 gave response 10``),
+on a copy of the ECO's netlist with one miss gate (``eco_miss_action_0``) made
+an OA21, and on one with that gate's default input moved to the next bit; both
+netlist copies failed from all four starts with a wrong action on pipeline 0.
+Eleven one-line faults in a copy of the patched RTL (the word applied a cycle
+early or late, DEFAULT_LO applied at once, MBIST clearing the word, rst_n not
+clearing it, a partial strobe taken, hits ORed with the word, writes refused
+during MBIST, the word missing on port 2, DEFAULT_HI reading the low half, the
+held half shared with the staging words) each failed ``+test=default``.
+
 Open points
 ===========
 

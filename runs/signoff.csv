@@ -34,3 +34,21 @@ coati_cls,setup_slack_ns,0.027688
 coati_cls,synth_cells,13308
 coati_cls,timed_endpoints,33543
 coati_cls,wire_length_um,279857
+coati_cls_eco,bench_cycles,25217
+coati_cls_eco,bench_cycles_per_key,5
+coati_cls_eco,bench_latency_cycles,42
+coati_cls_eco,bench_window_end_ns,18155.4
+coati_cls_eco,bench_window_start_ns,15933.4
+coati_cls_eco,cell_area_um2,2394.02
+coati_cls_eco,core_area_um2,81195.3
+coati_cls_eco,die_area_um2,82469.1
+coati_cls_eco,excepted_endpoints,5936
+coati_cls_eco,exceptions,25
+coati_cls_eco,hold_slack_ns,0.004007
+coati_cls_eco,max_delays_ns,3.333
+coati_cls_eco,period_ns,1.111
+coati_cls_eco,power_mw,142.006
+coati_cls_eco,setup_slack_ns,0.028482
+coati_cls_eco,synth_cells,13601
+coati_cls_eco,timed_endpoints,34503
+coati_cls_eco,wire_length_um,308713

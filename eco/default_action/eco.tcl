@@ -91,6 +91,37 @@ proc touch {net} {
   }
 }
 
+# TAPS
+# A base net that feeds new gates gains a single pin: a buffer beside its
+# driver, whose own net carries the new loads. Long new loads on the base
+# net itself broke the slew limit (0.58 ns at SS on the write data), and the
+# repair must leave base nets alone.
+set tap_of [dict create]
+set direct [dict create]
+set anchored [dict create]
+proc tap {net} {
+  global block added tap_of direct anchored
+  if {[string match eco_* [$net getName]] || [dict exists $direct $net]} {
+    return $net
+  }
+  if {![dict exists $tap_of $net]} {
+    set index [dict size $tap_of]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_tap_$index]
+    lappend added $buffer
+    [$buffer findITerm A] connect $net
+    touch $net
+    set output [new_net eco_tap_${index}_y]
+    [$buffer findITerm Y] connect $output
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set anchored $buffer [lrange [[$iterm getInst] getLocation] 0 1]
+      }
+    }
+    dict set tap_of $net $output
+  }
+  return [dict get $tap_of $net]
+}
+
 # gate MASTER NAME {PIN NET ...}: the output pin gets a new net of the cell's name.
 proc gate {master name connections} {
   global block added
@@ -100,6 +131,7 @@ proc gate {master name connections} {
   }
   lappend added $cell
   foreach {pin net} $connections {
+    set net [tap $net]
     [$cell findITerm $pin] connect $net
     touch $net
   }
@@ -113,16 +145,17 @@ proc gate {master name connections} {
 
 # Puts a new gate's output in front of a register's D input and returns the old D net.
 proc split_d {inst} {
+  global direct
   set pin [$inst findITerm D]
   set old [$pin getNet]
   $pin disconnect
   touch $old
+  dict set direct $old 1
   return [list $pin $old]
 }
 
 # A gate in front of a register's D input is placed at that register, so the
 # base's path to the register keeps its wire.
-set anchored [dict create]
 proc anchor {net register} {
   global anchored
   foreach iterm [$net getITerms] {
@@ -597,13 +630,15 @@ puts [format "ECO legalization: new cells within %.1f um of their targets (media
   [lindex $moved end] [lindex $moved [expr {[llength $moved] / 2}]]]
 
 # ELECTRICAL AND SETUP REPAIR
-# At SS in functional mode, on the new nets only.
+# At SS in functional mode, on the new nets only. The new nets are estimated
+# from placement here, and seven of them came out up to 6% over the slew limit
+# once routed with a 5% margin, so the margin is 20%.
 estimate_with_base $build_dir/8_final.spef
 report_worst_slack -max -digits 1
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay max -digits 1 -fields {fanout cap}
 repair_scope {
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 5 -skip_gate_cloning
 }
 legalize

@@ -1,11 +1,17 @@
 #!/usr/bin/env bash
+# HANDOFF_TOP_BUILD names the folder of the top's build and sign-off, coati_cls_eco for the ECO'd top,
+# whose views still go by coati_cls. A level in HANDOFF_UNCHANGED must keep the views and checksums of
+# the hand-off that this one replaces.
 set -u
 handoff=${HANDOFF_DIR:-build/handoff}
 signoff=${SIGNOFF_DIR:-build/signoff}
 flow=${FLOW_BUILD_DIR:-build}
 jobs=${HANDOFF_JOBS:-2}
+top_build=${HANDOFF_TOP_BUILD:-coati_cls}
+unchanged=${HANDOFF_UNCHANGED:-}
 corners="slow:SS typical:TT fast:FF"
 missing=()
+changed=()
 
 if ! command -v sta > /dev/null; then
     echo "HANDOFF FAIL: sta is not on PATH"
@@ -16,11 +22,21 @@ if [ -n "$(git status --porcelain --untracked-files=no 2> /dev/null)" ]; then
     commit="${commit}+changes"
 fi
 
+# A view's checksum leaves out the stamps that change with every run: the date line of a SPEF and the
+# comment header of a chain description, which names the commit.
+digest() {
+    case $1 in
+        *.spef) grep -v '^\*DATE' "$1" ;;
+        *.chains) grep -v '^#' "$1" ;;
+        *) cat "$1" ;;
+    esac | sha256sum | cut -c1-16
+}
+
 collect() {
     local from=$1 to=$2
     if [ -s "${from}" ]; then
         cp "${from}" "${to}"
-        printf '%s\t%s\t%s\n' "$(basename "${to}")" "$(sha256sum < "${to}" | cut -c1-16)" "${from}" >> "${out}/manifest.tsv"
+        printf '%s\t%s\t%s\n' "$(basename "${to}")" "$(digest "${to}")" "${from}" >> "${out}/manifest.tsv"
     else
         missing+=("${from}")
     fi
@@ -31,25 +47,43 @@ cells() {
     grep -E '^ [A-Za-z_][A-Za-z0-9_]* [^ ]+ \(' "$1" | awk '$1 !~ /^(FILLER|TAPCELL|DECAP)/ {print $1, $2}' | sort
 }
 
+# The views and checksums of a manifest, and the hand-off that they date from
+manifest_views() {
+    grep -v -e '^view' -e '^commit' -e '^unchanged' "$1" | cut -f1,2 | sort
+}
+manifest_origin() {
+    { grep '^unchanged' "$1" || grep '^commit' "$1"; } | tail -1 | cut -f2,3 | tr '\t' ' '
+}
+
+declare -A before=() origin=()
 for level in cls_engine coati_cls; do
     out=${handoff}/${level}
+    build=${level}
+    [ "${level}" = coati_cls ] && build=${top_build}
+    if [[ " ${unchanged} " == *" ${level} "* ]] && [ -s "${out}/manifest.tsv" ]; then
+        # The files of the hand-off being replaced, checksummed as this one's are
+        before[${level}]=$(manifest_views "${out}/manifest.tsv" | cut -f1 | while read -r view; do
+            printf '%s\t%s\n' "${view}" "$([ -f "${out}/${view}" ] && digest "${out}/${view}" || echo missing)"
+        done | sort)
+        origin[${level}]=$(manifest_origin "${out}/manifest.tsv")
+    fi
     rm -rf "${out}"
     mkdir -p "${out}"
     printf 'view\tsha256\tsource\n' > "${out}/manifest.tsv"
 
     # LAYOUT, ABSTRACT AND NETLISTS
-    collect "${flow}/${level}/8_final.gds" "${out}/${level}.gds"
-    collect "${flow}/${level}/abstract/${level}.lef" "${out}/${level}.lef"
+    collect "${flow}/${build}/8_final.gds" "${out}/${level}.gds"
+    collect "${flow}/${build}/abstract/${level}.lef" "${out}/${level}.lef"
     for pair in ${corners}; do
-        collect "${flow}/${level}/abstract/${level}_${pair%%:*}.lib" "${out}/${level}_${pair%%:*}.lib"
+        collect "${flow}/${build}/abstract/${level}_${pair%%:*}.lib" "${out}/${level}_${pair%%:*}.lib"
     done
-    collect "${flow}/${level}/8_final.v" "${out}/${level}_physical.v"
+    collect "${flow}/${build}/8_final.v" "${out}/${level}_physical.v"
     # Sign-off's export leaves out the cells without signal pins. It must hold the same cells as the
     # final database, or sign-off judged another layout.
-    collect "${signoff}/${level}/layout/final.v" "${out}/${level}.v"
+    collect "${signoff}/${build}/layout/final.v" "${out}/${level}.v"
     if [ -s "${out}/${level}.v" ] && [ -s "${out}/${level}_physical.v" ] \
         && ! cmp -s <(cells "${out}/${level}.v") <(cells "${out}/${level}_physical.v"); then
-        echo "  ${signoff}/${level}/layout/final.v holds other cells than ${flow}/${level}/8_final.v"
+        echo "  ${signoff}/${build}/layout/final.v holds other cells than ${flow}/${build}/8_final.v"
         missing+=("${out}/${level}.v of this database")
     fi
 
@@ -57,15 +91,15 @@ for level in cls_engine coati_cls; do
     # The chains traced in the final netlists, the top's with the engine's under it. The scan checks
     # hold them to the scan stage's description.
     netlists=("${flow}/cls_engine/8_final.v")
-    [ "${level}" = coati_cls ] && netlists+=("${flow}/coati_cls/8_final.v")
+    [ "${level}" = coati_cls ] && netlists+=("${flow}/${build}/8_final.v")
     chains=${out}/${level}.chains
     if python3 scripts/scan_shift/describe.py "${level}" "${netlists[@]}" --out "${chains}"; then
-        printf '%s\t%s\t%s\n' "$(basename "${chains}")" "$(sha256sum < "${chains}" | cut -c1-16)" \
+        printf '%s\t%s\t%s\n' "$(basename "${chains}")" "$(digest "${chains}")" \
             "scripts/scan_shift/describe.py on ${netlists[*]}" >> "${out}/manifest.tsv"
-        if cmp -s <(grep -v '^#' "${chains}") <(grep -v '^#' "${flow}/${level}/scan_chains.chains" 2> /dev/null); then
-            echo "  ${chains}: the same chains as ${flow}/${level}/scan_chains.chains"
+        if cmp -s <(grep -v '^#' "${chains}") <(grep -v '^#' "${flow}/${build}/scan_chains.chains" 2> /dev/null); then
+            echo "  ${chains}: the same chains as ${flow}/${build}/scan_chains.chains"
         else
-            echo "  ${chains}: differs from ${flow}/${level}/scan_chains.chains or it is missing"
+            echo "  ${chains}: differs from ${flow}/${build}/scan_chains.chains or it is missing"
         fi
     else
         missing+=("${chains}")
@@ -74,13 +108,13 @@ for level in cls_engine coati_cls; do
     # PARASITICS
     # Sign-off's extraction at each corner, which ASAP7 makes from one set of rules.
     for pair in ${corners}; do
-        spef=${signoff}/${level}/parasitics/${pair#*:}.spef
+        spef=${signoff}/${build}/parasitics/${pair#*:}.spef
         collect "${spef}" "${out}/${level}_${pair%%:*}.spef"
-        if [ -s "${spef}" ] && [ -s "${flow}/${level}/8_final.spef" ]; then
-            if cmp -s <(grep -v '^\*DATE' "${spef}") <(grep -v '^\*DATE' "${flow}/${level}/8_final.spef"); then
-                echo "  ${spef}: the same extraction as ${flow}/${level}/8_final.spef"
+        if [ -s "${spef}" ] && [ -s "${flow}/${build}/8_final.spef" ]; then
+            if cmp -s <(grep -v '^\*DATE' "${spef}") <(grep -v '^\*DATE' "${flow}/${build}/8_final.spef"); then
+                echo "  ${spef}: the same extraction as ${flow}/${build}/8_final.spef"
             else
-                echo "  ${spef}: differs from ${flow}/${level}/8_final.spef"
+                echo "  ${spef}: differs from ${flow}/${build}/8_final.spef"
             fi
         fi
     done
@@ -118,7 +152,7 @@ for session in "${sessions[@]}"; do
     sdc=${out}/$1_$2_$3.sdc
     log=${work}/$1_$2_$3.log
     if grep -q '^HANDOFF wrote' "${log}" 2> /dev/null && [ -s "${sdc}" ]; then
-        printf '%s\t%s\t%s\n' "$(basename "${sdc}")" "$(sha256sum < "${sdc}" | cut -c1-16)" \
+        printf '%s\t%s\t%s\n' "$(basename "${sdc}")" "$(digest "${sdc}")" \
             "scripts/handoff_sdc.tcl on constraints/$1/$2.sdc" >> "${out}/manifest.tsv"
     else
         grep -h '^HANDOFF FAIL' "${log}" 2> /dev/null
@@ -129,11 +163,35 @@ done
 for level in cls_engine coati_cls; do
     printf 'commit\t%s\t%s\n' "${commit}" "$(date -u +%Y-%m-%dT%H:%MZ)" >> "${handoff}/${level}/manifest.tsv"
 done
+
+# UNCHANGED LEVELS
+# The manifest then names the hand-off whose views it repeats, which a later hand-off carries on.
+for level in ${unchanged}; do
+    manifest=${handoff}/${level}/manifest.tsv
+    if [ -z "${before[${level}]:-}" ]; then
+        echo "  ${level}: no earlier hand-off in ${handoff} to compare with"
+        changed+=("${level}")
+    elif differences=$(diff <(echo "${before[${level}]}") <(manifest_views "${manifest}")); then
+        echo "  ${level}: the same $(manifest_views "${manifest}" | wc -l) views and checksums as the hand-off of ${origin[${level}]}"
+        printf 'unchanged\t%s\n' "${origin[${level}]// /$'\t'}" >> "${manifest}"
+    else
+        echo "  ${level}: views or checksums differ from the hand-off of ${origin[${level}]} (< before, > now):"
+        echo "${differences}" | grep '^[<>]' | sed 's/^/    /'
+        changed+=("${level}")
+    fi
+done
+
 if [ ${#missing[@]} -gt 0 ]; then
     echo "  logs of the SDC sessions in ${work}"
     printf '  missing: %s\n' "${missing[@]}"
     echo "HANDOFF FAIL: ${#missing[@]} views missing; the rest are in ${handoff}"
     exit 1
 fi
+if [ ${#changed[@]} -gt 0 ]; then
+    echo "HANDOFF FAIL: ${changed[*]} not as in the hand-off that this one replaced; the views are in ${handoff}"
+    exit 1
+fi
 rm -rf "${work}"
-echo "HANDOFF PASS: GDS, LEF, Liberty, netlists, chain descriptions, SPEF and SDC of both levels in ${handoff}, from ${commit}"
+top_note=
+[ "${top_build}" = coati_cls ] || top_note=" (the top from ${flow}/${top_build})"
+echo "HANDOFF PASS: GDS, LEF, Liberty, netlists, chain descriptions, SPEF and SDC of both levels${top_note} in ${handoff}, from ${commit}"

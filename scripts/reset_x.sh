@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Usage: scripts/reset_x.sh [PLUSARG...], from the project root (RESET_X_ROOT names another tree).
+# RESET_X_DESIGN names another design description of coati_cls, and RESET_X_NAME the verdict's name.
 set -u
 root=${RESET_X_ROOT:-.}
 work=${RESET_X_WORK:-build/own/reset_x}
-design=${root}/designs/coati_cls.json
+design=${root}/${RESET_X_DESIGN:-designs/coati_cls.json}
+name=${RESET_X_NAME:-coati_cls}
 
 fail() {
     echo "RESET_X FAIL: $*"
@@ -54,7 +56,7 @@ grep '^XCHECK' "${work}/run.log" | grep -v -e '^XCHECK PASS$' -e '^XCHECK FAIL'
 verdict=$(grep -E '^XCHECK (PASS|FAIL)' "${work}/run.log" | tail -1)
 case "${verdict}" in
     "XCHECK PASS")
-        echo "RESET_X PASS: no control output of coati_cls is X or Z from the first clk edge of the reset on" ;;
+        echo "RESET_X PASS: no control output of ${name} is X or Z from the first clk edge of the reset on" ;;
     "XCHECK FAIL"*)
         fail "${verdict#XCHECK FAIL }, see ${work}/run.log" ;;
     *)

@@ -13,6 +13,11 @@ SIGNOFF = os.environ.get("SIGNOFF_DIR", "build/signoff")
 POWER = os.environ.get("POWER_DIR", "build/own/power")
 FLAT = os.environ.get("FLAT_REPORTS", "build/own/flat")
 
+# The top's runs and its sign-off configuration go by TARGETS_TOP, coati_cls_eco for the ECO'd top,
+# whose idle and MBIST runs may lie in a folder of their own.
+TOP = os.environ.get("TARGETS_TOP", "coati_cls")
+TOP_POWER = os.environ.get("TOP_POWER_DIR", POWER)
+
 # SPECIFICATION'S TARGETS
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 2.0
@@ -63,6 +68,15 @@ def cell_power(path):
     return figure(data, path, "power_mw") - figure(data, path, "macro_power_mw"), figure(data, path, "power_mw")
 
 
+def run_name(level):
+    return TOP if level == "coati_cls" else level
+
+
+def power_run(level, run):
+    folder = TOP_POWER if level == "coati_cls" else POWER
+    return f"{folder}/{run_name(level)}_{run}/report.json"
+
+
 def limits(level):
     path = f"signoff/{level}.limits.toml"
     return tomllib.load(open(path, "rb"))
@@ -72,7 +86,7 @@ def database(level):
     variable = {"cls_engine": "ENGINE_ODB", "coati_cls": "TOP_ODB"}[level]
     if os.environ.get(variable):
         return os.environ[variable]
-    config = tomllib.load(open(f"signoff/{level}.toml", "rb"))
+    config = tomllib.load(open(f"signoff/{run_name(level)}.toml", "rb"))
     return config["files"]["odb"]
 
 
@@ -165,7 +179,7 @@ def check_channels(top):
 def check_slvt(engine, top):
     name = "SLVT share"
     share = {}
-    for level, cells, copies in (("cls_engine", engine["cells"], 4), ("coati_cls", top["cells"], 1)):
+    for level, cells, copies in (("cls_engine", engine["cells"], 4), (TOP, top["cells"], 1)):
         total = cells["lvt"] + cells["rvt"] + cells["slvt"] + cells["other"]
         share[level] = (copies * cells["slvt"], copies * total)
     slvt = sum(value[0] for value in share.values())
@@ -255,7 +269,7 @@ def check_power():
     failures = []
     for run in ("full", "idle", "mbist"):
         for level in ("cls_engine", "coati_cls"):
-            path = f"{SIGNOFF}/{level}/report.json" if run == "full" else f"{POWER}/{level}_{run}/report.json"
+            path = f"{SIGNOFF}/{run_name(level)}/report.json" if run == "full" else power_run(level, run)
             try:
                 runs[run, level] = run_power(path)
             except (Missing, ValueError) as error:
@@ -290,14 +304,14 @@ def check_ir():
     try:
         for level in ("cls_engine", "coati_cls"):
             measured = {}
-            for run, path in (("functional", f"{SIGNOFF}/{level}/report.json"),
-                              ("MBIST", f"{POWER}/{level}_mbist_ir/report.json")):
+            for run, path in (("functional", f"{SIGNOFF}/{run_name(level)}/report.json"),
+                              ("MBIST", power_run(level, "mbist_ir"))):
                 measured[run] = figure(report(path), path, "ir_drop_pct")
             share = float(limits(level)["limits"]["ir_drop_pct"])
             drops[level] = (measured, share)
 
         # The top's MBIST drop holds only with each engine at its own run's power in the same window.
-        top_path, engine_path = f"{POWER}/coati_cls_mbist_ir/report.json", f"{POWER}/cls_engine_mbist_ir/report.json"
+        top_path, engine_path = power_run("coati_cls", "mbist_ir"), power_run("cls_engine", "mbist_ir")
         counted = run_power(top_path)["engine"]
         drawn = figure(report(engine_path), engine_path, "power_mw")
         if counted is None:
@@ -314,7 +328,7 @@ def check_ir():
         peak = max(measured, key=measured.get)
         scaled = IR_MARGIN * measured[peak]
         total += scaled
-        target(f"{name}, {level}", f"{scaled:.2f}% from {peak} (functional {measured['functional']:.3f}%, "
+        target(f"{name}, {run_name(level)}", f"{scaled:.2f}% from {peak} (functional {measured['functional']:.3f}%, "
                f"MBIST {measured['MBIST']:.3f}%)", f"share {share:g}% at peak, {IR_MARGIN * share:.3f}% at 1.25 x",
                scaled <= IR_MARGIN * share)
     target(f"{name}, both levels", f"{total:.2f}%", f"at most {IR_PCT:g}%", total <= IR_PCT)

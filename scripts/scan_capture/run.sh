@@ -8,18 +8,21 @@ case $level in
   *) echo "usage: $0 cls_engine|coati_cls" >&2; exit 2 ;;
 esac
 
+# SCAN_NAME names the level's build folder and its messages, as in the shift check.
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+name=${SCAN_NAME:-$level}
 build=${SCAN_BUILD:-$root/build}
-work=${SCAN_WORK:-$build/$level/scan_capture}
+folder=$build/$name
+work=${SCAN_WORK:-$folder/scan_capture}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-description=$build/$level/scan_chains.chains
+description=$folder/scan_chains.chains
 jobs=${SCAN_CAPTURE_JOBS:-4}
 limit=${SCAN_CAPTURE_TIMEOUT:-900}
 start=$(date +%s)
 
 fail() {
-  echo "SCAN CAPTURE FAIL $level: $*"
+  echo "SCAN CAPTURE FAIL $name: $*"
   exit 1
 }
 
@@ -31,9 +34,10 @@ rm -f "$work"/*.log "$work"/*.status "$work"/serial_*.txt "$work"/parallel.txt "
 [ -f "$description" ] || fail "no chain description $description"
 
 # NETLISTS
-netlists=("${SCAN_ENGINE_NETLIST:-$build/cls_engine/8_final.v}")
 if [ "$level" = coati_cls ]; then
-  netlists+=("${SCAN_TOP_NETLIST:-$build/coati_cls/8_final.v}")
+  netlists=("${SCAN_ENGINE_NETLIST:-$build/cls_engine/8_final.v}" "${SCAN_TOP_NETLIST:-$folder/8_final.v}")
+else
+  netlists=("${SCAN_ENGINE_NETLIST:-$folder/8_final.v}")
 fi
 for netlist in "${netlists[@]}"; do
   [ -f "$netlist" ] || fail "no netlist $netlist"
@@ -114,9 +118,9 @@ summary=$(grep -E '^compare (PASS|FAIL)' "$work/compare.log" | tail -1)
 summary=${summary#compare }
 elapsed=$(( $(date +%s) - start ))
 if [ $status -eq 0 ] && [[ $summary == PASS* ]]; then
-  echo "SCAN CAPTURE PASS $level: ${summary#PASS }, in $elapsed s"
+  echo "SCAN CAPTURE PASS $name: ${summary#PASS }, in $elapsed s"
   exit 0
 fi
 summary=${summary:-FAIL the comparison gave no verdict}
-echo "SCAN CAPTURE FAIL $level: ${summary#FAIL }, in $elapsed s"
+echo "SCAN CAPTURE FAIL $name: ${summary#FAIL }, in $elapsed s"
 exit 1

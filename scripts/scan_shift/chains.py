@@ -83,6 +83,43 @@ def measure(stimulus, response, cycles):
     return None
 
 
+def write_list(args):
+    """The scan stage's chain list, from a chain description."""
+    chains = {}
+    current = None
+    with open(args.description) as lines:
+        for line in lines:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "chain":
+                if len(fields) != 12 or not fields[1].isdigit() or fields[6::2] != ["length", "lockups", "polarity"] \
+                        or not fields[7].isdigit() or not fields[9].isdigit():
+                    sys.exit(f"{args.description}: cannot read the chain line '{line.rstrip()}'")
+                header = dict(zip(fields[2::2], fields[3::2]))
+                current = int(fields[1])
+                chains[current] = {"length": int(header["length"]), "lockups": int(header["lockups"]),
+                                   "flops": 0, "level_flops": 0, "latches": 0}
+            elif current is None or len(fields) != 7:
+                sys.exit(f"{args.description}: cannot read the element line '{line.rstrip()}'")
+            elif fields[1] == "flop":
+                chains[current]["flops"] += 1
+                chains[current]["level_flops"] += "/" not in fields[2]
+            elif fields[1] == "lockup":
+                chains[current]["latches"] += 1
+    if not chains or sorted(chains) != list(range(len(chains))):
+        sys.exit(f"{args.description}: chains are not numbered 0 to N-1")
+    for chain, counts in sorted(chains.items()):
+        if counts["flops"] != counts["length"] or counts["latches"] != counts["lockups"]:
+            sys.exit(f"{args.description}: chain {chain} lists {counts['flops']} flops and {counts['latches']} "
+                     f"lockup latches under a header of {counts['length']} and {counts['lockups']}")
+    with open(args.out, "w") as out:
+        out.write("# chain length flops lockups\n")
+        for chain, counts in sorted(chains.items()):
+            out.write(f"{chain} {counts['length']} {counts['level_flops']} {counts['lockups']}\n")
+    print(f"{args.out}: {len(chains)} chains from {args.description}")
+
+
 def check(args):
     expected = read_expected(args.chains)
     cycles = cycles_for(expected)
@@ -133,7 +170,13 @@ def main():
     checking.add_argument("chains")
     checking.add_argument("stimulus")
     checking.add_argument("response")
+    listing = commands.add_parser("list")
+    listing.add_argument("description")
+    listing.add_argument("out")
     args = parser.parse_args()
+    if args.command == "list":
+        write_list(args)
+        return 0
     if args.command == "stimulus":
         write_stimulus(args)
         return 0

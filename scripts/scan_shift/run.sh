@@ -13,17 +13,21 @@ case $stage in
   *) echo "usage: $0 cls_engine|coati_cls [final|scan]" >&2; exit 2 ;;
 esac
 
+# SCAN_NAME names the level's build folder and its messages, when they are
+# not the design's name (coati_cls_eco for the ECO'd coati_cls).
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+name=${SCAN_NAME:-$level}
 build=${SCAN_BUILD:-$root/build}
-work=${SCAN_WORK:-$build/$level/scan_shift}
+folder=$build/$name
+work=${SCAN_WORK:-$folder/scan_shift}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-chains=${SCAN_CHAINS_FILE:-$build/$level/scan_chains.txt}
-description=$build/$level/scan_chains.chains
+chains=${SCAN_CHAINS_FILE:-$folder/scan_chains.txt}
+description=$folder/scan_chains.chains
 start=$(date +%s)
 
 fail() {
-  echo "SCAN SHIFT FAIL $level: $*"
+  echo "SCAN SHIFT FAIL $name: $*"
   exit 1
 }
 
@@ -36,22 +40,24 @@ rm -f "$work"/response.hex "$work"/*.log
 # The final netlists by default, or netlists written from each level's
 # database after stitching. SCAN_ENGINE_NETLIST and SCAN_TOP_NETLIST name others.
 netlist_of() {
-  local design=$1
+  local design=$1 from=$2
   if [ "$stage" = final ]; then
-    netlist=$build/$design/8_final.v
+    netlist=$from/8_final.v
     return
   fi
-  [ -f "$build/$design/5_1_scan.odb" ] || fail "no database $build/$design/5_1_scan.odb"
+  [ -f "$from/5_1_scan.odb" ] || fail "no database $from/5_1_scan.odb"
   netlist=$work/$design.v
-  env SCAN_ODB="$build/$design/5_1_scan.odb" SCAN_NETLIST="$netlist" \
+  env SCAN_ODB="$from/5_1_scan.odb" SCAN_NETLIST="$netlist" \
     openroad -exit -no_init -no_splash -threads 1 "$here/write_netlist.tcl" \
     > "$work/write_$design.log" 2>&1 || fail "write_verilog of $design failed, see $work/write_$design.log"
 }
 
+engine_folder=$build/cls_engine
+[ "$level" = cls_engine ] && engine_folder=$folder
 if [ -n "${SCAN_ENGINE_NETLIST:-}" ]; then
   netlists=("$SCAN_ENGINE_NETLIST")
 else
-  netlist_of cls_engine
+  netlist_of cls_engine "$engine_folder"
   netlists=("$netlist")
 fi
 defines=(-DSCAN_CHAINS=$chain_count)
@@ -59,7 +65,7 @@ if [ "$level" = coati_cls ]; then
   if [ -n "${SCAN_TOP_NETLIST:-}" ]; then
     netlists+=("$SCAN_TOP_NETLIST")
   else
-    netlist_of coati_cls
+    netlist_of coati_cls "$folder"
     netlists+=("$netlist")
   fi
   defines+=(-DSCAN_TOP)
@@ -111,8 +117,8 @@ fi
 
 # CHAINS
 echo "netlists: ${netlists[*]}"
-python3 "$here/chains.py" check "$level" "$chains" "$work/stimulus.hex" "$work/response.hex" \
+python3 "$here/chains.py" check "$name" "$chains" "$work/stimulus.hex" "$work/response.hex" \
   > "$work/shift.log" 2>&1 || verdict=FAIL
 cat "$work/shift.log"
-echo "SCAN SHIFT $verdict $level in $(( $(date +%s) - start )) s"
+echo "SCAN SHIFT $verdict $name in $(( $(date +%s) - start )) s"
 [ $verdict = PASS ]

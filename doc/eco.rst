@@ -81,13 +81,13 @@ miss term at each result bit         256    AO21x1: D = D_old | miss & default
 miss of each result path             8      valid & !hit from read_valid and read_hit
 readback at each axi_rdata bit       32     AO221x1: D = D_old | lo_read & low | hi_read & high
 SLVERR clear at bresp and rresp      2      AND2x2: D = D_old & !(mapped access)
-address decode and enables           about 25  write and read decode of 0x024 and 0x028,
-                                            WSTRB, axi_edge and the two resets
+address decode and enables           31     decode of 0x024 and 0x028 for writes and
+                                            reads, WSTRB, axi_edge, the two resets
 ===================================  =====  ==============================================
 
-That is about 611 cells before buffering. Buffers on the new high-fanout nets
-(the load and keep enables drive 64 gates each, each miss term 64) and hold
-buffers come on top, so the plan allows 800 added cells.
+That is 617 cells before buffering. Buffers on the new high-fanout nets (the
+load and keep enables drive 64 gates each, each miss term 64) and hold buffers
+come on top, so the plan allowed 800 added cells (section Targets).
 
 A base net that feeds new gates gains a single pin: a buffer (``eco_tap_*``)
 beside its driver, whose own net carries the new loads. Without it, the write

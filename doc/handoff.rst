@@ -543,9 +543,10 @@ the hand-off fails. In ``make signoff`` that is release 1.3's hand-off of the
 same run (``make handoff-coati_cls``). The engine's manifest then ends with an
 ``unchanged`` line that names the commit and date of the hand-off that first
 delivered these views, and a later hand-off with the same views carries that
-line on. The engine's SPEF has a date line and its chain description the
-commit of the checkout, so a hand-off after a new sign-off run of the engine or
-from another commit changes them, and the comparison says which.
+line on. The checksums of the manifest leave out a SPEF's date line and a chain
+description's comment header, which names the commit, because both change with
+every run and say nothing of the view. The files of the hand-off being replaced
+are checksummed the same way for the comparison.
 
 ``make handoff HANDOFF_TOP=coati_cls`` hands off release 1.3 as before.
 ``build/handoff`` holds one release at a time, and ``make abstract-check``

@@ -263,6 +263,36 @@ sign-off's DRC verdict. Area is the die outline.
      - 0
      - pass
      - 224.424 x 367.47
+   * - `trial eco-1 <release_1_4_eco.rst>`_ (top ECO, 944 cells)
+     - 15d48ec, d9d4da1
+     - coati_cls_eco
+     - sign-off (failed electrical, goals)
+     - +14.6
+     - 0
+     - +3.2
+     - 0
+     - pass
+     - 224.424 x 367.47
+   * - `trial eco-2 <release_1_4_eco.rst>`_ (top ECO, taps)
+     - 0d7f162 less the slew margin
+     - coati_cls_eco
+     - sign-off (failed electrical)
+     - +25.1
+     - 0
+     - +3.9
+     - 0
+     - pass
+     - 224.424 x 367.47
+   * - `eco-1.4 <release_1_4_eco.rst>`_ (top ECO)
+     - 0d7f162
+     - coati_cls_eco
+     - sign-off
+     - +28.5
+     - 0
+     - +4.0
+     - 0
+     - pass
+     - 224.424 x 367.47
 
 The top-tree-experiment was an incremental build of the top from its tree stage
 in the clone of 3f1c68f; only its clock arrivals were read (the skew figure in

@@ -22,8 +22,9 @@ if [ -n "$(git status --porcelain --untracked-files=no 2> /dev/null)" ]; then
     commit="${commit}+changes"
 fi
 
-# A view's checksum leaves out the stamps that change with every run: the date line of a SPEF and the
-# comment header of a chain description, which names the commit.
+# The comparison with an earlier hand-off leaves out the stamps that change with every run: the date
+# line of a SPEF and the comment header of a chain description, which names the commit. The manifest
+# itself holds each file's own checksum.
 digest() {
     case $1 in
         *.spef) grep -v '^\*DATE' "$1" ;;
@@ -36,7 +37,7 @@ collect() {
     local from=$1 to=$2
     if [ -s "${from}" ]; then
         cp "${from}" "${to}"
-        printf '%s\t%s\t%s\n' "$(basename "${to}")" "$(digest "${to}")" "${from}" >> "${out}/manifest.tsv"
+        printf '%s\t%s\t%s\n' "$(basename "${to}")" "$(sha256sum < "${to}" | cut -c1-16)" "${from}" >> "${out}/manifest.tsv"
     else
         missing+=("${from}")
     fi
@@ -55,16 +56,20 @@ manifest_origin() {
     { grep '^unchanged' "$1" || grep '^commit' "$1"; } | tail -1 | cut -f2,3 | tr '\t' ' '
 }
 
+# The views of a hand-off folder, each with its checksum without stamps
+stamp_free_views() {
+    manifest_views "$1/manifest.tsv" | cut -f1 | while read -r view; do
+        printf '%s\t%s\n' "${view}" "$([ -f "$1/${view}" ] && digest "$1/${view}" || echo missing)"
+    done | sort
+}
+
 declare -A before=() origin=()
 for level in cls_engine coati_cls; do
     out=${handoff}/${level}
     build=${level}
     [ "${level}" = coati_cls ] && build=${top_build}
     if [[ " ${unchanged} " == *" ${level} "* ]] && [ -s "${out}/manifest.tsv" ]; then
-        # The files of the hand-off being replaced, checksummed as this one's are
-        before[${level}]=$(manifest_views "${out}/manifest.tsv" | cut -f1 | while read -r view; do
-            printf '%s\t%s\n' "${view}" "$([ -f "${out}/${view}" ] && digest "${out}/${view}" || echo missing)"
-        done | sort)
+        before[${level}]=$(stamp_free_views "${out}")
         origin[${level}]=$(manifest_origin "${out}/manifest.tsv")
     fi
     rm -rf "${out}"
@@ -94,7 +99,7 @@ for level in cls_engine coati_cls; do
     [ "${level}" = coati_cls ] && netlists+=("${flow}/${build}/8_final.v")
     chains=${out}/${level}.chains
     if python3 scripts/scan_shift/describe.py "${level}" "${netlists[@]}" --out "${chains}"; then
-        printf '%s\t%s\t%s\n' "$(basename "${chains}")" "$(digest "${chains}")" \
+        printf '%s\t%s\t%s\n' "$(basename "${chains}")" "$(sha256sum < "${chains}" | cut -c1-16)" \
             "scripts/scan_shift/describe.py on ${netlists[*]}" >> "${out}/manifest.tsv"
         if cmp -s <(grep -v '^#' "${chains}") <(grep -v '^#' "${flow}/${build}/scan_chains.chains" 2> /dev/null); then
             echo "  ${chains}: the same chains as ${flow}/${build}/scan_chains.chains"
@@ -152,7 +157,7 @@ for session in "${sessions[@]}"; do
     sdc=${out}/$1_$2_$3.sdc
     log=${work}/$1_$2_$3.log
     if grep -q '^HANDOFF wrote' "${log}" 2> /dev/null && [ -s "${sdc}" ]; then
-        printf '%s\t%s\t%s\n' "$(basename "${sdc}")" "$(digest "${sdc}")" \
+        printf '%s\t%s\t%s\n' "$(basename "${sdc}")" "$(sha256sum < "${sdc}" | cut -c1-16)" \
             "scripts/handoff_sdc.tcl on constraints/$1/$2.sdc" >> "${out}/manifest.tsv"
     else
         grep -h '^HANDOFF FAIL' "${log}" 2> /dev/null
@@ -171,8 +176,8 @@ for level in ${unchanged}; do
     if [ -z "${before[${level}]:-}" ]; then
         echo "  ${level}: no earlier hand-off in ${handoff} to compare with"
         changed+=("${level}")
-    elif differences=$(diff <(echo "${before[${level}]}") <(manifest_views "${manifest}")); then
-        echo "  ${level}: the same $(manifest_views "${manifest}" | wc -l) views and checksums as the hand-off of ${origin[${level}]}"
+    elif differences=$(diff <(echo "${before[${level}]}") <(stamp_free_views "${handoff}/${level}")); then
+        echo "  ${level}: the same $(manifest_views "${manifest}" | wc -l) views as the hand-off of ${origin[${level}]}, stamps aside"
         printf 'unchanged\t%s\n' "${origin[${level}]// /$'\t'}" >> "${manifest}"
     else
         echo "  ${level}: views or checksums differ from the hand-off of ${origin[${level}]} (< before, > now):"

@@ -545,8 +545,12 @@ same run (``make handoff-coati_cls``). The engine's manifest then ends with an
 delivered these views, and a later hand-off with the same views carries that
 line on. The checksums of the manifest leave out a SPEF's date line and a chain
 description's comment header, which names the commit, because both change with
-every run and say nothing of the view. The files of the hand-off being replaced
-are checksummed the same way for the comparison.
+every run and say nothing of the view. The manifest keeps each file's own
+checksum, and the comparison checksums the files of both hand-offs without
+those stamps. Run eco-1.4 found the engine's 23 views of release 1.4's hand-off
+the same as those of release-1.3's, and the same comparison, run on a copy of
+the engine's hand-off with one character added to ``cls_engine.lef``, reported
+that view as different.
 
 ``make handoff HANDOFF_TOP=coati_cls`` hands off release 1.3 as before.
 ``build/handoff`` holds one release at a time, and ``make abstract-check``

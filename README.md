@@ -350,7 +350,8 @@ doc          specification, interface, design review, integration notes
 
 The project needs, on PATH: `signoff` (the sign-off command, which judges every
 check; only its SIGNOFF PASS signs a level off), OpenROAD with OpenSTA, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, GNU make, and Python 3.11 or newer.
+read_slang, Verilator, Icarus Verilog, KLayout, GNU make, GNU patch (release 1.4's
+sources), and Python 3.11 or newer.
 ORFS is read from `$FLOW_HOME` and the ASAP7 platform from
 `$FLOW_HOME/platforms/asap7`. Python packages for the model tests (pytest) are
 installed into `build/venv` by the Makefile.

@@ -129,7 +129,7 @@ Verdicts
    signoff-power-eco          passed  POWER PASS: idle power, MBIST power and IR of coati_cls_eco (720 s)
    flat-timing-eco            passed  FLAT PASS: setup, hold, skew across the hierarchy and in each engine, and clock slew, in every mode at SS, FF (559 s)
    targets-eco                passed  TARGETS PASS: 11 targets
-   handoff-coati_cls_eco      passed  HANDOFF PASS: GDS, LEF, Liberty, netlists, chain descriptions, SPEF and SDC of both levels (the top from build/coati_cls_eco) in build/handoff, from 0d7f162+changes
+   handoff-coati_cls_eco      passed  HANDOFF PASS: GDS, LEF, Liberty, netlists, chain descriptions, SPEF and SDC of both levels (the top from build/coati_cls_eco) in build/handoff, from 674b295
    abstract-check-eco         passed  ABSTRACT PASS: most optimistic +7.1 ps at u_engine0/busy (output, estimate; flat 287.9, view 295.1) [engine in top, func, SS hold]
 
 ``signoff run signoff/coati_cls_eco.toml --release`` ran on the same databases
@@ -151,7 +151,10 @@ comparison now leaves out those stamps, release 1.3's hand-off was put back in
 engine's 23 views the same. An abstract check that had started after the
 failed hand-off overlapped the second one, which rewrote ``build/handoff`` under
 it, and four of its sessions failed; the abstract check that followed the
-second hand-off ran alone and passed.
+second hand-off ran alone and passed. The hand-off ran a third time at 674b295
+(12:29 to 12:39), from release 1.3's hand-off again, once its manifest kept each
+file's own checksum and only the comparison left the stamps out: it passed, with
+the engine's 23 views the same as release-1.3's, stamps aside.
 
 Flat timing of the ECO'd top with the engines read setup +20.1 ps, hold +24.3 ps
 at SS and +3.2 ps at FF in every mode (release 1.3: +20.1, +24.8, +3.2), and

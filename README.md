@@ -144,6 +144,9 @@ manifests of both hand-offs read (first 16 hex digits of SHA-256):
 The engine's SPEF and chain description differ only in their date line and
 comment header, which the hand-off's checksums leave out since eco-1.4.
 
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 3f7dd55 in 17
+minutes 41 seconds, with release 1.4's bench (`bench-eco`, 70 s) in it.
+
 Not done in this session: the uninterrupted `make signoff` from an empty
 `build/` that builds release 1.3 and the ECO and signs off all three
 configurations, and `signoff run --release` on its databases. The run eco-1.4

@@ -163,8 +163,27 @@ skew across the hierarchy 68.2 ps at SS and 72.7 ps at FF (release 1.3: 59.1 and
 branch (seven of them nets of far-sink buffers) and rerouted 29 clock nets:
 those 24, and three leaves of the action branch and two nets of the
 ``clk_axi`` branch that were in routing faults. The latencies at
-the skew's ends rose by 17 to 23 ps at SS (``reset_open`` 408.4 to 430.9 ps);
-which of those nets moved them was not analysed. The targets read 14.3% SLVT, idle cells 11.4% of full
+the skew's ends rose by 17 to 23 ps at SS (``reset_open`` 408.4 to 430.9 ps).
+
+``make skew-compare-eco`` (``scripts/skew_sinks.tcl`` and
+``scripts/skew_compare.py``, added after this run) later timed both tops flat
+in func at SS on the same databases and compared the clock arrival at each of
+the 14,211 clock-network pins that both have (excerpt in
+``release_1_4/skew_func_SS.txt``). Every pin arrives later, by +9.3 to +33.9
+ps (median +16.3), and the change enters at the root: the input of
+``clkbuf_root`` arrives 9.3 ps later and its output 13.1 ps later. The port
+net ``clk`` has the same wires in both databases, but its extracted
+capacitance rose from 10.8 to 14.7 fF, 5.1 fF of it coupling to ``net4715``, a
+base net that the ECO routed again (it feeds new gates) along the net's 89 um
+run on M4. ``tck`` rose the same way (21.0 to 32.4 fF, +24 ps at
+``clkbuf_0_tck``), which moves the TAP's clock and not the skew figure. That
+common shift (+13.8 ps at the earliest sink, ``u_engine2/u_key_queue``) does
+not change skew; the rest of the rise is one leaf: ``clkbuf_far_7``, which drove
+the two ``g_wake[3].u_wake.hold_count`` flops, took four ``default_action``
+flops, and its sinks moved +22.6 ps (411.4 to 434.0 ps), with the new flops at
+up to 434.2 ps the latest sinks. 22.8 - 13.8 = 9.0 of the 9.1 ps rise is
+that leaf. No change to the ECO was made for it: the skew stays within its
+limit. The targets read 14.3% SLVT, idle cells 11.4% of full
 load, and IR at 1.25 times peak 1.63% for the top and 2.04% for both levels.
 
 Sign-off read setup +28.5 ps and hold +4.0 ps (release 1.3: +27.7 and +3.6

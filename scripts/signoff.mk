@@ -77,6 +77,19 @@ flat-timing-eco:
 	env FLAT_REPORTS=$(ECO_CHECKS_DIR)/flat TOP_SIGNOFF=build/signoff/coati_cls_eco FLOW_HOME=$(FLOW_HOME) \
 	  bash scripts/flat_timing.sh
 
+# CLOCK ARRIVALS BEFORE AND AFTER THE ECO
+# An analysis, not a step of make signoff: flat timing of release 1.3's top and of the ECO'd top in func
+# at SS, each with its clock-network arrivals listed, and the change pin by pin.
+SKEW_DIR := $(ECO_CHECKS_DIR)/skew
+.PHONY: skew-compare-eco
+skew-compare-eco:
+	mkdir -p $(SKEW_DIR); for top in coati_cls coati_cls_eco; do \
+	  env FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(SKEW_DIR)/$$top TOP_SIGNOFF=build/signoff/$$top FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_splash -exit scripts/skew_sinks.tcl > $(SKEW_DIR)/$$top.log 2>&1 & \
+	done; wait
+	grep -q '^SKEW SINKS' $(SKEW_DIR)/coati_cls.log && grep -q '^SKEW SINKS' $(SKEW_DIR)/coati_cls_eco.log
+	python3 scripts/skew_compare.py $(SKEW_DIR)/coati_cls/func_SS.tree.tsv $(SKEW_DIR)/coati_cls_eco/func_SS.tree.tsv
+
 reset-x-eco: $(ECO_DIR)/rtl.stamp
 	env RESET_X_WORK=$(ECO_CHECKS_DIR)/reset_x RESET_X_DESIGN=designs/coati_cls_eco.json RESET_X_NAME=coati_cls_eco \
 	  bash scripts/reset_x.sh

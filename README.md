@@ -496,8 +496,12 @@ Nothing stands in `signoff/pending`. These weaknesses are known and not closed:
   there on the axi run's checks of the two registers and of misses after each
   write; `coati_cls_eco-default-run` judges the run itself.
 - Skew across the hierarchy rose from 59.1 to 68.2 ps at SS with the ECO (limit
-  100 ps). The ECO rerouted 29 clock nets, 24 of them leaves that took new
-  flops, and which of them moved the latencies was not analysed.
+  100 ps). `make skew-compare-eco` traced it (run record eco-1.4): a rerouted
+  base net now runs beside the `clk` port net's M4 trunk and adds 5.1 fF of
+  coupling, which delays every sink by about 14 ps and does not change skew,
+  and the far-sink buffer `clkbuf_far_7`, which took four of the new flops,
+  moved its sinks 22.6 ps, which is the rise. The ECO keeps no spacing
+  between its new routes and the clock port nets; a later ECO should.
 - The ECO's detailed route stops once in every build on a base pin that a new
   neighbour leaves without an access point (DRT-1231, at
   `u_reset_unit.open_count[2]/D`), and starts its pass again, which costs about

@@ -183,7 +183,9 @@ the two ``g_wake[3].u_wake.hold_count`` flops, took four ``default_action``
 flops, and its sinks moved +22.6 ps (411.4 to 434.0 ps), with the new flops at
 up to 434.2 ps the latest sinks. 22.8 - 13.8 = 9.0 of the 9.1 ps rise is
 that leaf. No change to the ECO was made for it: the skew stays within its
-limit. The targets read 14.3% SLVT, idle cells 11.4% of full
+limit. The comparison judges nothing; it stops with ``SKEW COMPARE FAIL`` on a
+line it cannot read, seen on a line without its direction field and on an
+arrival that is no number. The targets read 14.3% SLVT, idle cells 11.4% of full
 load, and IR at 1.25 times peak 1.63% for the top and 2.04% for both levels.
 
 Sign-off read setup +28.5 ps and hold +4.0 ps (release 1.3: +27.7 and +3.6

@@ -293,6 +293,36 @@ sign-off's DRC verdict. Area is the die outline.
      - 0
      - pass
      - 224.424 x 367.47
+   * - `release-1.4 <release_1_4.rst>`_ (engine)
+     - dc29793
+     - cls_engine
+     - sign-off
+     - +20.1
+     - 0
+     - +3.2
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `release-1.4 <release_1_4.rst>`_ (top)
+     - dc29793
+     - coati_cls
+     - sign-off
+     - +27.7
+     - 0
+     - +3.6 (flat +3.2)
+     - 0
+     - pass
+     - 224.424 x 367.47
+   * - `release-1.4 <release_1_4.rst>`_ (top ECO)
+     - dc29793
+     - coati_cls_eco
+     - sign-off
+     - +28.5
+     - 0
+     - +4.0 (flat +3.2)
+     - 0
+     - pass
+     - 224.424 x 367.47
 
 The top-tree-experiment was an incremental build of the top from its tree stage
 in the clone of 3f1c68f; only its clock arrivals were read (the skew figure in

@@ -20,11 +20,15 @@ are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Release 1.4, the default action on a miss, is an ECO on release 1.3's routed
-top (section Release 1.4). Its configuration is signed off on the ECO's
-databases in the run eco-1.4: `SIGNOFF PASS coati_cls_eco`, also with
-`--release`, and its own checks pass. Its uninterrupted `make signoff` from an
-empty `build/` has not run yet (section Open items). The rest of this section
-is release 1.3's.
+top (section Release 1.4). One uninterrupted `make signoff` from an empty
+`build/` at dc29793 built release 1.3 at both levels and the ECO, and every one
+of its 28 steps passed in the run release-1.4
+([runs/release_1_4.rst](runs/release_1_4.rst)): **SIGNOFF PASS cls_engine,
+SIGNOFF PASS coati_cls and SIGNOFF PASS coati_cls_eco**, with every own check
+of the base and of the ECO, and `signoff run --release` passes for all three
+configurations on the same databases. The databases are the same, file for
+file, as those of the runs release-1.3 and eco-1.4, and so are the figures.
+The rest of this section is release 1.3's.
 
 The RTL is frozen at commit 64b94a5 (see below). Release 1.3 (9a9e443) was
 rebuilt from a clean checkout by one uninterrupted `make signoff` in the run
@@ -144,14 +148,30 @@ manifests of both hand-offs read (first 16 hex digits of SHA-256):
 The engine's SPEF and chain description differ only in their date line and
 comment header, which the hand-off's checksums leave out since eco-1.4.
 
+The run release-1.4 wrote every hand-off file again from its own build. Its
+manifests give the same checksums for the engine's LEF, Liberty, netlists and
+SDC and for the ECO'd top's, and different ones for the GDS, SPEF and chain
+descriptions of both levels, which differ from eco-1.4's hand-off only in
+their dates and headers: `diff` shows one `*DATE` line in each SPEF and the
+commit in each chain description's comment, and `scripts/gds_same.py` finds
+both GDS files the same record for record with the dates of the library and
+its structures left out (`GDS SAME: 4196416 records` for the engine,
+`9648050` for the top).
+
 CI (`.ci/run` in a clean clone with an empty HOME) passed at 3f7dd55 in 17
 minutes 41 seconds, with release 1.4's bench (`bench-eco`, 70 s) in it.
 
-Not done in this session: the uninterrupted `make signoff` from an empty
-`build/` that builds release 1.3 and the ECO and signs off all three
-configurations, and `signoff run --release` on its databases. The run eco-1.4
-took release 1.3's databases from release-1.3's clean build without rebuilding
-them.
+The whole of it was rebuilt in the run release-1.4
+([runs/release_1_4.rst](runs/release_1_4.rst)): `make signoff NUM_CORES=8` in a
+fresh clone of dc29793 with an empty `build/`, from 12:59 to 17:39 on
+2026-12-26 (4 h 40 min at 8 threads), built release 1.3 at both levels and the
+ECO and passed all 28 steps, and `signoff run --release` passed on the same
+databases for `cls_engine` (29 passed), `coati_cls` (30) and `coati_cls_eco`
+(31). The ECO's final DEF and netlist have the same checksums as in
+eco-1.4, and its figures above are the same. The first two sign-off runs of
+that `make signoff` did not compare the lock, since the clone stood where the
+locked limits were not in reach; the lock was compared in the ECO's sign-off
+run and in all three `--release` runs (section The lock of the record).
 
 ## Release 1.3
 
@@ -413,6 +433,13 @@ stitched (`build/LEVEL/scan_chains.chains`), the two scan checks hold the final
 netlists to it, and `make handoff` delivers the final netlists' description
 ("Coati-CLS test notes", section Chain description). `scripts/hold_buffers.tcl`
 counts a database's hold buffers by path class.
+The sign-off command compares the locked limits only where it finds the lock
+beside the checkout; in a clone elsewhere it reports the lock item N/A and
+still passes, as the first two sign-off runs of release-1.4 did, so read the
+lock line of each run. `make skew-compare-eco` (not a step of `make signoff`)
+times release 1.3's top and the ECO'd top flat in func at SS and compares the
+clock arrival at every clock-network pin (`scripts/skew_sinks.tcl`,
+`scripts/skew_compare.py`).
 
 After release 1.3's steps, `make signoff` builds release 1.4's ECO on the
 routed top (`make coati_cls_eco coati_cls_eco-chains`, doc/eco.rst) and runs
@@ -485,11 +512,6 @@ The runs mutants-1 and mutants-2 are `signoff run signoff/LEVEL.toml --only lock
 
 Nothing stands in `signoff/pending`. These weaknesses are known and not closed:
 
-- Release 1.4 has not had its uninterrupted `make signoff` from an empty
-  `build/` at one commit, which builds release 1.3 and the ECO and signs off all
-  three configurations, nor `--release` on that run's databases. In the run
-  eco-1.4 the ECO and its checks ran on release-1.3's databases, whose stages
-  `make` found unchanged.
 - The default word's run is an extra bench, because the sign-off command allows
   twelve runs and the bench has twelve. At `--release` the command judges
   coverage and mutants on the twelve runs alone, and the default word rests
@@ -502,6 +524,10 @@ Nothing stands in `signoff/pending`. These weaknesses are known and not closed:
   and the far-sink buffer `clkbuf_far_7`, which took four of the new flops,
   moved its sinks 22.6 ps, which is the rise. The ECO keeps no spacing
   between its new routes and the clock port nets; a later ECO should.
+- The hand-off's comparison with an earlier hand-off checksums each GDS whole,
+  so it holds only against a hand-off from the same build: a GDS written again
+  carries new dates. `scripts/gds_same.py` compares without them, and the
+  hand-off does not use it yet.
 - The ECO's detailed route stops once in every build on a base pin that a new
   neighbour leaves without an access point (DRT-1231, at
   `u_reset_unit.open_count[2]/D`), and starts its pass again, which costs about

@@ -159,7 +159,9 @@ its structures left out (`GDS SAME: 4196416 records` for the engine,
 `9648050` for the top).
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at 3f7dd55 in 17
-minutes 41 seconds, with release 1.4's bench (`bench-eco`, 70 s) in it.
+minutes 41 seconds, with release 1.4's bench (`bench-eco`, 70 s) in it. It passed
+again at 7444a23, the commit that records the run release-1.4, in 17 minutes
+21 seconds.
 
 The whole of it was rebuilt in the run release-1.4
 ([runs/release_1_4.rst](runs/release_1_4.rst)): `make signoff NUM_CORES=8` in a

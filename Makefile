@@ -5,12 +5,11 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: all ci venv model-test bench-engine bench-top bench-eco early-engine early-top
+.PHONY: all ci venv model-test bench-engine bench-top early-engine early-top
 
 all: ci
 
 include flow/flow.mk
-include flow/eco.mk
 include scripts/signoff.mk
 
 # PYTHON
@@ -32,11 +31,6 @@ bench-engine:
 bench-top:
 	signoff run signoff/coati_cls.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/coati_cls_bench
 
-# Release 1.4's bench on the patched RTL: its twelve runs and the default word's run. Coverage and
-# mutants of the patched RTL run in make signoff, to keep CI within its time.
-bench-eco: coati_cls_eco-sources
-	signoff run signoff/coati_cls_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_CI)/coati_cls_eco_bench
-
 # SIGNOFF: EARLY CHECKS ON THE PLACED ENGINE AND THE STITCHED TOP
 early-engine: cls_engine-place
 	signoff run signoff/cls_engine.toml --early build/cls_engine/4_place.odb --out $(SIGNOFF_CI)/cls_engine_early
@@ -47,7 +41,7 @@ early-top: coati_cls-scan
 	signoff run signoff/coati_cls.toml --early build/coati_cls/5_1_scan.odb --out $(SIGNOFF_CI)/coati_cls_early
 
 # CI
-CI_STEPS := model-test bench-engine bench-top bench-eco flow-ci early-engine early-top
+CI_STEPS := model-test bench-engine bench-top flow-ci early-engine early-top
 
 ci:
 	ABSTRACT_FROM="repair 5_repair.odb" bash scripts/run_steps.sh $(CI_STEPS)

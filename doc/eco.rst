@@ -9,6 +9,8 @@ to the CPU or drop it. The engine is not changed. Release 1.3's RTL, scripts and
 databases stay as they are, and ``make`` still rebuilds release 1.3 exactly. The
 change lives in ``eco/default_action/`` and is applied only to copies under
 ``build/coati_cls_eco/``.
+Release 2.0 takes the change into ``rtl/`` and ``tb/``, so the patches, the
+ECO's configuration and its make targets remain only at release 1.4's commits.
 
 The base layout has no spare cells, so this is an all-layer ECO: every new cell
 is placed in sites that held fill, and the new nets are routed on every signal

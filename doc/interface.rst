@@ -12,13 +12,10 @@ A transfer on a valid/ready pair takes place at a rising edge of its clock at
 which both are 1. A valid, once raised, is held with its data until the
 transfer. All resets are active low.
 
-Release 1.4 adds a programmable default action on a miss, made as a functional
-ECO on release 1.3's routed top ("Release 1.4 ECO: default action on a miss",
-section Function). This document describes release 1.3's netlist and marks each
-rule of release 1.4 as such, in the text ("Release 1.4 (the ECO netlist)") or in
-a section title. A marked rule holds only for the ECO netlist, the top built by
-the ECO (``coati_cls_eco``), and release 1.3's netlist keeps the unmarked
-behaviour. Everything unmarked holds for both netlists.
+This document describes release 2.0, in which a miss returns a default action
+word that software programs (section Register map, Default action). Release 1.4
+added that word as an ECO on release 1.3's routed top, and release 2.0 has it in
+the sources.
 
 Top ports
 =========
@@ -45,8 +42,8 @@ key_tag       in   32     clk       tag of pipeline i at [8*i +: 8]
 res_valid     out  4      clk       a result, one cycle, no back-pressure
 res_hit       out  4      clk       a rule matched
 res_tag       out  32     clk       tag of the key, pipeline i at [8*i +: 8]
-res_action    out  256    clk       action word, pipeline i at [64*i +: 64], 0 on a miss
-                                    (release 1.4: the default action word on a miss)
+res_action    out  256    clk       action word, pipeline i at [64*i +: 64], the default
+                                    action word on a miss
 axi_aclk      out  1      (clock)   clk_axi forwarded, the AXI4-Lite master's clock
 axi_awvalid   in   1      axi_aclk  write address valid
 axi_awready   out  1      axi_aclk  write address ready
@@ -107,18 +104,17 @@ port        width  value
 res_valid   1      1 for one cycle per result
 res_hit     1      1 if a valid rule of the leaf's list matched
 res_tag     8      the key's tag
-res_action  64     action word of the winning rule, 0 on a miss
-                   (release 1.4: the default action word on a miss)
+res_action  64     action word of the winning rule, the default action
+                   word on a miss
 ==========  =====  ================================================
 
 A key returns a miss while the roots are invalid, that is after rst_n and after
 MBIST, until a commit completes.
 
-Release 1.4 (the ECO netlist): a result with res_hit = 0 carries the default
-action word in res_action instead of 0, and so does every miss while the roots
-are invalid. A hit is unchanged. The word, its registers and the edge from
-which a new word shows in results are given in section Register map, Default
-action (release 1.4).
+A result with res_hit = 0 carries the default action word in res_action, and
+so does every miss while the roots are invalid. The word is 0 after rst_n. The
+word, its registers and the edge from which a new word shows in results are
+given in section Register map, Default action.
 
 Engine ports
 ============
@@ -171,8 +167,8 @@ bist_fail      out  8      clk     sticky fail bits, same order as bist_bank_sel
 A swap (upd_kind = 10) is taken in the cycle it is presented, whatever upd_ready
 shows, so the top swaps all four engines in one cycle. A swap sets root_valid,
 and bist_mode = 1 clears it. A miss from the engine has match_hit = 0 and
-match_action = 0. The engine is the same in release 1.4, which puts the default
-action word in at the top's result registers.
+match_action = 0. The top puts the default action word in at its result
+registers.
 
 Register map
 ============
@@ -191,14 +187,16 @@ address      name          access  fields
 0x018        BIST_CTRL     WO      [0] start
 0x01C        BIST_FAIL_LO  RO      fail bits [31:0]
 0x020        BIST_FAIL_HI  RO      fail bits [36:32] in [4:0]
+0x024        DEFAULT_LO    RW      default action [31:0], held, 0 after rst_n
+0x028        DEFAULT_HI    RW      default action [63:32], a write applies the whole
+                                   word, 0 after rst_n
 0x800-0xBFC  STAGE         WO      staging word w = (addr - 0x800) >> 3 (w = 0 to 127),
                                    low half at +0, high half at +4
 ===========  ============  ======  ======================================================
 
-Bits not named read 0 and are ignored on a write. Addresses 0x024 to 0x7FC and
+Bits not named read 0 and are ignored on a write. Addresses 0x02C to 0x7FC and
 0xC00 to 0xFFC are unmapped, and so is every address that is not a multiple of
-4. Release 1.4 (the ECO netlist) maps the first two addresses of the first range
-(section Default action (release 1.4)).
+4.
 
 ==========  ===============  ==================================================
 bits        STATUS field     meaning
@@ -233,21 +231,10 @@ word. STAGE_COUNT returns to 0 when the sequencer of a commit has read the last
 staged word or has stopped at an error, when a BIST run completes, and on
 rst_n. The held low half returns to 0 only on rst_n.
 
-Default action (release 1.4)
-----------------------------
+Default action
+--------------
 
-Release 1.4 (the ECO netlist) adds two registers, which hold the action word
-that a miss returns. Release 1.3's netlist does not have them.
-
-=========  ==========  ======  =======================================================
-address    name        access  fields
-=========  ==========  ======  =======================================================
-0x024      DEFAULT_LO  RW      default action [31:0], held
-0x028      DEFAULT_HI  RW      default action [63:32], a write applies the whole word
-=========  ==========  ======  =======================================================
-
-In release 1.4 the addresses 0x02C to 0x7FC are unmapped, and the rest of the
-register map is that of release 1.3.
+DEFAULT_LO and DEFAULT_HI hold the action word that a miss returns.
 
 - Writing DEFAULT_LO holds the value in a held low half of its own, apart from
   that of the staging words. Writing DEFAULT_HI loads the applied word with
@@ -265,12 +252,12 @@ register map is that of release 1.3.
   its key was taken.
 - Every result with res_hit = 0 carries the applied word in res_action, misses
   while the roots are invalid (after rst_n and after MBIST) included. A hit
-  carries the action word of its rule, as in release 1.3.
+  carries the action word of its rule.
 - rst_n clears the held low half and the applied word, so both registers are 0
   after it. MBIST does not change them.
 
-With DEFAULT_LO and DEFAULT_HI at 0, as after rst_n, every port of release 1.4
-behaves as in release 1.3 except that the two addresses are mapped.
+With DEFAULT_LO and DEFAULT_HI at 0, as after rst_n, a miss returns
+res_action = 0, which is what every miss returned in release 1.3.
 
 Error responses
 ---------------
@@ -293,11 +280,8 @@ return rdata = 0. The illegal accesses are:
 A BIST_CTRL write with [0] = 0 returns OKAY and does nothing. While the core is
 in reset the slave takes no access at all.
 
-Release 1.4 (the ECO netlist): DEFAULT_LO and DEFAULT_HI are mapped, and an
-access to them is illegal only as a write with WSTRB other than 4'b1111 or as
-an access that executes while the core is in reset (the last item above). Both
-can be read and written while BIST runs and while a commit is in progress. An
-access to an address that stays unmapped returns SLVERR, as above.
+DEFAULT_LO and DEFAULT_HI can be read and written while BIST runs and while a
+commit is in progress.
 
 TAP
 ===
@@ -371,8 +355,8 @@ One held low half serves every index, so the low and high halves of one word
 must be written in that order with no other low-half write between them. A
 high-half write uses whatever low half was written last.
 
-The two halves of the default action (release 1.4)
---------------------------------------------------
+The two halves of the default action
+------------------------------------
 
 To change the word, software writes DEFAULT_LO and then DEFAULT_HI, with no
 other DEFAULT_LO write between them. A DEFAULT_HI write uses whatever low half
@@ -380,13 +364,13 @@ was written last since rst_n, or 0. The default action's held low half and the
 staging words' are separate, so staging writes and default action writes may be
 interleaved.
 
-Default action writes against results (release 1.4)
----------------------------------------------------
+Default action writes against results
+--------------------------------------
 
 The word is taken where the result registers load, so a DEFAULT_HI write meets
 results only there. No key or result is held for it, and which results carry
 the old or the new word is fixed by the edge at which the write executes
-(section Register map, Default action (release 1.4)).
+(section Register map, Default action).
 
 Update writes against walks
 ---------------------------
@@ -472,10 +456,9 @@ rst_n          AXI4-Lite   The slave and clk_axi keep running. awready, wready a
                            core is out of reset. An access the slave had already
                            taken that executes in the reset is answered with
                            SLVERR (rdata 0), and a waiting response is held.
-                           CTRL, ROOT_LO, ROOT_HI and the held low half return to
-                           0, and STATUS shows the reset values. Release 1.4: the
-                           default action word and its held low half return to 0
-                           as well.
+                           CTRL, ROOT_LO, ROOT_HI, both held low halves and the
+                           default action word return to 0, and STATUS shows the
+                           reset values.
 rst_n          TAP         Keeps running. A start request that reaches the core
                            during the reset is dropped, and the BIST status read
                            through the TAP returns to 0.

@@ -22,13 +22,10 @@ Each engine is built to sustain one classification every 6.7 cycles at
 worst-case depth with updates running, against the specification's limit of 8.
 A key reaches its result in 43 cycles without contention, against a limit of 62.
 
-Release 1.4 adds a programmable default action on a miss, made as a functional
-ECO on release 1.3's routed top ("Release 1.4 ECO: default action on a miss").
-This specification describes release 1.3's netlist. Statements marked
-"Release 1.4 (the ECO netlist)" hold only for the top built by the ECO
-(``coati_cls_eco``), and release 1.3's netlist keeps the behaviour that the
-unmarked text gives. How the ECO is made, and the cells it adds, are described
-in that document.
+A miss returns a default action word that software programs. Release 1.4
+added it as an ECO on release 1.3's routed top ("Release 1.4 ECO: default
+action on a miss"), and from release 2.0 it is part of the sources. This
+specification describes release 2.0.
 
 Size
 ----
@@ -240,15 +237,15 @@ Action table and result
 
 The action table holds 1,024 words of 64 bits in four banks. The bank is
 action_index[1:0] and the row is action_index[9:2]. The action word is opaque
-to the block. A hit returns res_hit = 1 and the action word. A miss returns
-res_hit = 0 and res_action = 0.
+to the block. A hit returns res_hit = 1 and the action word.
 
-Release 1.4 (the ECO netlist): a miss returns res_hit = 0 and, in res_action,
-the default action word, a 64-bit word that software writes through the
-registers DEFAULT_LO and DEFAULT_HI. Misses while the roots are invalid return
-it too. A hit is unchanged. The registers, their reset value and the ``clk``
-edge from which a new word shows in results are given in the interface document
-("Coati-CLS interface", section Register map, Default action (release 1.4)).
+A miss returns res_hit = 0 and, in res_action, the default action word, a
+64-bit word that software writes through the registers DEFAULT_LO and
+DEFAULT_HI. Misses while the roots are invalid return it too. The word is 0
+after rst_n, so a miss returns 0 until software writes it. The registers and
+the ``clk`` edge from which a new word shows in results are given in the
+interface document ("Coati-CLS interface", section Register map, Default
+action).
 
 Capacity
 --------
@@ -352,13 +349,12 @@ The top contains:
   engine to the crossbar
 - the action table: four ``cls_sram_256x64`` banks behind a 4x4 crossbar. A
   staged action write takes its bank first, and engines that want one bank are
-  served in rotation. A miss passes without a bank read. Release 1.4 (the ECO
-  netlist): a miss takes the default action word from the register file where
-  the result registers load, in place of 0.
+  served in rotation. A miss passes without a bank read and takes the default
+  action word from the register file where the result registers load.
 - the update sequencer and its staging buffer (``cls_sram_128x64``, 128 words
   of 64 bits)
 - the AXI4-Lite slave on ``clk_axi``, and the register file on ``clk``, which
-  executes each access at a ``clk_axi`` edge
+  executes each access at a ``clk_axi`` edge and holds the default action word
 - the MBIST controller (March C-) and a registered command bus to each engine
 - the IEEE 1149.1 TAP on ``tck``, with the falling-edge TDO register beside the
   ``tdo`` pin, and the ``clk`` side of its request and acknowledge handshakes
@@ -591,10 +587,10 @@ Effect on tables and roots
 
 MBIST overwrites every table, so at completion the staging buffer is marked
 empty and every engine's root is invalid (bist_mode clears root_valid). Every
-key returns a miss until the next commit loads a whole tree. Release 1.4 (the
-ECO netlist): these misses carry the default action word, which MBIST does not
-change. done is set and busy cleared at completion. The fail bits stay until
-the next accepted start or rst_n.
+key returns a miss until the next commit loads a whole tree. These misses
+carry the default action word, which MBIST does not change. done is set and
+busy cleared at completion. The fail bits stay until the next accepted start or
+rst_n.
 
 Fault injection
 ---------------
@@ -775,9 +771,10 @@ the port, so it falls as soon as one of them asserts and rises only at an edge
 of its own clock.
 
 - ``rst_n`` resets every top unit on ``clk`` and its gated branches: key
-  ingress, the register file (CTRL, ROOT_LO, ROOT_HI and the held low half of a
-  staging word), the match spine and action table, result egress, the sequencer,
-  the MBIST controller and the ``clk`` side of the TAP crossing. The engines
+  ingress, the register file (CTRL, ROOT_LO, ROOT_HI, the held low half of a
+  staging word, and the default action word with its held low half), the match
+  spine and action table, result egress, the sequencer, the MBIST controller
+  and the ``clk`` side of the TAP crossing. The engines
   follow two cycles later through the reset pipe. key_ready falls at once and
   stays 0 until ingress is opened again. res_valid is 0 from the first ``clk``
   edge after the assertion. Roots become invalid, the generation bit,
@@ -789,8 +786,7 @@ of its own clock.
   ``clk_axi`` edge after ``rst_n`` is released, which is never before the core's
   own release. An access the slave had already taken and that executes while the
   core is in reset is answered with SLVERR. A response already waiting is held
-  until taken. Release 1.4 (the ECO netlist): the register file's DEFAULT_LO
-  and DEFAULT_HI return to 0 as well, and with them the default action word.
+  until taken.
 - ``axi_aresetn`` resets the AXI4-Lite slave alone. Its ready outputs and
   axi_bvalid and axi_rvalid fall at once, and transfers it had taken are dropped
   without a response. An access already passed to the register file in that
@@ -1106,12 +1102,12 @@ When the router ports are idle, all four engine gates and the unit-group gates
 are closed. What still runs on the free-running clock is the clock unit, the
 reset unit, the wake logic, the register file, the key input registers (114
 flops per pipeline), the ``clk`` side of the TAP crossing, and the AXI4-Lite
-slave on ``clk_axi``. That is about 760 flops of some 11,600 in the block (about
-2,300 in each engine and 2,400 at the top), or under 7%. With the root buffer
-and the wires to the gates we estimate idle cell power at under 10% of the clock
-power of 10.1 mW, about 1.0 mW, or 3% of the full-load cell power of 30.3 mW.
-That is well inside the 15% limit, which our own script measures from an idle
-workload.
+slave on ``clk_axi``. That is about 860 flops of some 11,700 in the block (about
+2,300 in each engine and 2,500 at the top, the default action word's 96
+included), or under 8%. With the root buffer and the wires to the gates we
+estimate idle cell power at under 10% of the clock power of 10.1 mW, about
+1.0 mW, or 3% of the full-load cell power of 30.3 mW. That is well inside the
+15% limit, which our own script measures from an idle workload.
 
 Timing
 ======

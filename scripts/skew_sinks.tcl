@@ -1,5 +1,5 @@
 # Run in sta from the project root, with the environment of flat_timing.tcl, e.g.
-#   env FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=build/own/skew TOP_SIGNOFF=build/signoff/coati_cls_eco \
+#   env FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=build/own/skew TOP_SIGNOFF=build/signoff/coati_cls \
 #     sta -no_splash -exit scripts/skew_sinks.tcl
 # Runs the flat timing check, then lists the latest and earliest flip-flop clock arrivals that its skew
 # figure is taken over, so that a change of skew can be traced to the sinks that moved. It judges nothing

@@ -13,7 +13,7 @@ SIGNOFF = os.environ.get("SIGNOFF_DIR", "build/signoff")
 POWER = os.environ.get("POWER_DIR", "build/own/power")
 FLAT = os.environ.get("FLAT_REPORTS", "build/own/flat")
 
-# The top's runs and its sign-off configuration go by TARGETS_TOP, coati_cls_eco for the ECO'd top,
+# The top's runs and its sign-off configuration go by TARGETS_TOP, for a top built under another name,
 # whose idle and MBIST runs may lie in a folder of their own.
 TOP = os.environ.get("TARGETS_TOP", "coati_cls")
 TOP_POWER = os.environ.get("TOP_POWER_DIR", POWER)

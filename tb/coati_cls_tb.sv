@@ -18,6 +18,8 @@ module coati_cls_tb;
   localparam logic [11:0] BIST_CTRL = 12'h018;
   localparam logic [11:0] BIST_FAIL_LO = 12'h01C;
   localparam logic [11:0] BIST_FAIL_HI = 12'h020;
+  localparam logic [11:0] DEFAULT_LO = 12'h024;
+  localparam logic [11:0] DEFAULT_HI = 12'h028;
   localparam logic [11:0] STAGE = 12'h800;
 
   localparam logic [31:0] ID_VALUE = 32'h434C_5331;
@@ -546,6 +548,7 @@ module coati_cls_tb;
   `include "coati_cls_tb_control.svh"
   `include "coati_cls_tb_bist.svh"
   `include "coati_cls_tb_directed.svh"
+  `include "coati_cls_tb_default.svh"
 
   // RUN SELECTION
   initial begin

@@ -103,10 +103,12 @@ task automatic run_bist_tap();
   send_batch_keys(tree, 3000);
   set_ingress(0);
 
-  // Accepted start
+  // Accepted start, with a default word in place and its low half written during the run
+  default_before_mbist();
   u_tap.bist_start();
   roots_invalid();
   tck_cycles(6);
+  default_during_mbist();
   bist_wait_tap(tap_status);
   if (tap_status[36:0] !== '0) fail($sformatf("BIST fail bits %h", tap_status[36:0]));
   if (tap_status[TAP_OWNER] !== 1'b1) fail("BIST owner is not the TAP");
@@ -118,9 +120,10 @@ task automatic run_bist_tap();
   bist_fail_bits(bits);
   if (bits !== '0) fail($sformatf("BIST_FAIL %h", bits));
 
-  // Keys miss until the tables are loaded again
+  // Keys miss until the tables are loaded again, and carry the word from before the run
   set_ingress(1);
   send_batch_keys(tree, 3000);
+  default_after_mbist(tree);
   committed = -1;
   load_through(tree);
   send_batch_keys(tree, 3000);

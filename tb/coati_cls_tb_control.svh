@@ -12,6 +12,8 @@ task automatic check_idle_outputs(string label);
   axi_read_expect(ROOT_HI, 32'h0, '1, label);
   axi_read_expect(BIST_FAIL_LO, 32'h0, '1, label);
   axi_read_expect(BIST_FAIL_HI, 32'h0, '1, label);
+  axi_read_expect(DEFAULT_LO, 32'h0, '1, label);
+  axi_read_expect(DEFAULT_HI, 32'h0, '1, label);
   read_status(status);
   if (status !== 32'h0000_0002) fail($sformatf("%s: STATUS %h, want only commit_ready", label, status));
 endtask
@@ -250,6 +252,9 @@ task automatic run_resets();
     end
   end
 
+  // Default word through rst_n
+  default_resets(tree);
+
   // rst_n around the action read
   reset_at_result(pool[0]);
 
@@ -278,7 +283,7 @@ task automatic run_axi();
   logic [31:0] data;
   logic [31:0] status;
   logic [1:0] resp;
-  logic [11:0] unmapped [8] = '{12'h024, 12'h100, 12'h400, 12'h7FC, 12'hC00, 12'hFFC, 12'h005, 12'h802};
+  logic [11:0] unmapped [9] = '{12'h02C, 12'h02A, 12'h100, 12'h400, 12'h7FC, 12'hC00, 12'hFFC, 12'h005, 12'h802};
   logic [11:0] write_only [3] = '{COMMIT, BIST_CTRL, STAGE};
   logic [11:0] read_only [4] = '{ID, STATUS, BIST_FAIL_LO, BIST_FAIL_HI};
 
@@ -290,6 +295,8 @@ task automatic run_axi();
   axi_read_expect(CTRL, 32'h0, '1, "CTRL");
   axi_read_expect(BIST_FAIL_LO, 32'h0, '1, "BIST_FAIL_LO");
   axi_read_expect(BIST_FAIL_HI, 32'h0, '1, "BIST_FAIL_HI");
+  axi_read_expect(DEFAULT_LO, 32'h0, '1, "DEFAULT_LO");
+  axi_read_expect(DEFAULT_HI, 32'h0, '1, "DEFAULT_HI");
 
   // CTRL and key ingress
   axi_write(CTRL, 32'hFFFF_FFFF);
@@ -344,6 +351,8 @@ task automatic run_axi();
   axi_read_expect(ROOT_LO, 32'hEDCB_A987, '1, "ROOT_LO after partial strobes");
   axi_read_expect(CTRL, 32'h0, '1, "CTRL after a partial strobe");
 
+  check_default_registers();
+
   // COMMIT with nothing staged, after a reset that clears the count
   core_reset();
   axi_write_expect(COMMIT, 32'h1, SLVERR, "COMMIT with nothing staged");
@@ -369,6 +378,7 @@ task automatic run_axi();
   if (resp !== SLVERR || data !== 32'h0) fail("held read of STAGE");
 
   commit_errors();
+  default_live_tree();
 endtask
 
 // COMMIT ERRORS

@@ -49,6 +49,8 @@ module coati_cls_tb_keys
   bit     flushing = 0;
   bit     armed = 0;                    // results are checked once the resets have acted
 
+  logic [63:0] miss_action = '0;        // action of a miss presented in this cycle, set by the bench top
+
   task automatic fail(string message);
     errors++;
     if (errors <= 20) $display("BENCH FAIL keys at %0.3f ns: %s", $realtime, message);
@@ -133,6 +135,14 @@ module coati_cls_tb_keys
     end
   end
 
+  // A miss carries the default word, which the case files leave at 0.
+  function automatic logic [65:0] expected_now(int k, int t);
+    logic [65:0] want;
+    want = expected(k, t);
+    if (!want[64]) want[63:0] = miss_action;
+    return want;
+  endfunction
+
   task automatic check_result(int p, logic [7:0] tag, logic hit, logic [63:0] action);
     int k;
     int low;
@@ -168,14 +178,14 @@ module coati_cls_tb_keys
     last = -100;
     // A tree that the case gives no result for is skipped, but one of the others must match.
     for (int t = low; t <= high; t++) begin
-      want = expected(k, t);
+      want = expected_now(k, t);
       if (want[65] && want[64] == hit && want[63:0] == action) begin
         if (first == -100) first = t;
         last = t;
       end
     end
-    want_low = expected(k, low);
-    want = expected(k, high);
+    want_low = expected_now(k, low);
+    want = expected_now(k, high);
     if (!want_low[65] && !want[65]) begin
       fail($sformatf("key %0d of batch %0d sent while trees %0d to %0d may be live: bench schedule",
                      k, key_batch(k), low, high));

@@ -94,9 +94,9 @@ class Case:
     """Batches, keys and expected results of one test case.
 
     `default_action` is the 64-bit word that every miss carries in expect.hex, for the current and the previous
-    tree alike. It is 0 by default, which gives release 1.3's results and the committed files under tests/cases.
-    A nonzero word gives the results of release 1.4 (the ECO netlist) with that word written to DEFAULT_LO and
-    DEFAULT_HI before the first key. It is checked as in rules.check_default_action (ValueError outside 64 bits,
+    tree alike. It is 0 by default, the word after rst_n, which gives the committed files under tests/cases.
+    A nonzero word gives the results with that word written to DEFAULT_LO and DEFAULT_HI before the first
+    key. It is checked as in rules.check_default_action (ValueError outside 64 bits,
     TypeError for a value that is not an int, never masked) and may be changed until the case is written.
     """
 
@@ -192,8 +192,8 @@ class Case:
     def summary(self, expects):
         lines = [f"case {self.name} (seed {self.seed})", ""]
         if self.default_action:
-            lines += [f"Default action {self.default_action:016X}: every miss carries it (release 1.4, the ECO "
-                      "netlist, with this word in DEFAULT_LO and DEFAULT_HI).", ""]
+            lines += [f"Default action {self.default_action:016X}: every miss carries it (this word in DEFAULT_LO "
+                      "and DEFAULT_HI).", ""]
         lines += self.notes
         lines += ["", "batches"]
         for index, batch in enumerate(self.batches):
@@ -654,8 +654,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m coati_model.cases")
     parser.add_argument("--output", type=Path, default=DEFAULT_OUTPUT)
     parser.add_argument("--default-action", type=default_action_argument, default=0,
-                        help="64-bit word that every miss carries (release 1.4, the ECO netlist); "
-                             "0, the default, gives release 1.3's results and the committed cases")
+                        help="64-bit word that every miss carries, as written to DEFAULT_LO and DEFAULT_HI; "
+                             "0, the default and the word after rst_n, gives the committed cases")
     parser.add_argument("names", nargs="*", default=list(CASES))
     arguments = parser.parse_args(argv)
     for name in arguments.names:

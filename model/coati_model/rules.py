@@ -85,9 +85,9 @@ MISS = Result(False)
 def check_default_action(default_action):
     """Return the default action word of a miss after checking it.
 
-    The default action word is what res_action carries on a miss in release 1.4, the netlist built by the ECO
-    (``coati_cls_eco``), where software writes it through DEFAULT_LO and DEFAULT_HI. Release 1.3 returns 0 on a
-    miss, which is the word 0 here, so 0 keeps release 1.3's results.
+    The default action word is what res_action carries on a miss. Software writes it through DEFAULT_LO and
+    DEFAULT_HI, and rst_n clears it, so 0 gives the results after a reset (and those of release 1.3, which
+    returned 0 on every miss).
 
     The word must be an int from 0 to 2**64 - 1. It is not masked: a value outside that range raises ValueError
     and a value that is not an int (bool and None included) raises TypeError, because the hardware word cannot
@@ -126,7 +126,7 @@ class Table:
     def classify(self, key, default_action=0):
         """Result of the key by linear search over the rules.
 
-        A miss carries `default_action` (release 1.4, see check_default_action), 0 by default as in release 1.3.
+        A miss carries `default_action` (see check_default_action), 0 by default as after rst_n.
         A hit ignores it.
         """
         miss = miss_result(default_action)

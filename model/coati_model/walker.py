@@ -72,9 +72,9 @@ def walk(image, key, root=None, default_action=0):
     `root` overrides the root register, so a walk on the tree before a swap can be replayed.
 
     `default_action` is the 64-bit word that a miss carries in its action, misses while the root is invalid
-    included. It is 0 by default, which is release 1.3's result. Release 1.4 (the ECO netlist) returns the word
-    written through DEFAULT_LO and DEFAULT_HI. A hit ignores it. A value outside 0 to 2**64 - 1 is rejected with
-    ValueError and one that is not an int with TypeError (rules.check_default_action), never masked.
+    included, as written through DEFAULT_LO and DEFAULT_HI. It is 0 by default, the word after rst_n. A hit
+    ignores it. A value outside 0 to 2**64 - 1 is rejected with ValueError and one that is not an int with
+    TypeError (rules.check_default_action), never masked.
     """
     miss = miss_result(default_action)
     if root is None:

@@ -19,6 +19,7 @@ module cls_action_table (
   output logic [3:0]   read_hit,
   output logic [31:0]  read_tag,
   output logic [255:0] read_action,
+  input  logic [63:0]  default_action,           // action of a miss
 
   // UPDATE WRITE
   input  logic         write_valid,
@@ -142,7 +143,7 @@ module cls_action_table (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      read_action[64*i +: 64] = read_hit[i] ? bank_rdata[64*read_bank[2*i +: 2] +: 64] : 64'd0;
+      read_action[64*i +: 64] = read_hit[i] ? bank_rdata[64*read_bank[2*i +: 2] +: 64] : default_action;
     end
   end
 

@@ -16,6 +16,7 @@ module cls_register_file (
   // CONTROL
   output logic        ingress_open,
   output logic [63:0] root,
+  output logic [63:0] default_action,            // applied to every miss
   output logic        commit_start,
   output logic        stage_write,
   output logic [6:0]  stage_index,
@@ -51,6 +52,8 @@ module cls_register_file (
   logic is_commit;
   logic is_root_lo;
   logic is_root_hi;
+  logic is_default_lo;
+  logic is_default_hi;
   logic is_bist_ctrl;
   logic is_fail_lo;
   logic is_fail_hi;
@@ -65,6 +68,8 @@ module cls_register_file (
   assign is_commit = access_addr == 12'h00C;
   assign is_root_lo = access_addr == 12'h010;
   assign is_root_hi = access_addr == 12'h014;
+  assign is_default_lo = access_addr == 12'h024;
+  assign is_default_hi = access_addr == 12'h028;
   assign is_bist_ctrl = access_addr == 12'h018;
   assign is_fail_lo = access_addr == 12'h01C;
   assign is_fail_hi = access_addr == 12'h020;
@@ -79,7 +84,7 @@ module cls_register_file (
       write_error = strobe_bad || (access_wdata[0] && bist_claim);
     end else if (is_commit) begin
       write_error = strobe_bad || commit_busy || bist_claim || stage_count == 8'd0 || !commit_ready;
-    end else if (is_root_lo || is_root_hi) begin
+    end else if (is_root_lo || is_root_hi || is_default_lo || is_default_hi) begin
       write_error = strobe_bad;
     end else if (is_bist_ctrl) begin
       write_error = strobe_bad || (access_wdata[0] && !bist_accept);
@@ -90,6 +95,7 @@ module cls_register_file (
 
   logic write_ok;
   logic [31:0] stage_low;
+  logic [31:0] default_low;
 
   assign write_ok = write && !write_error;
   assign commit_start = write_ok && is_commit;
@@ -103,6 +109,8 @@ module cls_register_file (
       ingress_open <= 1'b0;
       root <= 64'd0;
       stage_low <= 32'd0;
+      default_low <= 32'd0;
+      default_action <= 64'd0;
     end else if (write_ok) begin
       if (is_ctrl) begin
         ingress_open <= access_wdata[0];
@@ -115,6 +123,14 @@ module cls_register_file (
       end
       if (is_stage && !access_addr[2]) begin
         stage_low <= access_wdata;
+      end
+
+      // The low half is held, so a result never sees half a new word.
+      if (is_default_lo) begin
+        default_low <= access_wdata;
+      end
+      if (is_default_hi) begin
+        default_action <= {access_wdata, default_low};
       end
     end
   end
@@ -153,6 +169,10 @@ module cls_register_file (
       read_data = root[31:0];
     end else if (is_root_hi) begin
       read_data = root[63:32];
+    end else if (is_default_lo) begin
+      read_data = default_low;
+    end else if (is_default_hi) begin
+      read_data = default_action[63:32];
     end else if (is_fail_lo) begin
       read_data = bist_fail[31:0];
     end else if (is_fail_hi) begin

@@ -371,6 +371,7 @@ module coati_cls (
   logic [3:0]       read_hit;
   logic [31:0]      read_tag;
   logic [255:0]     read_action;
+  logic [63:0]      default_action;
   logic             action_write_valid;
   logic [9:0]       action_write_index;
   logic [63:0]      action_write_data;
@@ -404,6 +405,7 @@ module coati_cls (
     .read_hit        (read_hit),
     .read_tag        (read_tag),
     .read_action     (read_action),
+    .default_action  (default_action),
     .write_valid     (action_write_valid),
     .write_index     (action_write_index),
     .write_data      (action_write_data),
@@ -606,6 +608,7 @@ module coati_cls (
     .access_rdata  (access_rdata),
     .ingress_open  (ingress_open),
     .root          (root),
+    .default_action (default_action),
     .commit_start  (commit_start),
     .stage_write   (stage_write),
     .stage_index   (stage_index),

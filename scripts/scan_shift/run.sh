@@ -14,7 +14,7 @@ case $stage in
 esac
 
 # SCAN_NAME names the level's build folder and its messages, when they are
-# not the design's name (coati_cls_eco for the ECO'd coati_cls).
+# not the design's name.
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 name=${SCAN_NAME:-$level}

@@ -1,4 +1,4 @@
-"""Default action on a miss (release 1.4, the ECO netlist): the model's `default_action` option."""
+"""Default action on a miss: the model's `default_action` option."""
 import random
 from pathlib import Path
 
@@ -75,7 +75,7 @@ def test_previous_root_miss_carries_the_word():
     assert walk(image, NODE_MISS, root=image.root, default_action=OTHER).result.action == OTHER
 
 
-# ZERO KEEPS RELEASE 1.3
+# ZERO IS THE WORD AFTER RESET
 def test_zero_is_the_old_miss():
     image = loaded(small_table())
     for key in (HIT, RULE_MISS, NODE_MISS):
@@ -164,8 +164,7 @@ def test_case_with_a_default_word(tmp_path):
     plain_summary = (tmp_path / "plain" / "summary.txt").read_text()
     marked_summary = (tmp_path / "marked" / "summary.txt").read_text()
     header = f"case mixed (seed {plain.seed})\n\n"
-    line = (f"Default action {WORD:016X}: every miss carries it (release 1.4, the ECO netlist, "
-            "with this word in DEFAULT_LO and DEFAULT_HI).\n\n")
+    line = (f"Default action {WORD:016X}: every miss carries it (this word in DEFAULT_LO and DEFAULT_HI).\n\n")
     assert "Default action" not in plain_summary
     assert marked_summary == plain_summary.replace(header, header + line, 1)
 

@@ -214,3 +214,144 @@ positive with the added stage. Four faults were found.
        ``access_write``.
      - equivalence of the ECO's netlist with the patched RTL (equiv),
        test=default
+
+Release 2.0
+===========
+
+The plan for release 2.0 ("Release 2.0: a base for metal-only changes") was
+checked against release 1.3's databases and the flow scripts, with
+``flow/common/spares.tcl`` as it stands run on release 1.3's placed and
+repaired engine and placed top. We followed a spare flop through the scan
+stage, the scan checks and both gate simulations, the tie cells through LVS,
+antennas and a later frozen check that keeps ``base_layers``, the spares through
+the clock tree stages and ``check_setup``, the grid over both levels, the clock
+rule over release 1.3's clock routes, the port buffers against the port budgets
+and views, and a small change beside the result registers. The scan stage
+keeps spare flops out of the chains, and ``write_verilog`` leaves open outputs
+out of the netlist, which the chain trace reads. No net leaves a spare, so
+neither gate simulation nor the capture check reads one (we did not simulate
+spares). We found no failing case for the tie cells. The kit has no antenna
+rules, and under ``base_layers`` the tie cells stay as placed, but
+``flow/common/eco.tcl`` removes and places fill again, so the metal-only change
+needs a stage of its own. The plan's cell table adds up to 15
+spares a cluster, not 14. In release 1.3, 12 engine nets and 72 top nets lie
+above the leaves, and the top's nets run about 500 um along the west channel
+(``clk``, ``tck``, ``clknet_0_tck``, ``clk_trunk`` and the AXI gate's branch,
+455 um of it on M4 and M6). The plan's "none in the channels" is therefore wrong,
+although the rule takes only a few of the channel's 218 tracks. The port moves
+leave the budgets alone, since the tightest input (``key_valid[2]``, +36 ps at
+SS) already has its buffer 14.2 um from the pin and the result outputs keep
++289 ps. We did not run sign-off's equiv, rtl and structure checks on a
+netlist with spares. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - The scan stage's clean-up loop (``flow/common/scan.tcl``, after the
+       lockup latches) destroys every BUF, HB or TIE cell whose output has no
+       load. Every spare ``BUFx2`` has an open output and is don't-touch. On
+       release 1.3's repaired engine with the 26 clusters of
+       ``flow/common/spares.tcl``, the stage stopped at the first one with
+       ``[ERROR ODB-0362] Attempt to destroy dont_touch instance
+       spare_26_buf_1``. CI stops there too, because its early check of the
+       top builds both levels through the scan stage.
+     - high
+     - Fixed. The loop leaves don't-touch instances alone
+       (``isDoNotTouch``).
+     - ``make cls_engine-scan coati_cls-scan`` on spared placements (cells
+       removed as in release 1.3, 0 and 32), then ``scripts/spares.tcl`` (the
+       mix of every cluster) on ``5_1_scan.odb`` and ``8_final.odb`` of both
+       levels
+   * - R2
+     - A spare flop with its clock pin tied low is an unclocked register. With
+       one spare flop on release 1.3's placed engine, ``check_setup`` printed
+       ``There is 1 unclocked register/latch pin. spare_00_sdfh_0/CLK``. With
+       the 26 clusters on the repaired engine it listed 52, and none without
+       spares. Neither ``set_case_analysis 0`` on CLK nor
+       ``set_disable_timing`` on the cell cleared it. Sign-off's constrained
+       check asks for a clean ``check_setup`` and runs in CI's early checks,
+       while ``flow/common/ci_checks.tcl`` asks only for unconstrained
+       endpoints and stays silent.
+     - high
+     - No change. The release asks for tied clock pins, and sign-off's
+       constrained check does not count a clock pin that a tie cell holds:
+       its early run on the spared engine's placement (26 clusters, 52 spare
+       flops) read "0 register clock pins have no clock" in every mode and
+       passed. ``check_setup`` of the flow's own sessions still lists the
+       spare flops; the project's CI check counts unconstrained endpoints
+       only.
+     - ``check_setup -verbose`` on ``4_place.odb`` and ``8_final.odb`` of both
+       levels (no unclocked pin), ``signoff run --only
+       constrained,clocks,equiv,rtl,structure`` for ``cls_engine`` and
+       ``coati_cls``, the idle-power target
+   * - R3
+     - The plan's 25 engine clusters count grid points over the whole core,
+       56% of which is banks and halos. Cells lie in the logic column (x =
+       63.2 to 87.4 um) and a few margin rows, so by our count on release
+       1.3's placed engine the plan's rule gives 14 to 19 clusters, by where
+       the grid starts. ``flow/common/spares.tcl`` lets
+       soft blockages take spares and reaches 26, of which 9 stand at x =
+       19.9 um in and beside the rule channel, whose blockage the floorplan
+       keeps because a cluster there would block the via stacks from the rule
+       banks' pins. Five of them have no cell within 30 um. The 17 that serve
+       logic hold 255 spares, 1.4% of the 18,202 cells placed at that stage,
+       while the share check counts all 390.
+     - medium
+     - Partly. The plan's estimate was wrong and is corrected. The clusters
+       stay in the rule channel: repair and the clock stages put buffers
+       there later, and the logic column is 40 um away, so those buffers
+       need a cluster of their own within 30 um. A cluster takes 2.3 um of
+       the channel's 4 um and 1.1 um of its height, seven times along the
+       176 um column. The share counts every spare, as the requirement
+       does, and the grid covers every row, so the east channel of the top
+       carries clusters too.
+     - ``scripts/spares.tcl`` on the engine's ``4_place.odb`` and
+       ``8_final.odb`` (no spare in the channel, serving share at least 1.5%,
+       every cell within 30 um), the engine's detailed-route violations (0 in
+       release 1.3)
+   * - R4
+     - The placement step moves only the buffers that exist then. The top's 32
+       ``scan_out`` buffers are made later by the scan stage, beside the
+       engines' ``scan_out`` pins (``flow/common/scan.tcl``, ``port_buffer
+       scan_out_buffer_$chain ... $pin_x $pin_y``). In release 1.3
+       ``scan_out[19]`` is 297.2 um from its buffer, the 16 ports behind the
+       south engines 288 to 297 um and the 16 behind the north engines 100 to
+       109 um. These are the ports of the hand-off's open item, and release
+       2.0 would keep them.
+     - medium
+     - Fixed as proposed. The scan stage puts each ``scan_out`` buffer
+       beside its port, as it does for ``scan_in``, and marks both port nets
+       don't-touch. Its repair then buffers the wire from the engine pin.
+     - distance from every top port to its buffer on ``8_final.odb`` (at most
+       10 um, ``scan_out`` included), ``scripts/boundary_pins.tcl``, ``make
+       abstract-check``, ``scan_out`` timing in shift mode at sign-off
+   * - R5
+     - A spare flop at the top serves only a clock branch with a sink near it,
+       and the plan gives a cluster none. On release 1.3's top, the 7
+       clusters that ``flow/common/spares.tcl`` puts beside the result
+       registers (y = 300 to 357 um) have an ``action_clk`` sink within 0.9
+       to 7.5 um, so a gated result bit, or a flop with a few gates on that
+       branch, fits in one cluster. The register file, which holds the default
+       word in release 2.0, is on the ungated ``clk`` branch, whose sinks lie
+       73 to 146 um from those clusters (the northmost at y = 227.9 um). A flop
+       for the default word's logic there needs that much new clock wire, the
+       case of row E1.
+     - medium
+     - No change, and listed as a limit of the base. The release keeps spare
+       flops off the clock nets. A change beside the result registers can
+       use the ``action_clk`` branch at once. One that needs the ungated
+       branch there takes a spare flop and a new clock wire of 73 to 146 um
+       from that branch's northmost leaf, as release 1.4's ECO did.
+     - ``scripts/spares.tcl`` listing each spare flop's branch and each
+       cluster's distance to the nearest sink of every branch on
+       ``8_final.odb``, sign-off clocks (slew, port skew), the idle-power
+       target, and a trial metal-only change on a copy of the top (a spare
+       flop beside ``res_valid`` on the ungated branch) through ``signoff run
+       --only frozen,clocks,slack`` with ``base_layers`` kept

@@ -51,6 +51,9 @@ Liberty views.
      - ``scripts/scan_shift/describe.py`` on ``8_final.v``, the top's with
        the engine's under it ("Coati-CLS test notes", section Chain
        description)
+   * - spare map
+     - ``LEVEL.spares``
+     - ``scripts/spares.tcl`` on ``8_final.odb`` (section Spare map)
    * - SPEF
      - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - sign-off's extraction, ``parasitics/SS.spef``, ``TT.spef`` and
@@ -84,6 +87,31 @@ ASAP7 has one set of extraction rules, so the three corners' files are the
 same, and in the run below they equalled ``8_final.spef`` except for the date
 line. It also reports whether the chain description equals the scan stage's
 (``scan_chains.chains``), which the scan checks require.
+
+Spare map
+=========
+
+From release 2.0 both levels carry clusters of spare cells for metal-only
+changes. The hand-off runs the spare report (``scripts/spares.tcl``,
+"Coati-CLS test notes", section Spare report) on each level's
+``8_final.odb``, with the chain description that it has just written. The
+map is written only when the report passes, and a failed report fails the
+hand-off, whose folder then keeps the report and its log in ``work/``. The map
+has a header line and one line for each spare and tie cell, sorted by
+instance name, with tabs between the columns:
+
+=============  =====================================================
+column         content
+=============  =====================================================
+instance       ``spare_C_KIND_N``
+cell           the master, e.g. ``SDFHx1_ASAP7_75t_L``
+x_um, y_um     the instance's origin in um, as in DEF: the lower left
+               corner of the placed cell
+orientation    R0, MX and so on, as in DEF
+=============  =====================================================
+
+The map carries no date or commit, so the comparison with an earlier
+hand-off checksums it as it is.
 
 Liberty views
 =============
@@ -551,6 +579,17 @@ those stamps. Run eco-1.4 found the engine's 23 views of release 1.4's hand-off
 the same as those of release-1.3's, and the same comparison, run on a copy of
 the engine's hand-off with one character added to ``cls_engine.lef``, reported
 that view as different.
+
+From release 2.0 the comparison reads each GDS record by record with
+``scripts/gds_same.py``, which leaves out the dates of the library and of
+every structure. A rebuild of the same layout writes new dates there, so a
+checksum of the whole file would differ. The earlier hand-off's GDS is moved
+into ``work/earlier/`` before the level's folder is written again and is
+deleted after the comparison. The other views are compared by checksum as
+before. In a trial hand-off into a scratch folder, the engine's GDS compared
+equal with an earlier copy whose 186 BGNLIB and BGNSTR records carried other
+dates, and with a copy in which one bit of the first XY record was changed it
+was reported as ``cls_engine.gds: GDS DIFFERENT: record 10``.
 
 ``make handoff HANDOFF_TOP=coati_cls`` hands off release 1.3 as before.
 ``build/handoff`` holds one release at a time, and ``make abstract-check``

@@ -675,7 +675,8 @@ simulation of closure-signoff-2, each from four starting states (random seeds
    * - BIST from the TAP
      - ``+test=bist_tap``
      - refusal with ingress open and during a commit, an accepted run read
-       through the TAP and AXI4-Lite, roots invalid afterwards
+       through the TAP and AXI4-Lite, roots invalid afterwards, the default
+       action word kept through the run
      - pass
    * - BIST over AXI4-Lite
      - ``+test=bist_axi``
@@ -756,60 +757,297 @@ first with ``bist_fail 00100000 after a clear``. The other runs passed.
 In the run release-1.3 the step passed on that release's netlists, 56 of 56
 runs and 202,600 cycles in 37 s at 8 threads.
 
-Release 1.4 bench
-=================
+Default action word
+===================
 
-Release 1.4's bench is ``tb.patch`` applied to a copy of ``tb/``
-(``build/coati_cls_eco/src/tb``). The twelve runs of release 1.3 stay as they
-were, and their output is the same line for line, except the axi run where the
-map changed. That run now checks that 0x024 and 0x028 read 0 after rst_n, that
-each can be written and read back, that a DEFAULT_LO write alone is held and
-leaves the applied word (and the misses) as they were until DEFAULT_HI is
-written, that every partial WSTRB on either register returns SLVERR and changes
-nothing, and that 0x02A, 0x02C and 0x7FC are still unmapped. After each step it
-sends the eight keys of case ``small`` with the roots invalid, and all must miss
-with the expected word.
+The default action word (DEFAULT_LO and DEFAULT_HI) is checked in three of the
+twelve runs of the top's bench, so the sign-off command's coverage and mutants
+judge it. Release 1.4 kept these checks in a thirteenth run, ``+test=default``,
+beside the twelve runs that the command allows. Release 2.0 has no such run.
+Its checks moved into the axi, resets and bist_tap runs, and every run keeps
+the checks it had.
 
-The result checker of every run expects a miss to carry the word that the bench
-has tracked from the AXI4-Lite pins: a write counts at the clk edge on which
-axi_bvalid rises, and only when it is OKAY with all four strobes, and the
-checker takes the new word one clk edge later. With the word left at 0, as in
-every run but axi and default, that is release 1.3's check.
+Every run tracks the word from the AXI4-Lite pins, and its result checker
+expects each miss to carry it. A write counts at the clk edge on which
+axi_bvalid rises, and only when it is OKAY with all four strobes. The checker
+takes the new word one clk edge later. A write to either register that is taken
+with a partial strobe, or refused with all four strobes while no reset meets it,
+fails the run.
 
-The run ``+test=default`` covers the default word itself:
+Where keys run during the writes, ports 0 and 1 (or 2 and 3) take copies of
+keys of case ``small`` that miss at the root, and the other ports take the
+tree's own keys. Ports 1 and 3 start a cycle after ports 0 and 2, so a miss is
+presented in every cycle. Each write must then meet a miss in the cycle in
+which axi_bvalid rises, and each DEFAULT_HI write one in the next cycle as
+well, so the old and the new word are pinned to exact edges. Each pair of
+writes must also see a miss between the two halves and a miss of a key taken
+before the DEFAULT_HI write whose result comes after it.
 
-- A miss is presented in every cycle (ports 1 and 3 start a cycle after 0 and
-  2), and each write has a miss in the cycle in which axi_bvalid rises, and each
-  DEFAULT_HI write one in the next cycle as well, so the old word and then the
-  new word are pinned to exact edges.
-- Misses between the two halves, and keys taken before a DEFAULT_HI write whose
-  results come after it.
-- With the roots invalid, three word pairs and refused partial strobes. With a
-  committed tree, a hit beside a miss on every one of the four ports, and a hit
-  then a miss and a miss then a hit on one port.
-- rst_n with keys running, and rst_n in each of the six cycles of a DEFAULT_HI
-  write: a write that the reset meets returns SLVERR and changes nothing.
-- DEFAULT_LO written before a commit and DEFAULT_HI during it, which must use
-  DEFAULT_LO's held half and not the staging words'.
-- MBIST: the word is unchanged during and after the run, a DEFAULT_LO write
-  during MBIST is taken and held, and misses after MBIST carry the word.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
-The sign-off command allows twelve runs, all used, so ``+test=default`` is an
-``[[extra_bench]]`` of ``signoff/coati_cls_eco.toml``. That counts it for
-coverage and mutants but does not judge its verdict, so the step
-``coati_cls_eco-default-run`` (``scripts/default_run/run.sh``) runs it on the
-patched RTL and on the ECO's final netlist from four starts (seeds 1 to 3 and
-all ones, held at scan_en = 0 and test_mode = 0), with the cell models of the
-scan checks and the macro models, and prints ``DEFAULT RUN PASS`` or ``DEFAULT
-RUN FAIL``. It failed on release 1.3's RTL (``read of 024 gave response 10``),
-on a copy of the ECO's netlist with one miss gate (``eco_miss_action_0``) made
-an OA21, and on one with that gate's default input moved to the next bit; both
-netlist copies failed from all four starts with a wrong action on pipeline 0.
-Eleven one-line faults in a copy of the patched RTL (the word applied a cycle
-early or late, DEFAULT_LO applied at once, MBIST clearing the word, rst_n not
-clearing it, a partial strobe taken, hits ORed with the word, writes refused
-during MBIST, the word missing on port 2, DEFAULT_HI reading the low half, the
-held half shared with the staging words) each failed ``+test=default``.
+   * - run
+     - default word checks
+   * - ``+test=axi``
+     - Both registers read 0 after reset. A DEFAULT_LO write alone is held and
+       leaves the applied word and the misses as they were until DEFAULT_HI is
+       written, each register reads back, and every partial WSTRB on either
+       register returns SLVERR and changes nothing. After each step the eight
+       keys of case ``small`` are sent with the roots invalid and must miss with
+       the expected word. 0x02A, 0x02C and 0x7FC stay unmapped.
+
+       With the roots invalid and keys running, the run writes three word
+       pairs, each half twice, and a partial strobe on each register, which
+       is refused.
+
+       At the end the run writes two word pairs on case ``small``'s committed
+       tree, with the miss ports swapped between them. Every port must show a
+       hit beside a miss of another port, and a hit then a miss and a miss
+       then a hit. DEFAULT_LO is then written before a commit and DEFAULT_HI
+       during it, and the word must take DEFAULT_LO's held half and not the
+       staging words'. A last pair sets the word back to 0.
+   * - ``+test=resets``
+     - Both registers read 0 after the first reset, from random state, and
+       after the three resets together. After a word pair on a live tree,
+       rst_n asserts with keys running. Both registers must then read 0 and
+       misses carry 0, and a new pair is applied. rst_n then asserts in each of
+       the six cycles of a DEFAULT_HI write. A write that the reset meets
+       returns SLVERR and changes nothing, and at least one must be met.
+   * - ``+test=bist_tap``
+     - A word is written before the TAP's accepted start and reads back
+       during the run. A DEFAULT_LO write during the run is taken and held.
+       After the run the misses carry the word from before it, and a
+       DEFAULT_HI write with keys running applies the new low half.
+   * - every run
+     - The result checker, with the word at 0 in every run but these three.
+
+The checks cost little time. The axi run grew from 13,289 clk cycles in
+release 1.3 (13,863 in release 1.4's bench) to 16,274, the resets run from
+18,653 to 19,879 and the bist_tap run from 37,549 to 37,817. The other nine
+runs take the same cycles as in release 1.3, so the windows of the idle and
+MBIST power runs, which read the tap and bist_axi runs, still hold. All twelve
+runs took 3.0 s of simulation in the command's bench check, as in release 1.3,
+against the 40 s that the design description allows.
+
+The command's coverage and mutants on the folded RTL (``--only
+lock,design,bench,coverage,mutants -j 4``) reached 847 of 849 lines and 397 of
+398 branches, and caught 26 of 30 mutants and 17 of 20 in control, with the
+same seven survivors as release 1.3. The line and branch that are not reached
+are the action banks' BIST compare, as before. None of that draw's mutants
+falls in the default word's logic. Another draw (``--seed 2``, mutants only)
+put one there, the DEFAULT_LO decode stuck at 0, and the axi run caught it.
+That draw caught 28 of 30 and 18 of 20 in control. The faults below exercise
+the rest of the default word's logic.
+
+Seen failing
+------------
+
+We ran the twelve runs on copies of the RTL with one fault each, outside the
+repository (Verilator with the sign-off command's options, seed 1). Every fault
+failed at least one run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - fault
+     - runs that fail
+     - first failure
+   * - the word applied a cycle late (a register behind ``default_action``)
+     - axi, resets, bist_tap
+     - ``hit 0 action 0000000000000000, want hit 0 action 0123456789abcdef``
+   * - the word applied a cycle early (the register file's output taken before its flop)
+     - axi, resets, bist_tap
+     - ``hit 0 action 0123456789abcdef, want hit 0 action 0000000000000000``
+   * - a DEFAULT_LO write applied at once
+     - axi, resets, bist_tap
+     - ``hit 0 action 0000000089abcdef, want ... 0000000000000000``
+   * - MBIST clearing the word
+     - bist_tap
+     - ``MBIST running: DEFAULT_HI: read 00000000 from 028, want 7e570dd5``
+   * - rst_n not clearing the applied word
+     - axi, resets
+     - ``first reset: read dc09e14a from 028, want 00000000``
+   * - a partial strobe taken
+     - axi
+     - ``write 55555555 to 024 with WSTRB 0000 accepted``
+   * - hits ORed with the word
+     - axi, resets, bist_tap
+     - a hit with the wrong action on pipeline 0
+   * - writes refused while MBIST runs
+     - bist_tap
+     - ``write 0bb157ed to 024 refused with response 10``
+   * - the word missing on port 2
+     - axi, resets, bist_tap
+     - a miss with action 0 on pipeline 2
+   * - DEFAULT_HI reading the low half
+     - axi, resets, bist_tap
+     - ``DEFAULT_HI: read 89abcdef from 028, want 01234567``
+   * - DEFAULT_LO reading the applied low half
+     - axi, resets, bist_tap
+     - ``DEFAULT_LO: read 00000000 from 024, want 89abcdef``
+   * - the staging words' held half used in place of DEFAULT_LO's
+     - axi, resets, bist_tap
+     - ``action 01234567fb710734, want ... 0123456789abcdef``
+   * - bit 32 of the applied word stuck at 0
+     - axi, resets, bist_tap
+     - ``action 0123456689abcdef, want ... 0123456789abcdef``
+
+The runs not listed passed on every copy. The first failures are shortened to
+the actions and the register reads.
+
+Spare report
+============
+
+Release 2.0 places clusters of spare cells in both levels for later
+metal-only changes ("Release 2.0: a base for metal-only changes", section
+Spare cells). ``scripts/spares.tcl`` reads a level's database, reports its
+spares and fails unless they can serve such a change. It runs in openroad
+from the project root:
+
+.. code-block:: text
+
+   env SPARES_ODB=build/cls_engine/8_final.odb SPARES_LEVEL=cls_engine \
+     SPARES_OUT=build/checks/spares/cls_engine.txt \
+     SPARES_MAP=build/checks/spares/cls_engine.spares \
+     SPARES_CHAINS=build/cls_engine/scan_chains.chains \
+     openroad -exit -no_init -no_splash scripts/spares.tcl
+
+The report lists the spares by cell with their total, the tie cells apart,
+and each cluster with its extent. It checks the following:
+
+- Share. The spare logic cells, without the tie cells, must be at least 1.5%
+  of the cells as placed. These are the placed standard cells, spares and
+  ties included, without physical-only cells (TAPCELL*, FILLER*, DECAP*) and
+  blocks.
+- Distance. Every other placed standard cell is measured from its centre to
+  the centre of the farthest cell of each cluster (Manhattan), and the nearest
+  cluster counts. The largest value over the level must be at most 30 um, and
+  the report names its cell and cluster.
+- Names. Every instance named ``spare_*`` must parse as ``spare_C_KIND_N``,
+  with C of two digits or more and KIND one of the plan's kinds. Its cell must
+  be of that kind, LVT and placed. A level without spares fails.
+- Mix. Each cluster holds at least as many cells of each kind as the plan's
+  table gives.
+- Supplies. Every VDD and VSS pin of a spare is on a power or ground net.
+  ``global_connect`` passes over don't-touch instances (ODB-0383), so spares
+  marked before it are left without supplies.
+- Inputs and ties. Every input of a spare, the flops' CLK, D, SI and SE
+  included, is on a net with exactly one driver, a tie cell of its own
+  cluster. A spare tie cell drives spare inputs and nothing else.
+- Outputs. No spare output other than a tie cell's has a load or a port on its
+  net.
+- Clock and scan. No spare pin is on a clock net. With ``SPARES_CHAINS`` set,
+  no spare may be an element of that chain description.
+
+Every failure is printed on its own line, and the last line is ``SPARES PASS:
+LEVEL`` with the figures, or ``SPARES FAIL:`` with the first reason and an
+exit status of 1. A missing variable or file, an unreadable database, a
+database of another level, a level without placed cells and a chain
+description without elements stop the script with ``SPARES FAIL``. The spare
+map (``SPARES_MAP``) is written only when every check passes.
+
+Test databases
+--------------
+
+No database with spares existed when the report was written, so we ran it on
+test databases. A generator script outside the repository loads a copy of the
+engine's placed database (``build/cls_engine/4_place.odb``) and adds clusters
+in the plan's naming and mix. Each cluster is two rows with a TIELOx1 each,
+every input tied to its row's tie cell and every output open, 15 spares as
+the plan's table counts them. Supplies are connected by ``global_connect``
+before the spares are marked don't-touch. Clusters go on a 24 um grid where
+placed cells are near, and more go beside any cell still over 28 um from a
+whole cluster. They are placed on rows off the macros but not legalized, which
+the report does not check. The good database holds 20 clusters, 15 of them on
+the grid. Each bad database is the good one with one change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - database
+     - change
+     - failures
+   * - input
+     - ``spare_04_nand2_0/A`` moved from its tie net to the output net of a
+       functional NAND2
+     - inputs
+   * - output
+     - ``spare_04_inv_0/Y`` on a new net, and the A pin of the buffer
+       ``input10`` moved onto that net
+     - outputs
+   * - xor
+     - ``spare_03_xor2_0`` deleted
+     - mix
+   * - far
+     - the two clusters nearest the core's upper right corner (15 and 19)
+       moved into the rule channel, so the spare count stays
+     - distance
+   * - name
+     - ``spare_02_buf_1`` renamed ``spare_02_buf``
+     - name, and the mix of cluster 02
+   * - clock
+     - ``spare_06_sdfh_1/CLK`` moved to the ``clk`` net
+     - clock, inputs
+   * - tie
+     - the A pin of ``input10`` moved onto the tie net ``spare_05_tie_0``
+     - ties
+   * - cross
+     - ``spare_07_inv_0/A`` moved to the tie net of cluster 08
+     - inputs
+   * - open
+     - ``spare_07_buf_0/A`` disconnected
+     - inputs
+   * - few
+     - clusters 04 to 20 deleted
+     - share, distance
+   * - power
+     - ``spare_09_xor2_0/VDD`` disconnected
+     - supplies
+   * - chains
+     - the good database, with a copy of the scan stage's chain description
+       in which the first flop of chain 0 is renamed ``spare_05_sdfh_0``
+     - chains
+
+The verdicts (the path of the chain copy left out):
+
+.. code-block:: text
+
+   good    SPARES PASS: cls_engine 300 spares and 40 tie cells in 20 clusters, 1.62% of 18542 cells, largest distance to a whole cluster 23.71 um
+   input   SPARES FAIL: cls_engine: spare_04_nand2_0/A is on net _17211_ driven by _20615_ (NAND2x1_ASAP7_75t_R), not by a spare tie cell
+   output  SPARES FAIL: cls_engine: spare_04_inv_0/Y drives input10/A on net spare_04_inv_0_y
+   xor     SPARES FAIL: cls_engine: cluster 03 has 0 xor2, the mix asks for 1
+   far     SPARES FAIL: cls_engine: _37944_ (OA211x2_ASAP7_75t_R) is 41.23 um from the nearest whole cluster (14), over 30.0 um
+   name    SPARES FAIL: cls_engine: 2 failures, the first: spare_02_buf (BUFx2_ASAP7_75t_L) does not parse as spare_C_KIND_N
+   clock   SPARES FAIL: cls_engine: 2 failures, the first: spare_06_sdfh_1/CLK is on clock net clk
+   tie     SPARES FAIL: cls_engine: spare_05_tie_0 drives input10/A on net spare_05_tie_0, which is not a spare input
+   cross   SPARES FAIL: cls_engine: spare_07_inv_0/A is tied by spare_08_tie_0, not by a tie cell of cluster 07
+   open    SPARES FAIL: cls_engine: spare_07_buf_0/A is open
+   few     SPARES FAIL: cls_engine: 2 failures, the first: 45 spare logic cells are 0.25% of 18253 cells as placed, under 1.5%
+   power   SPARES FAIL: cls_engine: spare_09_xor2_0/VDD is not connected
+   chains  SPARES FAIL: cls_engine: spare_05_sdfh_0 is flop 1 of chain 0 in ...
+
+The second failures were ``cluster 02 has 1 buf, the mix asks for 2`` (name),
+``spare_06_sdfh_1/CLK is on net clk driven by port clk, not by a spare tie
+cell`` (clock) and ``_38384_ (AND5x1_ASAP7_75t_R) is 185.52 um from the
+nearest whole cluster (01), over 30.0 um`` (few). A separate script measured
+the good and the far database by brute force, every cell against every
+cluster member, and found the same largest distances (23.71 and 41.23 um) at
+the same cells and clusters. The map of the good database has 340 lines after
+its header, sorted by instance name, and every origin in it equals the lower
+left corner of the placed cell.
+
+The real final databases of both levels have no spares yet, and both fail
+(``SPARES FAIL: cls_engine has no spare cells (no instance parses as
+spare_C_KIND_N) in build/cls_engine/8_final.odb``, and the same for
+``coati_cls``). So do a database that does not exist, a file that is not a
+database, the engine's database read as ``coati_cls`` and a chain description
+without elements. The same generator on a copy of the top's placed database
+gave 44 clusters, and the report passed there with a largest distance of
+25.87 um and 4.42% of 14,943 cells. The report takes about 2 s on the engine
+and 3 s on the top.
 
 Open points
 ===========

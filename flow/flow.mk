@@ -140,7 +140,7 @@ $(FLOW_BUILD)/cls_engine/pdn.stamp: $(FLOW_BUILD)/cls_engine/floorplan.stamp flo
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/cls_engine/pdn.tcl,$(FLOW_BUILD)/cls_engine/3_pdn.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/cls_engine/pdn.tcl))
 
 $(FLOW_BUILD)/cls_engine/place.stamp: $(FLOW_BUILD)/cls_engine/pdn.stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/place.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/4_place.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/place.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/place.tcl $(FLOW_SCRIPTS)/common/spares.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/4_place.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/place.tcl))
 
 $(FLOW_BUILD)/cls_engine/repair.stamp: $(FLOW_BUILD)/cls_engine/place.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/repair.tcl $(call flow_sdc_inputs,cls_engine),$(FLOW_BUILD)/cls_engine/5_repair.odb,$(call flow_openroad,cls_engine,$(FLOW_SCRIPTS)/common/repair.tcl))
@@ -193,7 +193,7 @@ $(FLOW_BUILD)/coati_cls/pdn.stamp: $(FLOW_BUILD)/coati_cls/floorplan.stamp flow-
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/coati_cls/pdn.tcl,$(FLOW_BUILD)/coati_cls/3_pdn.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/coati_cls/pdn.tcl))
 
 $(FLOW_BUILD)/coati_cls/place.stamp: $(FLOW_BUILD)/coati_cls/pdn.stamp flow-force
-	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/place.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/4_place.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/place.tcl))
+	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/place.tcl $(FLOW_SCRIPTS)/common/spares.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/4_place.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/place.tcl))
 
 $(FLOW_BUILD)/coati_cls/repair.stamp: $(FLOW_BUILD)/coati_cls/place.stamp flow-force
 	$(call flow_run,$< $(FLOW_SCRIPTS)/common/setup.tcl $(FLOW_SCRIPTS)/common/repair.tcl $(call flow_sdc_inputs,coati_cls),$(FLOW_BUILD)/coati_cls/5_repair.odb,$(call flow_openroad,coati_cls,$(FLOW_SCRIPTS)/common/repair.tcl))

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # HANDOFF_TOP_BUILD names the folder of the top's build and sign-off, coati_cls_eco for the ECO'd top,
-# whose views still go by coati_cls. A level in HANDOFF_UNCHANGED must keep the views and checksums of
+# whose views still go by coati_cls. A level in HANDOFF_UNCHANGED must keep the views and contents of
 # the hand-off that this one replaces.
 set -u
 handoff=${HANDOFF_DIR:-build/handoff}
@@ -13,18 +13,21 @@ corners="slow:SS typical:TT fast:FF"
 missing=()
 changed=()
 
-if ! command -v sta > /dev/null; then
-    echo "HANDOFF FAIL: sta is not on PATH"
-    exit 1
-fi
+for tool in sta openroad; do
+    if ! command -v ${tool} > /dev/null; then
+        echo "HANDOFF FAIL: ${tool} is not on PATH"
+        exit 1
+    fi
+done
 commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)
 if [ -n "$(git status --porcelain --untracked-files=no 2> /dev/null)" ]; then
     commit="${commit}+changes"
 fi
 
 # The comparison with an earlier hand-off leaves out the stamps that change with every run: the date
-# line of a SPEF and the comment header of a chain description, which names the commit. The manifest
-# itself holds each file's own checksum.
+# line of a SPEF and the comment header of a chain description, which names the commit. A GDS carries
+# the dates of its library and of every structure, so it is compared record by record with
+# scripts/gds_same.py instead of by checksum. The manifest itself holds each file's own checksum.
 digest() {
     case $1 in
         *.spef) grep -v '^\*DATE' "$1" ;;
@@ -56,12 +59,34 @@ manifest_origin() {
     { grep '^unchanged' "$1" || grep '^commit' "$1"; } | tail -1 | cut -f2,3 | tr '\t' ' '
 }
 
-# The views of a hand-off folder, each with its checksum without stamps
+# The views of a hand-off folder, each with its checksum without stamps, a GDS only as present
 stamp_free_views() {
     manifest_views "$1/manifest.tsv" | cut -f1 | while read -r view; do
-        printf '%s\t%s\n' "${view}" "$([ -f "$1/${view}" ] && digest "$1/${view}" || echo missing)"
+        if [ ! -f "$1/${view}" ]; then
+            sum=missing
+        elif [[ ${view} == *.gds ]]; then
+            sum=present
+        else
+            sum=$(digest "$1/${view}")
+        fi
+        printf '%s\t%s\n' "${view}" "${sum}"
     done | sort
 }
+
+# The GDS files of an earlier hand-off against those of the same name now, record by record
+gds_differences() {
+    local earlier=$1 now=$2 gds result
+    for gds in "${earlier}"/*.gds; do
+        [ -f "${gds}" ] && [ -f "${now}/$(basename "${gds}")" ] || continue
+        if ! result=$(python3 scripts/gds_same.py "${gds}" "${now}/$(basename "${gds}")" 2>&1); then
+            printf '%s: %s\n' "$(basename "${gds}")" "${result}"
+        fi
+    done
+}
+
+work=${handoff}/work
+rm -rf "${work}"
+mkdir -p "${work}"
 
 declare -A before=() origin=()
 for level in cls_engine coati_cls; do
@@ -71,6 +96,8 @@ for level in cls_engine coati_cls; do
     if [[ " ${unchanged} " == *" ${level} "* ]] && [ -s "${out}/manifest.tsv" ]; then
         before[${level}]=$(stamp_free_views "${out}")
         origin[${level}]=$(manifest_origin "${out}/manifest.tsv")
+        mkdir -p "${work}/earlier/${level}"
+        find "${out}" -maxdepth 1 -name '*.gds' -exec mv {} "${work}/earlier/${level}/" \;
     fi
     rm -rf "${out}"
     mkdir -p "${out}"
@@ -110,6 +137,26 @@ for level in cls_engine coati_cls; do
         missing+=("${chains}")
     fi
 
+    # SPARE MAP
+    # The spare report of the final database must pass, or no map is written. It also holds the
+    # spares to the chain description above.
+    spares=${out}/${level}.spares
+    chain_setting=
+    [ -s "${chains}" ] && chain_setting=SPARES_CHAINS=${chains}
+    env SPARES_ODB="${flow}/${build}/8_final.odb" SPARES_LEVEL="${level}" SPARES_OUT="${work}/${level}_spares.txt" \
+        SPARES_MAP="${spares}" ${chain_setting} openroad -exit -no_init -no_splash scripts/spares.tcl \
+        > "${work}/${level}_spares.log" 2>&1
+    verdict=$(tail -1 "${work}/${level}_spares.log")
+    echo "  ${verdict}"
+    if [[ ${verdict} == "SPARES PASS"* ]] && [ -s "${spares}" ]; then
+        printf '%s\t%s\t%s\n' "$(basename "${spares}")" "$(sha256sum < "${spares}" | cut -c1-16)" \
+            "scripts/spares.tcl on ${flow}/${build}/8_final.odb" >> "${out}/manifest.tsv"
+    else
+        grep '^  fail' "${work}/${level}_spares.log"
+        rm -f "${spares}"
+        missing+=("${spares}, the spare report failed (${work}/${level}_spares.log)")
+    fi
+
     # PARASITICS
     # Sign-off's extraction at each corner, which ASAP7 makes from one set of rules.
     for pair in ${corners}; do
@@ -140,9 +187,6 @@ for level in cls_engine coati_cls; do
         done
     done
 done
-work=${handoff}/work
-rm -rf "${work}"
-mkdir -p "${work}"
 printf '%s\n' "${sessions[@]}" | xargs -P "${jobs}" -L 1 sh -c '
     out=$0/$1
     if [ -s "${out}/$1.v" ] && [ -s "${out}/$1_$3.spef" ]; then
@@ -176,18 +220,23 @@ for level in ${unchanged}; do
     if [ -z "${before[${level}]:-}" ]; then
         echo "  ${level}: no earlier hand-off in ${handoff} to compare with"
         changed+=("${level}")
-    elif differences=$(diff <(echo "${before[${level}]}") <(stamp_free_views "${handoff}/${level}")); then
+        continue
+    fi
+    differences=$(diff <(echo "${before[${level}]}") <(stamp_free_views "${handoff}/${level}") | grep '^[<>]'
+        gds_differences "${work}/earlier/${level}" "${handoff}/${level}")
+    if [ -z "${differences}" ]; then
         echo "  ${level}: the same $(manifest_views "${manifest}" | wc -l) views as the hand-off of ${origin[${level}]}, stamps aside"
         printf 'unchanged\t%s\n' "${origin[${level}]// /$'\t'}" >> "${manifest}"
     else
-        echo "  ${level}: views or checksums differ from the hand-off of ${origin[${level}]} (< before, > now):"
-        echo "${differences}" | grep '^[<>]' | sed 's/^/    /'
+        echo "  ${level}: views differ from the hand-off of ${origin[${level}]} (< before, > now, GDS record by record):"
+        echo "${differences}" | sed 's/^/    /'
         changed+=("${level}")
     fi
 done
+rm -rf "${work}/earlier"
 
 if [ ${#missing[@]} -gt 0 ]; then
-    echo "  logs of the SDC sessions in ${work}"
+    echo "  logs of the spare reports and the SDC sessions in ${work}"
     printf '  missing: %s\n' "${missing[@]}"
     echo "HANDOFF FAIL: ${#missing[@]} views missing; the rest are in ${handoff}"
     exit 1
@@ -199,4 +248,4 @@ fi
 rm -rf "${work}"
 top_note=
 [ "${top_build}" = coati_cls ] || top_note=" (the top from ${flow}/${top_build})"
-echo "HANDOFF PASS: GDS, LEF, Liberty, netlists, chain descriptions, SPEF and SDC of both levels${top_note} in ${handoff}, from ${commit}"
+echo "HANDOFF PASS: GDS, LEF, Liberty, netlists, chain descriptions, spare maps, SPEF and SDC of both levels${top_note} in ${handoff}, from ${commit}"

@@ -84,48 +84,57 @@ foreach bterm [$block getBTerms] {
 puts "PLACE $case_count inputs under case analysis buffered"
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
+source $::env(FLOW_COMMON)/spares.tcl
 estimate_parasitics -placement
 report_stage 4_global_place
 
 # PORT BUFFERS
-# The engine's Liberty views carry each port's wire to its buffer as a lumped
-# capacitance, which misstates its RC once the top drives or loads the pin.
-# Release 1.2's engine had port buffers up to 99 um from their pins, and its
-# views read the top's boundary paths up to 22 ps optimistic. Each port buffer
-# of the engine moves beside its pin ahead of legalization, so that the long
-# wire lies inside the arcs.
-if {$design eq "cls_engine"} {
-  set core [$block getCoreArea]
-  set moved 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
-      continue
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-      continue
-    }
-    set inst [[lindex $iterms 0] getInst]
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]]} {
-      continue
-    }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
-    incr moved
+# Each port buffer moves beside its pin ahead of legalization, so that the
+# long wire lies behind the buffer. The engine's Liberty views carry each
+# port's wire to its buffer as a lumped capacitance, which misstates its RC
+# once the top drives or loads the pin: release 1.2's engine had port buffers
+# up to 99 um from their pins, and its views read the top's boundary paths up
+# to 22 ps optimistic. Release 1.3 left the top's buffers up to 297 um from its
+# ports. The net between pin and buffer is kept from later repairs, which
+# would otherwise put hold buffers on it.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk tck}} {
+    continue
   }
-  puts "PLACE $moved port buffers beside their pins"
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $net setDoNotTouch 1
+  incr moved
 }
+puts "PLACE $moved port buffers beside their pins"
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
+
+# The spares keep their legal places through every later stage.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 estimate_parasitics -placement
 report_stage 4_place
 

@@ -5,6 +5,19 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 file mkdir $build_dir/reports
 
+# CLOCK SPACING
+# Every clock net above the leaves, and the clock port nets, take twice the
+# default spacing on the clock layers, so that the routes of a later change
+# keep clear of them. The rule comes after the tree, since repair after the
+# tree stopped on ODB-0445 with it.
+create_ndr -name clock_spacing -spacing "M4:$max_signal_layer *2"
+set spaced 0
+foreach net [clock_spacing_nets] {
+  assign_ndr -ndr clock_spacing -net [$net getName]
+  incr spaced
+}
+puts "ROUTE clock spacing rule on $spaced nets"
+
 # GLOBAL ROUTE
 # global_route stops with an error while any overflow is left, and the stage
 # stops with it.

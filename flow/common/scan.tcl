@@ -338,7 +338,9 @@ set latch_names {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_net [port_net "scan_in\[$chain\]"]
   if {$design eq "coati_cls"} {
+    set port_net $previous_net
     set previous_net [port_buffer scan_in_buffer_$chain $previous_net {*}[port_location "scan_in\[$chain\]"]]
+    $port_net setDoNotTouch 1
   }
   set previous ""
   set lockups 0
@@ -379,12 +381,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set engine_out [engine_pin $chain out]
     set engine_net [odb::dbNet_create $block scan_engine_out_$chain]
     connect_input $engine_out $engine_net
-    lassign [$engine_out getAvgXY] - pin_x pin_y
-    set buffer_net [port_buffer scan_out_buffer_$chain $engine_net $pin_x $pin_y]
+    set buffer_net [port_buffer scan_out_buffer_$chain $engine_net {*}[port_location "scan_out\[$chain\]"]]
     foreach bterm [$output_net getBTerms] {
       $bterm disconnect
       $bterm connect $buffer_net
     }
+    $buffer_net setDoNotTouch 1
   }
   set chain_lockups($chain) $lockups
 }
@@ -397,7 +399,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set net [[driver_pin $inst] getNet]

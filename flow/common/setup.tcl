@@ -32,10 +32,10 @@ set place_density [dict get {cls_engine 0.62 coati_cls 0.55} $design]
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 
-# Flops that stay out of the scan chains: synchronizer stages and the TAP
+# Flops that stay out of the scan chains: spares, synchronizer stages and the TAP
 set scan_exclude_patterns [dict get {
-  cls_engine {}
-  coati_cls {u_tap.* *_sync.*}
+  cls_engine {spare_*}
+  coati_cls {spare_* u_tap.* *_sync.*}
 } $design]
 proc scan_excluded {name} {
   global scan_exclude_patterns
@@ -45,6 +45,33 @@ proc scan_excluded {name} {
     }
   }
   return 0
+}
+
+# Clock nets above the leaves, those that drive no register, macro or block,
+# and the nets of the clock ports
+proc clock_spacing_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set port_clock 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {clk tck axi_aclk}} {
+        set port_clock 1
+      }
+    }
+    if {!$port_clock && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|CKINV|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    if {$port_clock || !$leaf} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # LIBRARIES

@@ -1049,6 +1049,20 @@ gave 44 clusters, and the report passed there with a largest distance of
 25.87 um and 4.42% of 14,943 cells. The report takes about 2 s on the engine
 and 3 s on the top.
 
+Clock net coupling
+==================
+
+``scripts/clock_coupling.py`` reads a level's final SPEF and the nets that the
+route stage gives the clock spacing rule (``scripts/clock_nets.tcl``, which
+uses the stage's own choice of nets), and reports each net's total
+capacitance, its coupling to other nets and its largest aggressor.
+Capacitance between two nodes of the same net is not coupling. The report
+judges nothing, but it stops with ``CLOCK COUPLING FAIL`` where it cannot read
+its inputs. We saw it stop on three bad inputs made from the engine's files of
+the first release 2.0 build: the SPEF cut after 3 MB (none of the 12 nets was
+found), a net list with a space where the tab belongs (an unparsed net line),
+and the SPEF with ``*C_UNIT 1 FF`` (a unit other than 1 PF).
+
 Open points
 ===========
 

@@ -11,9 +11,20 @@ file mkdir $build_dir/reports
 # keep clear of them. The rule comes after the tree, since repair after the
 # tree stopped on ODB-0445 with it.
 create_ndr -name clock_spacing -spacing "M4:$max_signal_layer *2"
+
+# The top's clock pins are on M6, one track from their neighbours, and the
+# first routed top left five spacing violations at them. Its clock port nets
+# keep the default spacing on M6.
+if {$design eq "coati_cls"} {
+  create_ndr -name clock_port_spacing -spacing "M4:M5 *2 M7 *2"
+}
 set spaced 0
 foreach net [clock_spacing_nets] {
-  assign_ndr -ndr clock_spacing -net [$net getName]
+  set rule clock_spacing
+  if {$design eq "coati_cls" && [llength [$net getBTerms]] > 0} {
+    set rule clock_port_spacing
+  }
+  assign_ndr -ndr $rule -net [$net getName]
   incr spaced
 }
 puts "ROUTE clock spacing rule on $spaced nets"

@@ -75,7 +75,7 @@ proc write_ports {path view_capacitance} {
   foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     set name [$bterm getName]
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name eq "clk"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] port_x port_y

@@ -253,13 +253,17 @@ read_parasitics
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
-# Every driver that switches must have its whole net annotated.
+# Every driver that switches must have its whole net annotated. The open outputs of the spare
+# cells have no net.
 if {$setup in {flat engine_view engine_flat}} {
   set annotation [annotation_report $report_dir/$name.parasitics.rpt]
   set short {}
   foreach line [split $annotation "\n"] {
     if {[regexp {^ (\S+)$} $line -> driver]} {
       set pin [sta::find_pin $driver]
+      if {$pin ne "NULL" && [$pin net] eq "NULL"} {
+        continue
+      }
       if {$pin eq "NULL" || [sta::pin_sim_logic_value $pin] ni {0 1}} {
         lappend short $driver
       }

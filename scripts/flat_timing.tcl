@@ -177,16 +177,23 @@ report_clock_skew -hold -digits 1 >> $report_dir/$name.skew.rpt
 
 # ANNOTATION
 # Every driver must reach all of its loads through parasitics, the stitched nets across an engine's
-# edge included.
+# edge included. The open outputs of the spare cells have no net and so nothing to annotate; they
+# are counted apart.
 set unannotated 0
+set open_outputs 0
 if {!$without_parasitics} {
   set annotation [annotation_report $report_dir/$name.parasitics.rpt]
   set sections 0
   foreach line [split $annotation "\n"] {
     if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
       incr sections
-    } elseif {[regexp {^ \S+$} $line]} {
-      incr unannotated
+    } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+      set pin [sta::find_pin $driver]
+      if {$pin ne "NULL" && [$pin net] eq "NULL"} {
+        incr open_outputs
+      } else {
+        incr unannotated
+      }
     } elseif {![regexp {^  \S+$} $line] && [string trim $line] ne ""} {
       give_up "cannot read report_parasitic_annotation: $line"
     }
@@ -284,7 +291,7 @@ puts [format "FLAT %s %s skew of %s %s ps over %d flip-flops, within engines %s;
   [llength $macro_arrivals]]
 puts "FLAT $mode $corner earliest $earliest latest $latest"
 if {!$without_parasitics} {
-  puts "FLAT $mode $corner parasitics: $unannotated drivers short of them, $stitched_nets nets across an engine edge stitched"
+  puts "FLAT $mode $corner parasitics: $unannotated drivers short of them, $open_outputs open outputs without a net, $stitched_nets nets across an engine edge stitched"
 }
 puts [format "SLEW %s %s worst %s ps at %s, %d clock-network pins, %d over (%s)" $mode $corner \
   [ps $slew_worst] $slew_worst_pin $clock_pins $slew_over $slew_rule]

@@ -98,7 +98,7 @@ cls_engine-spares coati_cls-spares: %-spares: %-final
 # which renders offscreen.
 cls_engine-spares-image coati_cls-spares-image: %-spares-image: %-final
 	@mkdir -p $(SPARES_DIR)
-	env QT_QPA_PLATFORM=offscreen SPARES_IMAGE_ODB=$(FLOW_BUILD)/$*/8_final.odb SPARES_IMAGE_WIDTH=700 \
+	env QT_QPA_PLATFORM=offscreen SPARES_IMAGE_ODB=$(FLOW_BUILD)/$*/8_final.odb SPARES_IMAGE_WIDTH=$(if $(filter coati_cls,$*),1000,500) \
 	  SPARES_IMAGE_PNG=$(SPARES_DIR)/$*_spares.png openroad -no_init -no_splash -gui scripts/spares_image.tcl
 
 # CLOCK NET COUPLING

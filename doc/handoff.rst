@@ -591,11 +591,10 @@ equal with an earlier copy whose 186 BGNLIB and BGNSTR records carried other
 dates, and with a copy in which one bit of the first XY record was changed it
 was reported as ``cls_engine.gds: GDS DIFFERENT: record 10``.
 
-``make handoff HANDOFF_TOP=coati_cls`` hands off release 1.3 as before.
-``build/handoff`` holds one release at a time, and ``make abstract-check``
-(release 1.3, reports in ``build/checks/abstract``) and ``make
-abstract-check-eco`` (release 1.4, reports in ``build/checks/eco/abstract``)
-each read the top's manifest first and fail on the other release's hand-off.
+At c9bff3e, ``make handoff HANDOFF_TOP=coati_cls`` hands off release 1.3
+and ``make abstract-check-eco`` checks release 1.4's hand-off. From release
+2.0 on main, ``make handoff`` hands off both levels of release 2.0 with their
+spare maps, and ``make abstract-check`` reads that hand-off.
 
 Open items
 ==========
@@ -606,10 +605,11 @@ Open items
   too; the views are up to 3.7 ps off at any one engine.
 - 41 engine outputs drive less than the views' lowest load index in the top
   (0.89 to 1.44 fF), so their delays are extrapolated below the table.
-- The top's port buffers stand up to 297 um from its ports (the ``scan_out``
-  buffers beside the engines, up to 60.4 fF of port net). The top's views are
-  exact at the 10 fF load they are measured at; a chip load far from it moves
-  the delay along the model's slope rather than along the wire.
+- In release 1.3 the top's port buffers stood up to 297 um from its ports (the
+  ``scan_out`` buffers beside the engines, up to 60.4 fF of port net). In
+  release 2.0 every port but ``clk`` and ``tck`` has its buffer within 4.8 um
+  (run release-2.0); those two reach their clock roots over 106.3 and
+  146.9 um, and the views carry those wires as lumped capacitance.
 - ``axi_aclk`` keeps ``write_timing_model``'s single arc from ``clk``, used for
   both early and late timing.
 

@@ -323,6 +323,56 @@ sign-off's DRC verdict. Area is the die outline.
      - 0
      - pass
      - 224.424 x 367.47
+   * - `trial-2.0-1 <release_2_0_trials.rst>`_ (engine)
+     - 412b653 with tie nets named as their cells
+     - cls_engine
+     - sign-off (not recorded)
+     - +17.3
+     - 0
+     - +3.1
+     - 0
+     - 0 (router); netlist unreadable
+     - 88.512 x 176.64
+   * - `trial-2.0-1 <release_2_0_trials.rst>`_ (top)
+     - as above
+     - coati_cls
+     - route (stopped in the ECO stage)
+     - +13.7 (global route)
+     - 0
+     - -
+     - 0
+     - 5 (router)
+     - 224.424 x 367.47
+   * - `trial-2.0-2 <release_2_0_trials.rst>`_ (engine)
+     - 412b653
+     - cls_engine
+     - sign-off checks (--only, not recorded)
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - 88.512 x 176.64
+   * - `release-2.0 <release_2_0.rst>`_ (engine)
+     - d903c36
+     - cls_engine
+     - sign-off
+     - +17.3
+     - 0
+     - +3.1
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `release-2.0 <release_2_0.rst>`_ (top)
+     - d903c36
+     - coati_cls
+     - sign-off
+     - +13.4
+     - 0
+     - +2.7 (flat +2.7, shift)
+     - 0
+     - pass
+     - 224.424 x 367.47
 
 The top-tree-experiment was an incremental build of the top from its tree stage
 in the clone of 3f1c68f; only its clock arrivals were read (the skew figure in

@@ -19,58 +19,135 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.4, the default action on a miss, is an ECO on release 1.3's routed
-top (section Release 1.4). One uninterrupted `make signoff` from an empty
-`build/` at dc29793 built release 1.3 at both levels and the ECO, and every one
-of its 28 steps passed in the run release-1.4
-([runs/release_1_4.rst](runs/release_1_4.rst)): **SIGNOFF PASS cls_engine,
-SIGNOFF PASS coati_cls and SIGNOFF PASS coati_cls_eco**, with every own check
-of the base and of the ECO, and `signoff run --release` passes for all three
-configurations on the same databases. The databases are the same, file for
-file, as those of the runs release-1.3 and eco-1.4, and so are the figures.
-The rest of this section is release 1.3's.
+Release 2.0 is the base layout for the next tape-out: release 1.4's default
+action on a miss is part of the sources, both levels carry clusters of spare
+cells for metal-only changes, the top's port buffers stand at its ports, and
+the clock nets above the leaves are routed with twice the default spacing
+(section Release 2.0, and "Release 2.0: a base for metal-only changes",
+[doc/release_2_0.rst](doc/release_2_0.rst)). One uninterrupted
+`make signoff NUM_CORES=8` from an empty `build/` at d903c36 built both
+levels in 2 h 55 min (run release-2.0,
+[runs/release_2_0.rst](runs/release_2_0.rst)): **SIGNOFF PASS cls_engine and
+SIGNOFF PASS coati_cls**, each with the locked limits compared, and
+`signoff run --release` passes at both levels on the same databases. Of its
+20 steps, 18 passed. Flat timing and the abstract check failed on the spares'
+open outputs, which both counted as drivers without parasitics; with that
+fixed (72f56a5) both pass on the same databases, the abstract check with
+its most optimistic view difference at +6.1 ps (release 1.3: +9.4 ps).
+Release 2.0 is not finished: the top's `clk` and `tck` ports are still 106.3
+and 146.9 um from their first cells (`signoff/pending`), and the
+uninterrupted run has to pass in full at the commit that closes that.
 
-The RTL is frozen at commit 64b94a5 (see below). Release 1.3 (9a9e443) was
-rebuilt from a clean checkout by one uninterrupted `make signoff` in the run
-release-1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)), and every one of its
-sixteen steps passed. **Both levels are signed off**: `SIGNOFF PASS cls_engine`
-and `SIGNOFF PASS coati_cls`, and `signoff run --release` passes at both levels
-on the same databases. The project's own checks pass too: scan shift and
-capture of both levels against the scan stage's own chain description, the
-engine bench on the engine's synthesized and final netlists, idle and MBIST
-power and IR, flat timing, the four-state reset check, the targets, the
-hand-off, and the abstract check of the views against flat timing (largest
-difference +9.4 ps, within 10 ps). Nothing is open, so `signoff/pending` is gone.
+The RTL is frozen again at commit 7ecc7cd, which folded release 1.4's patches
+into `rtl/` and `tb/`. `make signoff` at c9bff3e rebuilds releases 1.3 and 1.4
+(the run release-1.4), and at 9a9e443 release 1.3 alone (the run
+release-1.3); on main it builds release 2.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | closure-signoff-2, bench |
-| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | closure-signoff-2, bench |
-| clock | 900 MHz (1.111 ns) at SS | setup +20.1 ps engine, +27.7 ps top (sign-off), +20.1 ps flat, every mode | release-1.3 |
-| hold at SS and FF | not negative | +3.2 ps engine, +3.6 ps top (sign-off); +24.8 ps SS, +3.2 ps FF flat | release-1.3 |
-| slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 314.3 ps engine, 294.5 ps top, against 320 ps | closure-signoff-2 |
-| cells as placed | about 94,300 (19,300 per engine, 17,100 top) | 93,959 (4 x 19,293 + 16,787); 20,919 and 13,308 at synthesis | release-1.3 |
-| engine utilization | 54% of the core less banks and halos | 53.8% (2,710 of 5,038 um²) | closure-signoff-2, targets |
-| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²) | closure-signoff-2 |
-| channels between engines | at most 12 um | 11.90 um | closure-signoff-2, targets |
-| skew within an engine | at most 80 ps | 37.0 ps (flat) | release-1.3 |
-| skew across the hierarchy | at most 100 ps | 59.1 ps at SS, 69.9 ps at FF (flat timing) | release-1.3 |
-| SLVT share | at most 25% | 14.4% (engine 16.7%, top 4.1%) | release-1.3, targets |
-| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.148% and 0.727%; March C- window 0.322% and 1.301%; 1.25 x heavier: 0.40%, 1.63%, 2.03% together | release-1.3, signoff-power, targets |
-| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift and capture checks pass against the scan stage's own description | release-1.3 |
-| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | closure-signoff-2, gatesim |
-| coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | release-1.3 --release |
-| mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 30 / 17 by the top's bench (--release, one further mutant proved equivalent); engine 30 / 20 with the engine bench | release-1.3 --release; mut1, mut2 |
-| DRC, LVS, routing | clean | clean on both levels | release-1.3 |
-| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.7% (1.94 of 18.17 mW); MBIST 144.9 mW against 141.8 mW on the whole bist_axi run | release-1.3, targets |
+| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | release-2.0, sign-off bench |
+| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | release-2.0, sign-off bench |
+| clock | 900 MHz (1.111 ns) at SS | setup +17.3 ps engine, +13.4 ps top (sign-off), +8.4 ps flat, every mode | release-2.0 |
+| hold at SS and FF | not negative | +3.1 ps engine, +2.7 ps top (sign-off); +6.6 ps SS, +3.1 ps FF flat (+2.7 in shift) | release-2.0 |
+| slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 299.9 ps engine, 288.0 ps top, against 320 ps | release-2.0 |
+| cells as placed | about 94,300 (19,300 per engine, 17,100 top), spares apart | 95,163 (4 x 19,291 + 17,999); 20,919 and 13,601 at synthesis | release-2.0, spare report |
+| spare cells | clusters with flops, inverters, buffers, NAND2, NOR2, AOI, OAI and XOR; at least 1.5% of each level's cells; a whole cluster within 30 um of every cell | engine 390 spares in 26 clusters (1.97%), top 675 in 45 (3.58%), with 104 and 180 tie cells; largest distance 24.43 and 24.19 um | release-2.0, spare report |
+| top's ports | first cell or driver within 10 um of the pin | 931 of 933 within 4.8 um; `clk` 106.3 um and `tck` 146.9 um from their clock roots (open) | release-2.0, boundary_pins.tcl |
+| clock nets above the leaves | twice the default spacing | rule on 12 engine and 66 top nets, 0 route violations; coupling 95.1 to 38.4 fF (engine), 219.0 to 123.8 fF (top) | release-2.0, clock coupling |
+| engine utilization | 54% of the core less banks and halos | 54.9% (2,767 of 5,038 um², spares included) | release-2.0, targets |
+| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²), as release 1.3 | release-2.0 |
+| channels between engines | at most 12 um | 11.90 um | release-2.0, targets |
+| skew within an engine | at most 80 ps | 37.9 ps (flat) | release-2.0 |
+| skew across the hierarchy | at most 100 ps | 98.4 ps at SS, 73.6 ps at FF (flat timing) | release-2.0 |
+| port skew at the top | `clk` at most 55.6 ps | 44.8 ps (func, SS) | release-2.0, sign-off clocks |
+| SLVT share | at most 25% | 13.8% (engine 16.3%, top 3.1%), spares included | release-2.0, targets |
+| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 0.837%; March C- window 0.320% and 1.305%; 1.25 x heavier: 0.40%, 1.63%, 2.03% together | release-2.0, signoff-power, targets |
+| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 394 to 395 flops (0.13%), 37 lockups; shift and capture checks pass against the scan stage's own description | release-2.0 |
+| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in the sign-off's gate simulation of both levels | release-2.0 |
+| coverage | 90% of lines and branches | top 99.76% / 99.75%, engine 100% / 100% | release-2.0 |
+| mutants | 26 of 30, 14 of 20 in control | top 26 / 17; engine 30 / 20 with the engine bench, 29 / 17 by the top's bench alone (--release) | release-2.0, release-2.0 --release |
+| DRC, LVS, routing | clean | clean on both levels | release-2.0 |
+| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 11.2% (2.06 of 18.37 mW) | release-2.0, targets |
 
 Timing through the SRAMs rests on their typical-only views with a 10% derate, so
 it is an estimate, and so is power and IR, since the SRAMs' power is the figure
-their views and the locked limits give. The margins that are thin are listed in
-the run records: the top's port skew at SS (49.8 of 55.6 ps in release-1.3, 42.7 in
-release-1.2) and flat hold at FF (+3.2 ps in every mode, the ECO's margin).
+their views and the locked limits give. The margins that shrank against
+release 1.3 are named with what is known of their causes in the run record
+(section Margins that shrank): skew across the hierarchy is 1.6 ps from its
+limit, and flat hold at FF stays at +2.7 to +3.1 ps.
+
+## Release 2.0
+
+Release 2.0 is the base layout for the next tape-out
+([doc/release_2_0.rst](doc/release_2_0.rst)). It keeps release 1.3's outlines,
+pins and pin order at both levels, so a chip floorplanned around release 1.4
+takes it unchanged.
+
+- Sources. Release 1.4's patches are part of `rtl/` and `tb/` since 7ecc7cd,
+  where the RTL is frozen again. The default word's checks moved from the
+  extra run `+test=default` into the axi, resets and bist_tap runs, so the
+  bench has its twelve runs and `--release` judges the default word for
+  coverage and mutants.
+- Spare cells. Each level carries clusters of 15 spares (two scan flops, two
+  inverters, two buffers, two NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22 and
+  XOR2, all LVT) with four tie cells, on a 24 um grid over its rows. Every
+  spare input is tied low, every output is open, and the flops are on no clock
+  net and in no chain. The placement step inserts them after global placement
+  (`flow/common/spares.tcl`), as locked, don't-touch instances named
+  `spare_*`, and `scripts/spares.tcl` reports and checks them.
+- Port buffers. Every port buffer of the top stands beside its pin, as the
+  engine's have since release 1.3, and the scan stage places the top's
+  `scan_out` buffers beside their ports too. The clock ports `clk` and `tck`
+  have no port buffer; their roots are still far from them (Open items).
+- Clock nets. Every clock net above the leaves, and the clock port nets, are
+  routed with twice the default spacing on M4 and above (the top's clock port
+  nets keep the default on M6, their pin layer).
+- Hand-off. `make handoff` delivers a spare map per level, and compares GDS
+  files with an earlier hand-off record by record.
+
+The run release-2.0 ([runs/release_2_0.rst](runs/release_2_0.rst)) is
+`make signoff NUM_CORES=8` in a fresh clone of d903c36 beside the locked
+limits, with an empty `build/`, from 20:08 to 23:03 on 2026-12-26:
+
+| step | verdict |
+|---|---|
+| `signoff run signoff/cls_engine.toml --record` | SIGNOFF PASS cls_engine: 28 passed, lock compared |
+| `signoff run signoff/coati_cls.toml --record` | SIGNOFF PASS coati_cls: 29 passed, lock compared |
+| `signoff run ... --release`, same databases | SIGNOFF PASS cls_engine: 29 passed; SIGNOFF PASS coati_cls: 30 passed |
+| scan shift, both levels | SCAN SHIFT PASS |
+| scan capture, both levels | SCAN CAPTURE PASS: engine 128 patterns, 327,936 bits; top 24 patterns, 302,952 bits |
+| engine bench on the synthesized and final netlists | ENGINE GATESIM PASS: 56 of 56 runs |
+| idle and MBIST power and IR | POWER PASS |
+| flat timing | FLAT FAIL on 2,235 spare outputs without a net; FLAT PASS with 72f56a5's script on the same databases |
+| four-state reset check | RESET_X PASS |
+| targets | TARGETS PASS: 11 targets |
+| spare reports | SPARES PASS at both levels |
+| clock coupling | 38.38 fF (engine, 12 nets), 123.77 fF (top, 66 nets) |
+| hand-off with spare maps | HANDOFF PASS |
+| abstract fitness | ABSTRACT FAIL on the spare flops' open outputs; ABSTRACT PASS with 72f56a5's script on the same hand-off: most optimistic +6.1 ps at `u_engine2/scan_out[6]` |
+
+CI (`.ci/run` in a clean clone with an empty HOME) passed at d903c36 in 18
+minutes and at 5a3025d in 20 minutes 22 seconds, both beside the release
+run on the same machine, and at 72f56a5 in 20 minutes 39 seconds beside the
+abstract check's sessions. The release's bench runs are longer (the axi run
+grew from 13,289 to 16,274 cycles), and the flow through the top's scan stage
+now places and repairs the spares and the moved port buffers.
+
+The plan was reviewed before the layout (doc/design_review.rst, section
+Release 2.0): the scan stage's clean-up destroyed spare buffers (fixed), the
+top's `scan_out` buffers stood beside the engines (fixed), spare flops with
+tied clocks are no fault at sign-off (its constrained check passed), the
+plan's cluster count was wrong (corrected), and a change beside the result
+registers that needs the ungated clock branch still needs a new clock wire
+(a limit of the base). The first builds (runs/release_2_0_trials.rst) found
+the spares without supplies, tie nets named as their tie cells, and five
+spacing violations at the top's clock pins, each fixed before the release run.
 
 ## Release 1.4
+
+This section describes release 1.4 as `make signoff` builds it at c9bff3e.
+On main its patches are part of `rtl/` and `tb/`, and the ECO's targets,
+configuration and patches are gone.
 
 Release 1.4 adds a programmable default action on a miss: two registers,
 DEFAULT_LO (0x024) and DEFAULT_HI (0x028), hold a 64-bit word that every result
@@ -176,6 +253,47 @@ locked limits were not in reach; the lock was compared in the ECO's sign-off
 run and in all three `--release` runs (section The lock of the record).
 
 ## Release 1.3
+
+Release 1.3 froze the RTL at commit 64b94a5. It (9a9e443) was
+rebuilt from a clean checkout by one uninterrupted `make signoff` in the run
+release-1.3 ([runs/release_1_3.rst](runs/release_1_3.rst)), and every one of its
+sixteen steps passed. **Both levels are signed off**: `SIGNOFF PASS cls_engine`
+and `SIGNOFF PASS coati_cls`, and `signoff run --release` passes at both levels
+on the same databases. The project's own checks pass too: scan shift and
+capture of both levels against the scan stage's own chain description, the
+engine bench on the engine's synthesized and final netlists, idle and MBIST
+power and IR, flat timing, the four-state reset check, the targets, the
+hand-off, and the abstract check of the views against flat timing (largest
+difference +9.4 ps, within 10 ps). Nothing is open, so `signoff/pending` is gone.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | closure-signoff-2, bench |
+| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | closure-signoff-2, bench |
+| clock | 900 MHz (1.111 ns) at SS | setup +20.1 ps engine, +27.7 ps top (sign-off), +20.1 ps flat, every mode | release-1.3 |
+| hold at SS and FF | not negative | +3.2 ps engine, +3.6 ps top (sign-off); +24.8 ps SS, +3.2 ps FF flat | release-1.3 |
+| slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 314.3 ps engine, 294.5 ps top, against 320 ps | closure-signoff-2 |
+| cells as placed | about 94,300 (19,300 per engine, 17,100 top) | 93,959 (4 x 19,293 + 16,787); 20,919 and 13,308 at synthesis | release-1.3 |
+| engine utilization | 54% of the core less banks and halos | 53.8% (2,710 of 5,038 um²) | closure-signoff-2, targets |
+| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²) | closure-signoff-2 |
+| channels between engines | at most 12 um | 11.90 um | closure-signoff-2, targets |
+| skew within an engine | at most 80 ps | 37.0 ps (flat) | release-1.3 |
+| skew across the hierarchy | at most 100 ps | 59.1 ps at SS, 69.9 ps at FF (flat timing) | release-1.3 |
+| SLVT share | at most 25% | 14.4% (engine 16.7%, top 4.1%) | release-1.3, targets |
+| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.148% and 0.727%; March C- window 0.322% and 1.301%; 1.25 x heavier: 0.40%, 1.63%, 2.03% together | release-1.3, signoff-power, targets |
+| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 391 to 392 flops (0.14%), 37 lockups; shift and capture checks pass against the scan stage's own description | release-1.3 |
+| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in gate simulation (bist_tap, bist_axi, two stuck-bit runs) | closure-signoff-2, gatesim |
+| coverage | 90% of lines and branches | top 99.8% / 99.7%, engine 100% / 100% | release-1.3 --release |
+| mutants | 26 of 30, 14 of 20 in control | top 26 / 17, engine 30 / 17 by the top's bench (--release, one further mutant proved equivalent); engine 30 / 20 with the engine bench | release-1.3 --release; mut1, mut2 |
+| DRC, LVS, routing | clean | clean on both levels | release-1.3 |
+| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 10.7% (1.94 of 18.17 mW); MBIST 144.9 mW against 141.8 mW on the whole bist_axi run | release-1.3, targets |
+
+Timing through the SRAMs rests on their typical-only views with a 10% derate, so
+it is an estimate, and so is power and IR, since the SRAMs' power is the figure
+their views and the locked limits give. The margins that are thin are listed in
+the run records: the top's port skew at SS (49.8 of 55.6 ps in release-1.3, 42.7 in
+release-1.2) and flat hold at FF (+3.2 ps in every mode, the ECO's margin).
+
 
 Release 1.3 is commit 9a9e443 (the records follow at later commits). One
 uninterrupted `make signoff NUM_CORES=8` ran in a clean clone with an empty
@@ -329,10 +447,10 @@ machine, and 16 minutes 8 seconds at 6d06aa8 with nothing else running.
 
 ## RTL freeze
 
-The RTL was frozen at commit 64b94a5, the last commit that changed `rtl/`. The
-testbench, models, constraints and flow have changed since, the RTL has not. From
-here on an RTL change needs a reason from a report, a review finding or a failing
-test. With the RTL frozen, the engine outline follows from 54% utilization of
+The RTL was frozen at commit 64b94a5. Release 2.0 lifted the freeze for one
+change, the fold of release 1.4's patches into `rtl/`, and the RTL is frozen
+again at 7ecc7cd, the last commit that changed it. From here on an RTL change
+needs a reason from a report, a review finding or a failing test. With the RTL frozen, the engine outline follows from 54% utilization of
 its free area and the die from the engines. The locked limits carry both as
 `die_area_um2` goals: the engine at most 15,880 um² and the top at most
 83,750 um².
@@ -341,7 +459,8 @@ The planned size is the placed size of closure-signoff-2: about 19,300 cells per
 engine and 17,100 for the top, about 94,300 in all (macros, tap and end cells
 and fill aside). It replaces the first estimates of 22,000, 13,000 and 101,000,
 which were counts at synthesis. No cells were added to the engine or function
-taken out of the top to meet them.
+taken out of the top to meet them. Spare cells (release 2.0) are counted
+apart and do not count toward these figures.
 
 | level | estimate | synthesized | placed | reason |
 |---|---|---|---|---|
@@ -375,8 +494,8 @@ doc          specification, interface, design review, integration notes
 
 The project needs, on PATH: `signoff` (the sign-off command, which judges every
 check; only its SIGNOFF PASS signs a level off), OpenROAD with OpenSTA, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, GNU make, GNU patch (release 1.4's
-sources), and Python 3.11 or newer.
+read_slang, Verilator, Icarus Verilog, KLayout, GNU make, and Python 3.11 or
+newer.
 ORFS is read from `$FLOW_HOME` and the ASAP7 platform from
 `$FLOW_HOME/platforms/asap7`. Python packages for the model tests (pytest) are
 installed into `build/venv` by the Makefile.
@@ -398,10 +517,6 @@ The test command is `make ci`, which `.ci/run` calls. It runs, and counts:
   constraint that matches nothing, an illegal macro or an unconnected supply pin)
   and `scripts/check_floorplan.tcl` (utilization, keep-outs, pin sides, macro
   orientation, routing layers, scan flops);
-- `bench-eco`: `signoff run --only lock,design,bench` on release 1.4's
-  configuration, with the RTL and bench patches applied to copies under
-  `build/coati_cls_eco/src` (`make coati_cls_eco-sources`); its coverage and
-  mutants run in `make signoff`, to keep CI within its time;
 - `early-engine`, `early-top`: `signoff run --early` on the placed engine and on
   the top's stitched database, with engine views taken from the repaired engine.
 
@@ -425,47 +540,30 @@ and shifted out, against the same state forced into the flops), the engine
 bench on the engine's synthesized and final netlists
 (`scripts/engine_gatesim/run.sh`, step `cls_engine-gatesim`), flat timing
 across the hierarchy (`scripts/flat_timing.sh`), the four-state reset check
-(`scripts/reset_x.sh`) and the targets that the command does not measure
-(`scripts/targets.py`), then release 1.3's hand-off (`make handoff-coati_cls`)
-and `make abstract-check`, then the ECO and its checks (below), and ends with a
-summary; it takes hours and runs outside CI. Its sign-off runs record their
-figures in `runs/signoff.csv` (`--record`), which later runs of the command are
-held to. The scan stage writes the description of the chains it
-stitched (`build/LEVEL/scan_chains.chains`), the two scan checks hold the final
+(`scripts/reset_x.sh`), the targets that the command does not measure
+(`scripts/targets.py`), the spare report of each level (`make LEVEL-spares`,
+`scripts/spares.tcl`), the coupling of the clock nets that take the clock
+spacing rule (`make LEVEL-clock-coupling`, `scripts/clock_nets.tcl` and
+`scripts/clock_coupling.py`), then the hand-off (`make handoff-coati_cls`) and
+`make abstract-check`, and ends with a summary; it takes hours and runs outside
+CI. Its sign-off runs record their figures in `runs/signoff.csv`
+(`--record`), which later runs of the command are held to. The scan stage
+writes the description of the chains it stitched
+(`build/LEVEL/scan_chains.chains`), the two scan checks hold the final
 netlists to it, and `make handoff` delivers the final netlists' description
 ("Coati-CLS test notes", section Chain description). `scripts/hold_buffers.tcl`
-counts a database's hold buffers by path class.
+counts a database's hold buffers by path class, and `make LEVEL-spares-image`
+draws a level with its spares highlighted.
 The sign-off command compares the locked limits only where it finds the lock
 beside the checkout; in a clone elsewhere it reports the lock item N/A and
 still passes, as the first two sign-off runs of release-1.4 did, so read the
-lock line of each run. `make skew-compare-eco` (not a step of `make signoff`)
-times release 1.3's top and the ECO'd top flat in func at SS and compares the
-clock arrival at every clock-network pin (`scripts/skew_sinks.tcl`,
-`scripts/skew_compare.py`).
+lock line of each run.
 
-After release 1.3's steps, `make signoff` builds release 1.4's ECO on the
-routed top (`make coati_cls_eco coati_cls_eco-chains`, doc/eco.rst) and runs
-the same checks on the ECO'd top, each as a step of its own:
-`coati_cls_eco-scan-shift` and `coati_cls_eco-scan-capture` against the ECO's
-chain description (the ECO has no scan stage, so the shift check's chain list,
-`build/coati_cls_eco/scan_chains.txt`, is written from that description),
-`signoff-coati_cls_eco`, `coati_cls_eco-default-run` (the default word's run,
-`+test=default`, on the patched RTL and on the ECO's netlist from four starts,
-`scripts/default_run/run.sh`, since the sign-off command counts that run, an
-extra bench, for coverage and mutants only), `signoff-power-eco`,
-`flat-timing-eco`, `reset-x-eco`
-on the patched RTL, `targets-eco` with the engine's runs of release 1.3,
-`handoff-coati_cls_eco` and `abstract-check-eco`. Their reports are under
-`build/checks/eco/`. The ECO'd top keeps the design name `coati_cls`, and
-`make coati_cls_eco-views` writes its views into `build/coati_cls_eco/abstract/`.
-
-`make handoff` delivers release 1.4: the ECO'd top under
-`build/handoff/coati_cls/` beside the engine of release 1.3. The engine's views
-must keep the views and checksums of the hand-off that they replace, and its
-manifest then names that hand-off in an `unchanged` line. `make handoff
-HANDOFF_TOP=coati_cls` hands off release 1.3 as before. `build/handoff` holds
-one release at a time, so `make abstract-check` fails on release 1.4's
-hand-off and `make abstract-check-eco` on release 1.3's.
+`make handoff` delivers both levels under `build/handoff/`, each with its spare
+map (`LEVEL.spares`). Where the engine's views must stay those of an earlier
+hand-off, the hand-off compares its GDS with that one's record by record
+(`scripts/gds_same.py`), dates aside, and its other files by checksum
+(doc/handoff.rst).
 
 ### Mutant survivors
 
@@ -512,40 +610,41 @@ The runs mutants-1 and mutants-2 are `signoff run signoff/LEVEL.toml --only lock
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These weaknesses are known and not closed:
+`signoff/pending` holds one row of the project's own:
 
-- The default word's run is an extra bench, because the sign-off command allows
-  twelve runs and the bench has twelve. At `--release` the command judges
-  coverage and mutants on the twelve runs alone, and the default word rests
-  there on the axi run's checks of the two registers and of misses after each
-  write; `coati_cls_eco-default-run` judges the run itself.
-- Skew across the hierarchy rose from 59.1 to 68.2 ps at SS with the ECO (limit
-  100 ps). `make skew-compare-eco` traced it (run record eco-1.4): a rerouted
-  base net now runs beside the `clk` port net's M4 trunk and adds 5.1 fF of
-  coupling, which delays every sink by about 14 ps and does not change skew,
-  and the far-sink buffer `clkbuf_far_7`, which took four of the new flops,
-  moved its sinks 22.6 ps, which is the rise. The ECO keeps no spacing
-  between its new routes and the clock port nets; a later ECO should.
-- The hand-off's comparison with an earlier hand-off checksums each GDS whole,
-  so it holds only against a hand-off from the same build: a GDS written again
-  carries new dates. `scripts/gds_same.py` compares without them, and the
-  hand-off does not use it yet.
-- The ECO's detailed route stops once in every build on a base pin that a new
-  neighbour leaves without an access point (DRT-1231, at
-  `u_reset_unit.open_count[2]/D`), and starts its pass again, which costs about
-  8 minutes.
+- `top_clock_ports`: the top's `clk` and `tck` pins reach their first cells,
+  the roots of the top's and the TAP's trees, over 106.3 and 146.9 um of port
+  net, against the release's 10 um (run release-2.0); every other port of the
+  top has its buffer within 4.8 um. A trial on the branch `clock-roots` puts
+  the clk root beside its pin, but legalization moved the buffer beside the
+  tck pin 58.7 um among the AXI4-Lite port buffers. It has not been routed or
+  signed off.
 
+These weaknesses are known and not closed:
+
+- The top's sign-off margins shrank against release 1.3 (run record
+  release-2.0, section Margins that shrank): setup from +27.7 to +13.4 ps,
+  hold from +3.6 to +2.7 ps, and the `clk` port skew from 25.0 to 44.8 ps of
+  55.6 ps. Hold repair adds 2,090 buffers at the top against 1,407, most on the
+  key inputs and between registers. Their causes are traced only as far as
+  the record says.
+- The spare flops' clock pins are tied, as the release asks, so a metal-only
+  change that needs a register also needs a clock wire from the nearest leaf
+  of its branch: beside the result registers the `action_clk` branch is within
+  8 um, the ungated `clk` branch 73 to 146 um away (design review, row R5).
+- Four of the top's clusters stand in the east channel between the engines,
+  which holds no functional cell; the grid covers every row.
+- The metal-only change of the next release needs a flow stage of its own:
+  the ECO stage removes and places fill again, which a frozen check of
+  `base_layers` rejects.
+- The sign-off command holds nets with a non-default rule to the LEF's
+  spacing, so the clock spacing rule rests on the detailed router, which left
+  no violation, and on the coupling figures.
 - The engine's views are measured at a 30 ps clock edge at SS, the middle of
   the 14 to 44 ps that the top's engine pins see, so they are up to 3.7 ps off
   at any one engine. The top gives its north engines a slower edge than its
   south ones; a buffer beside each pin evened them out but lengthened the tree
   by 40 to 60 ps (trial-1.3).
-- The largest view difference left is +9.4 ps (hold at the engines' scan
-  outputs), close to the 10 ps tolerance, and only its edge share (up to
-  3.5 ps) is explained. 41 engine outputs drive less than the views' lowest
-  load index (0.89 to 1.44 fF), so their delays are extrapolated.
-- The top's port buffers stand up to 297 um from its ports, and its views carry
-  those wires as lumped capacitance, which is exact only at the 10 fF load that
-  the views are measured at.
-- The thin margins above, and the capture check's toggle figure, which is
-  reported and not judged.
+- 41 engine outputs drove less than the views' lowest load index (0.89 to
+  1.44 fF) in release 1.3, so their delays are extrapolated.
+- The capture check's toggle figure is reported and not judged.

@@ -25,11 +25,15 @@ model-test: venv
 	PYTHONPATH=model $(VENV)/bin/python -m pytest -q -p no:cacheprovider tests/model
 
 # SIGNOFF: LOCK, DESIGN, BENCH, COVERAGE AND MUTANTS
+# The bench runs and mutants are independent simulations, so they take every
+# core; the flow keeps its pinned thread count.
+BENCH_JOBS ?= $(shell nproc)
+
 bench-engine:
-	signoff run signoff/cls_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/cls_engine_bench
+	signoff run signoff/cls_engine.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(SIGNOFF_CI)/cls_engine_bench
 
 bench-top:
-	signoff run signoff/coati_cls.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/coati_cls_bench
+	signoff run signoff/coati_cls.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(SIGNOFF_CI)/coati_cls_bench
 
 # SIGNOFF: EARLY CHECKS ON THE PLACED ENGINE AND THE STITCHED TOP
 early-engine: cls_engine-place

@@ -131,7 +131,10 @@ minutes and at 5a3025d in 20 minutes 22 seconds, both beside the release
 run on the same machine, and at 72f56a5 in 20 minutes 39 seconds beside the
 abstract check's sessions. The release's bench runs are longer (the axi run
 grew from 13,289 to 16,274 cycles), and the flow through the top's scan stage
-now places and repairs the spares and the moved port buffers.
+now places and repairs the spares and the moved port buffers. Since 6d74ab6
+the two bench steps take every core (`BENCH_JOBS`, from `nproc`), and CI
+passed there in 18 minutes 9 seconds on an otherwise idle machine (benches
+162 and 237 s, flow 230 s, early runs 36 and about 450 s).
 
 The plan was reviewed before the layout (doc/design_review.rst, section
 Release 2.0): the scan stage's clean-up destroyed spare buffers (fixed), the

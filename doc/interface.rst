@@ -201,11 +201,15 @@ Bits not named read 0 and are ignored on a write. Addresses 0x02C to 0x7FC and
 ==========  ===============  ==================================================
 bits        STATUS field     meaning
 ==========  ===============  ==================================================
-[0]         commit_busy      a commit is in progress
-[1]         commit_ready     COMMIT would be accepted (STAGE_COUNT aside)
+[0]         commit_busy      a commit is in progress, from the COMMIT write to
+                             the edge at which the swap is taken and gen
+                             flips, or at which the sequencer stops at an error
+[1]         commit_ready     COMMIT would be accepted (STAGE_COUNT aside), 0
+                             for the 4 cycles after a swap
 [2]         commit_error     the last commit ended at a reserved target or
                              inside an entry
-[3]         root_valid       the engines hold a valid root
+[3]         root_valid       1 from a commit's swap until rst_n or the
+                             completion of a BIST run
 [4]         gen              current generation bit
 [8]         bist_busy        a BIST run is in progress
 [9]         bist_done        the last BIST run has completed
@@ -215,8 +219,8 @@ bits        STATUS field     meaning
 [23:16]     stage_count      STAGE_COUNT
 ==========  ===============  ==================================================
 
-commit_ready is 1 when no commit is in progress or within the 4 cycles that
-follow its swap, no BIST run is in progress, every engine shows the current
+commit_ready is 1 when no commit is in progress, the 4 cycles after the last
+swap have passed, no BIST run is in progress, every engine shows the current
 generation and is drained, and no old-generation match is between the engine
 edges and the action read. The order of the fail bits is given in the
 specification (section MBIST).

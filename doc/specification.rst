@@ -18,8 +18,9 @@ controller and an IEEE 1149.1 TAP. The block contains 37 SRAM macros (32 in the
 engines, 5 at the top) and about 94,300 placed cells, about 19,300 in each
 engine and 17,100 at the top.
 
-Each engine is built to sustain one classification every 6.7 cycles at
-worst-case depth with updates running, against the specification's limit of 8.
+Each engine is built with eight walk contexts and sustains one classification
+every 5.0 cycles at worst-case depth with updates running, against the
+specification's limit of 8.
 A key reaches its result in 43 cycles without contention, against a limit of 62.
 
 A miss returns a default action word that software programs. Release 1.4
@@ -277,7 +278,7 @@ The engine contains, in data-flow order:
 
 - the key queue, 8 entries of 112 bits (key and tag) in flops, written directly
   from the key port
-- ``NUM_CONTEXTS`` walk contexts (parameter, default 6, legal 6 to 8), each
+- ``NUM_CONTEXTS`` walk contexts (parameter, default and built 8, legal 6 to 8), each
   holding key, tag, next pointer, generation bit and state
 - the bank arbiter, which grants the four node banks and the rule banks in every
   cycle among the contexts and the update port
@@ -397,9 +398,12 @@ latency. The margin to the limit of 62 is 19 cycles.
 A context is busy for 36 cycles, from dispatch to the match register. 36 is not
 a multiple of the 8-cycle slot frame, so a context that is dispatched again at
 once waits up to 4 cycles for its slot at node bank 1, and each context turns
-over in at most 40 cycles. Six contexts therefore give at most 40 / 6 = 6.7
-cycles per key at worst-case depth (at least 135 million keys a second per
-engine). Update writes use the two empty slots and do not slow the walks.
+over in at most 40 cycles. The eight contexts as built therefore give at most
+40 / 8 = 5.0 cycles per key at worst-case depth (at least 180 million keys a
+second per engine). Every slot then has a context, so an update write takes a
+cycle that the owner does not use, or takes its bank after waiting 16 cycles.
+Six contexts, the smallest legal configuration, give 40 / 6 = 6.7 cycles per
+key, and their update writes use the two empty slots without slowing the walks.
 
 Four contexts would give up to 40 / 4 = 10 cycles per key, which misses the
 limit. Five would give between 36 / 5 = 7.2 and 40 / 5 = 8.0, so the limit would
@@ -588,16 +592,20 @@ Effect on tables and roots
 MBIST overwrites every table, so at completion the staging buffer is marked
 empty and every engine's root is invalid (bist_mode clears root_valid). Every
 key returns a miss until the next commit loads a whole tree. These misses
-carry the default action word, which MBIST does not change. done is set and
+carry the default action word, which MBIST does not change, and gen keeps its
+value. done is set and
 busy cleared at completion. The fail bits stay until the next accepted start or
 rst_n.
 
 Fault injection
 ---------------
 
-Each macro simulation model reads +stuck_macro=<substring>, +stuck_bit=<n> and
-+stuck_value=<0|1> (default 0). If the substring occurs in its own hierarchical
-name, it forces that data bit of every read to the stuck value. Nothing else in
+Each macro simulation model reads +stuck_macro=<path>, +stuck_bit=<n> and
++stuck_value=<0|1> (default 0). The model splits the path at its dots, and if
+every part followed by a dot occurs in its own hierarchical name, in order, it
+forces that data bit of every read to the stuck value. For example,
+``u_engine2.u_rule_bank1.`` selects one macro, ``engine2`` every macro of
+engine 2, and ``u_engine`` none. Nothing else in
 the RTL reads plusargs.
 
 Scan
@@ -1070,10 +1078,9 @@ MBIST against functional power
 ------------------------------
 
 At full rate with updates running, the macros are not all active in every
-cycle. We count the node banks as active in every cycle (walks in six of the
-eight slots, updates in the other two). The rule banks are read once per key and
-the action banks once per key spread over four banks, so both are active about
-1/6.7 = 15% of the time. The staging buffer is read throughout a commit. In
+cycle. We count the node banks as active in every cycle (walks in all eight
+slots). The rule banks are read once per key and the action banks once per key
+spread over four banks, so both are active about 1/5.0 = 20% of the time. The staging buffer is read throughout a commit. In
 MBIST every macro of the running group is active in every cycle, and the cells
 draw about their clock power only.
 
@@ -1082,15 +1089,15 @@ draw about their clock power only.
    ==============================================  =======  ========  ========
    load                                            SRAM mW  cells mW  total mW
    ==============================================  =======  ========  ========
-   full rate: 24.0 + 40 x 0.15 + 6 x 0.15 + 1.0    31.9     30.3      62.2
+   full rate: 24.0 + 40 x 0.20 + 6 x 0.20 + 1.0    34.2     30.3      64.5
    group 1: 20 x 1.5                               30.0     10.1      40.1
    group 2: 16 x 2.5 + 1.0                         41.0     10.1      51.1
    all 37 macros at once                           71.0     10.1      81.1
    ==============================================  =======  ========  ========
 
-Both groups stay below full-rate power (64% and 82% of it), while one run of all
-37 macros would be 30% above it. Each engine also stays below its own full-rate
-power of 14.1 mW (6.0 + 10 x 0.15 + 6.6), at 8.2 mW in group 1 and 12.2 mW in
+Both groups stay below full-rate power (62% and 79% of it), while one run of all
+37 macros would be 26% above it. Each engine also stays below its own full-rate
+power of 14.6 mW (6.0 + 10 x 0.20 + 6.6), at 8.2 mW in group 1 and 12.2 mW in
 group 2. Each macro draws the same figure in MBIST as in the peak used for the
 IR check, so the IR result at peak also bounds MBIST. Our own power script
 compares the two workloads on the final netlist.

@@ -46,7 +46,7 @@ release-1.3); on main it builds release 2.0.
 | target | specification | measured | run |
 |---|---|---|---|
 | classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | release-2.0, sign-off bench |
-| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | release-2.0, sign-off bench |
+| latency without contention | at most 62 cycles | 43 cycles as the specification counts them, from the cycle that takes the key to the cycle with res_valid = 1 (FIGURE latency_cycles counts the 42 edges between them) | release-2.0, sign-off bench |
 | clock | 900 MHz (1.111 ns) at SS | setup +17.3 ps engine, +13.4 ps top (sign-off), +8.4 ps flat, every mode | release-2.0 |
 | hold at SS and FF | not negative | +3.1 ps engine, +2.7 ps top (sign-off); +6.6 ps SS, +3.1 ps FF flat (+2.7 in shift) | release-2.0 |
 | slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 299.9 ps engine, 288.0 ps top, against 320 ps | release-2.0 |
@@ -272,7 +272,7 @@ difference +9.4 ps, within 10 ps). Nothing is open, so `signoff/pending` is gone
 | target | specification | measured | run |
 |---|---|---|---|
 | classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | closure-signoff-2, bench |
-| latency without contention | at most 62 cycles | 42 (FIGURE latency_cycles) | closure-signoff-2, bench |
+| latency without contention | at most 62 cycles | 43 cycles as the specification counts them, from the cycle that takes the key to the cycle with res_valid = 1 (FIGURE latency_cycles counts the 42 edges between them) | closure-signoff-2, bench |
 | clock | 900 MHz (1.111 ns) at SS | setup +20.1 ps engine, +27.7 ps top (sign-off), +20.1 ps flat, every mode | release-1.3 |
 | hold at SS and FF | not negative | +3.2 ps engine, +3.6 ps top (sign-off); +24.8 ps SS, +3.2 ps FF flat | release-1.3 |
 | slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 314.3 ps engine, 294.5 ps top, against 320 ps | closure-signoff-2 |

@@ -204,9 +204,10 @@ if {!$without_parasitics} {
 }
 
 # SKEW
-# The spread of the late clock arrival at the flip-flop clock pins of clk and clk_axi, timed as one
-# family, over the whole hierarchy and within each engine. Clock gates are no sinks, and the SRAMs'
-# clock pins are reported apart, since their tree may be skewed on purpose.
+# The spread of the late clock arrival at the sinks of clk and clk_axi, timed as one family, over the whole
+# hierarchy and within each engine. The sinks are the flip-flop and SRAM clock pins, since each SRAM hangs
+# on a buffer of its own beside the leaves around it. Clock gates are no sinks.
+set sram_count 37
 proc arrival_spread {arrivals} {
   if {[llength $arrivals] == 0} {
     return {}
@@ -221,17 +222,22 @@ proc arrival_spread {arrivals} {
 set skew_clocks [get_clocks -quiet {clk clk_axi}]
 set skew_clock [join [lsort [lmap clock $skew_clocks {get_name $clock}]] +]
 set arrivals {}
-set macro_arrivals {}
+set flop_count 0
+set macro_count 0
 foreach pin [all_registers -edge_triggered -clock_pins -clock $skew_clocks] {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || abs($arrival) > 1e9} {
     continue
   }
+  lappend arrivals [list $arrival [get_full_name $pin]]
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend macro_arrivals [list $arrival [get_full_name $pin]]
+    incr macro_count
   } else {
-    lappend arrivals [list $arrival [get_full_name $pin]]
+    incr flop_count
   }
+}
+if {$macro_count != $sram_count} {
+  give_up "$macro_count SRAM clock pins of $skew_clock have an arrival, not $sram_count"
 }
 set spread [arrival_spread $arrivals]
 if {$spread eq ""} {
@@ -249,7 +255,6 @@ foreach engine $engines {
   lappend engine_skews "$engine [ps $engine_skew] ps over $count"
   set engine_skew_worst [expr {max($engine_skew_worst, $engine_skew)}]
 }
-set macro_spread [arrival_spread [concat $arrivals $macro_arrivals]]
 
 # CLOCK SLEW
 # Every pin of the clock network: tree buffers, gates, muxes, register and macro clock pins.
@@ -286,9 +291,8 @@ if {[llength $clock_slew_limits] > 0} {
 # VERDICT
 puts [format "FLAT %s %s setup WNS %s ps TNS %s ps, hold WNS %s ps TNS %s ps" $mode $corner \
   [ps $setup] [ps $setup_tns] [ps $hold] [ps $hold_tns]]
-puts [format "FLAT %s %s skew of %s %s ps over %d flip-flops, within engines %s; %s ps with %d SRAM clock pins" \
-  $mode $corner $skew_clock [ps $skew] $sink_count [join $engine_skews ", "] [ps [lindex $macro_spread 1]] \
-  [llength $macro_arrivals]]
+puts [format "FLAT %s %s skew of %s %s ps over %d sinks (%d flip-flops, %d SRAM clock pins), within engines %s" \
+  $mode $corner $skew_clock [ps $skew] $sink_count $flop_count $macro_count [join $engine_skews ", "]]
 puts "FLAT $mode $corner earliest $earliest latest $latest"
 if {!$without_parasitics} {
   puts "FLAT $mode $corner parasitics: $unannotated drivers short of them, $open_outputs open outputs without a net, $stitched_nets nets across an engine edge stitched"

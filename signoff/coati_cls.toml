@@ -80,13 +80,6 @@ from = ["u_tap_bridge.status_hold"]
 to = ["u_tap.status"]
 reason = "the bridge holds the status word steady from its request until the acknowledge; the TAP loads it only on its synchronized request"
 
-# MERGED REGISTERS
-# Synthesis merges registers that always hold equal values: the four engines' copies of the BIST command
-# bus, the action banks' BIST address counters and the controller's state bits, which it also recodes.
-[[retimed]]
-registers = ["engine_bist_addr*", "engine_bist_clear*", "engine_bist_mode*", "engine_bist_pattern*", "engine_bist_select*", "engine_bist_valid*", "engine_bist_write*", "bist_action_select*", "bist_engine_select*", "u_action_table.count*", "u_bist_controller.state*"]
-reason = "Yosys merges equal registers and recodes the BIST controller's state machine"
-
 # CONSTANT OUTPUTS
 [[allow]]
 what = "constant_output"

@@ -221,8 +221,15 @@ set only while both are asserted. It asserts ``trst_n`` as well, so that the
 TAP starts in Test-Logic-Reset. The resets may be released in any order.
 Afterwards either of ``rst_n`` and ``axi_aresetn`` can be asserted alone.
 ``rst_n`` alone leaves ``axi_aclk`` running, and the slave holds its ready
-outputs at 0 from the assertion until the second ``axi_aclk`` edge after the
-release, so the master's accesses wait. After ``rst_n`` the roots are invalid
+outputs at 0 from the second or third ``axi_aclk`` edge after the assertion
+until the fourth edge after the release, so the master's accesses wait. The
+readies and responses change only at ``axi_aclk`` edges.
+
+key_ready falls asynchronously when ``rst_n`` asserts. A key offered at that
+moment may be lost, as the specification allows, and the parser's flop that
+samples key_ready may see the fall inside its setup window. The chip should
+therefore assert the parser's reset no later than ``rst_n``, so that no flop of
+the parser out of reset samples that fall. After ``rst_n`` the roots are invalid
 and key ingress is closed, so software commits a table and opens ingress before
 traffic (see Table update below).
 

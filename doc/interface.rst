@@ -291,7 +291,9 @@ TAP
 ===
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its reset value
-is IDCODE, and Capture-IR loads 4'b0001. TDO is driven from a register clocked on
+is IDCODE, and Capture-IR loads 4'b0001. The instruction register is updated on
+the falling edge of ``tck`` in Update-IR, and BIST_CTRL on the falling edge in
+Update-DR, so a start is requested even if ``tck`` then stops low. TDO is driven from a register clocked on
 the falling edge of ``tck``, beside the ``tdo`` pin. ``tdo`` has no enable and is
 0 outside Shift-IR and Shift-DR. The register has no reset, so after power-on
 and after ``trst_n`` asserts ``tdo`` is 0 from the first falling edge of
@@ -454,18 +456,25 @@ rst_n          keys        key_ready falls at once. Keys taken before return no
                            cycle after CTRL.ingress_open.
 rst_n          results     res_valid is 0 from the first edge, and results in flight
                            are lost.
-rst_n          AXI4-Lite   The slave and clk_axi keep running. awready, wready and
-                           arready fall at once and stay 0 until at least the
-                           second clk_axi edge after rst_n is released, when the
-                           core is out of reset. An access the slave had already
-                           taken that executes in the reset is answered with
-                           SLVERR (rdata 0), and a waiting response is held.
+rst_n          AXI4-Lite   The slave and clk_axi keep running. The slave sees the
+                           core reset through two flops on clk_axi. awready,
+                           wready and arready fall at the second or third
+                           clk_axi edge after the assertion and stay 0 until at
+                           least the fourth clk_axi edge after rst_n is released,
+                           when the core is out of reset. Every access closed
+                           while the slave's copy of the reset is low is answered
+                           with SLVERR (rdata 0) and has no effect. One closed
+                           before gets the
+                           register file's answer, and the reset then clears what
+                           it wrote. A waiting response is held. Readies and
+                           responses change only at axi_aclk edges.
                            CTRL, ROOT_LO, ROOT_HI, both held low halves and the
                            default action word return to 0, and STATUS shows the
                            reset values.
 rst_n          TAP         Keeps running. A start request that reaches the core
-                           during the reset is dropped, and the BIST status read
-                           through the TAP returns to 0.
+                           during the reset is dropped. The BIST status read
+                           through the TAP goes from the run's word to 0, never
+                           through a mix of the two.
 axi_aresetn    AXI4-Lite   awready, wready, arready, bvalid and rvalid fall at
                            once. Transfers taken are dropped without a response,
                            and an access already passed to the register file may
@@ -481,5 +490,8 @@ trst_n         others      Keys, results, AXI4-Lite and a BIST run are unaffecte
 
 After any reset, a master that raises valid in the first cycle after the reset
 ends is held by ready until the logic behind the port is out of reset, and
-nothing is lost. The minimum length of each reset is given in the specification
-(section Resets).
+nothing is lost. For the AXI4-Lite slave and rst_n, the reset ends when the
+slave's own copy of it rises, at the fourth clk_axi edge after the release. An
+access taken around a short rst_n pulse, before that copy falls, can close while
+it is low and is then answered with SLVERR. The minimum length of each reset is given
+in the specification (section Resets).

@@ -775,14 +775,17 @@ the pin is released. Flops in scan chains take it as a synchronous reset.
 transfer while the logic behind it is in reset, and a master that raises valid
 in the first cycle after a reset ends waits for ready. Each ready output is a
 register ANDed with synchronized copies, on its own clock, of every reset behind
-the port, so it falls as soon as one of them asserts and rises only at an edge
-of its own clock.
+the port, and rises only at an edge of its own clock. key_ready falls as soon as
+the core reset asserts. The AXI4-Lite slave sees the core reset only through two
+more flops on ``clk_axi`` (``cls_sync``), so its ready outputs and responses
+change only at ``clk_axi`` edges when ``rst_n`` asserts alone, and the master
+and the slave agree on every transfer.
 
 - ``rst_n`` resets every top unit on ``clk`` and its gated branches: key
   ingress, the register file (CTRL, ROOT_LO, ROOT_HI, the held low half of a
   staging word, and the default action word with its held low half), the match
-  spine and action table, result egress, the sequencer, the MBIST controller
-  and the ``clk`` side of the TAP crossing. The engines
+  spine and action table, result egress, the sequencer and the MBIST
+  controller. The engines
   follow two cycles later through the reset pipe. key_ready falls at once and
   stays 0 until ingress is opened again. res_valid is 0 from the first ``clk``
   edge after the assertion. Roots become invalid, the generation bit,
@@ -790,19 +793,30 @@ of its own clock.
   matches, results and commits in flight are lost and return nothing. Every
   clock gate is open from the first ``clk`` edge after the assertion until 4
   cycles after the release. The AXI4-Lite slave and ``clk_axi`` keep running.
-  The slave's ready outputs fall at once and stay 0 until at least the second
-  ``clk_axi`` edge after ``rst_n`` is released, which is never before the core's
-  own release. An access the slave had already taken and that executes while the
-  core is in reset is answered with SLVERR. A response already waiting is held
-  until taken.
+  The slave's ready outputs fall at the second or third ``clk_axi`` edge after
+  the assertion and stay 0 until at least the fourth ``clk_axi`` edge after
+  ``rst_n`` is released, which is never before the core's own release. Every
+  access that the slave closes while its copy of the core reset is low is
+  answered with SLVERR and rdata 0 and never reaches the register file. One
+  that closes before that copy falls gets
+  the register file's answer, and the reset then clears what it wrote. A
+  response already waiting is held until taken.
+- The ``clk`` side of the TAP crossing keeps its handshake running through
+  ``rst_n``, so a status word that the TAP may still capture stays held until
+  the acknowledge has fallen. From the first ``clk`` edge after the assertion
+  until 4 cycles after the release, the word it holds next is 0. The TAP
+  therefore reads the status of the run, then 0, and never a mix of the two.
 - ``axi_aresetn`` resets the AXI4-Lite slave alone. Its ready outputs and
   axi_bvalid and axi_rvalid fall at once, and transfers it had taken are dropped
   without a response. An access already passed to the register file in that
   cycle may still take effect. The registers, key traffic, a commit and a BIST
   run are not affected.
 - ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the instruction
-  register and clears its copy of the BIST status. The TDO register has no
-  reset, because ``trst_n`` cannot meet recovery to the falling edge. ``tdo``
+  register and clears its copy of the BIST status. The instruction register and
+  the start request are updated on the falling edge of ``tck`` (IEEE 1149.1), and
+  take a copy of ``trst_n`` that is released at the next rising edge. The TDO
+  register has no reset, because ``trst_n`` cannot meet recovery to the falling
+  edge. ``tdo``
   keeps its value until the first falling edge of ``tck`` after the assertion
   and is 0 from then on. A BIST run started from the TAP continues, and its
   status stays readable.

@@ -2,7 +2,7 @@
 module cls_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,                // core reset on clk_axi, holds the ready outputs low
+  input  logic        core_rst_n,                // core reset on clk_axi, falls asynchronously
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -53,12 +53,23 @@ module cls_axi_slave (
   logic        ar_open;
   logic        write_response;
   logic        read_response;
+  logic        core_up;
   logic        up;
+  logic        access_open;
+
+  // CORE RESET
+  // The core reset falls asynchronously, so it passes two flops before it reaches the ready outputs, the take
+  // logic and the response capture. Master and slave then see each ready change at the same clk_axi edge.
+  cls_sync u_core_sync (
+    .clk (clk),
+    .in  (core_rst_n),
+    .out (core_up)
+  );
 
   // READY AND RESPONSE OUTPUTS
-  // Each is a register gated by the reset synchronizer outputs, so it falls as soon as a reset asserts and
-  // rises at a clk_axi edge. A core reset alone holds the ready outputs low but lets a held response out.
-  assign up = rst_n && core_rst_n;
+  // The AXI4-Lite reset clears them at once. A core reset alone holds the ready outputs low from the second
+  // clk_axi edge after it asserts, answers SLVERR for what is still held, and lets a held response out.
+  assign up = rst_n && core_up;
   assign axi_awready = up && aw_open;
   assign axi_wready = up && w_open;
   assign axi_arready = up && ar_open;
@@ -68,14 +79,17 @@ module cls_axi_slave (
   assign aw_take = axi_awvalid && axi_awready;
   assign w_take = axi_wvalid && axi_wready;
   assign ar_take = axi_arvalid && axi_arready;
-  assign write_done = access_valid && access_write;
-  assign read_done = access_valid && !access_write;
+  assign write_done = access_open && access_write;
+  assign read_done = access_open && !access_write;
   assign aw_held_next = (aw_held || aw_take) && !write_done;
   assign w_held_next = (w_held || w_take) && !write_done;
   assign ar_held_next = (ar_held || ar_take) && !read_done;
 
   // ACCESS
-  // An access is held for one clk_axi cycle, and the register file executes it at the closing edge.
+  // An access is held for one clk_axi cycle, and the register file executes it at the closing edge. While
+  // the slave's copy of the core reset is low the register file does not see it, and the answer is SLVERR.
+  assign access_valid = access_open && core_up;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_held <= 1'b0;
@@ -84,7 +98,7 @@ module cls_axi_slave (
       aw_open <= 1'b0;
       w_open <= 1'b0;
       ar_open <= 1'b0;
-      access_valid <= 1'b0;
+      access_open <= 1'b0;
       access_write <= 1'b0;
       write_response <= 1'b0;
       axi_bresp <= OKAY;
@@ -109,21 +123,21 @@ module cls_axi_slave (
         read_addr <= axi_araddr;
       end
 
-      if (access_valid) begin
-        access_valid <= 1'b0;
+      if (access_open) begin
+        access_open <= 1'b0;
         if (access_write) begin
           write_response <= 1'b1;
-          axi_bresp <= access_error ? SLVERR : OKAY;
+          axi_bresp <= (access_error || !core_up) ? SLVERR : OKAY;
         end else begin
           read_response <= 1'b1;
-          axi_rresp <= access_error ? SLVERR : OKAY;
-          axi_rdata <= access_rdata;
+          axi_rresp <= (access_error || !core_up) ? SLVERR : OKAY;
+          axi_rdata <= core_up ? access_rdata : 32'd0;
         end
       end else if (aw_held && w_held && !write_response) begin
-        access_valid <= 1'b1;
+        access_open <= 1'b1;
         access_write <= 1'b1;
       end else if (ar_held && !read_response) begin
-        access_valid <= 1'b1;
+        access_open <= 1'b1;
         access_write <= 1'b0;
       end
 

@@ -183,8 +183,8 @@ module cls_register_file (
   end
 
   // RESPONSE
-  // Every access is refused while the core is in reset.
-  assign access_error = !rst_n || (access_write ? write_error : read_error);
-  assign access_rdata = (rst_n && !access_write) ? read_data : 32'd0;
+  // The AXI4-Lite slave refuses accesses in a core reset itself, from its own copy of the reset on clk_axi.
+  assign access_error = access_write ? write_error : read_error;
+  assign access_rdata = access_write ? 32'd0 : read_data;
 
 endmodule

@@ -73,25 +73,41 @@ module cls_tap #(
     end
   end
 
+  // UPDATE RESET
+  // The instruction register and the start request update on the falling edge of tck, in Update-IR and
+  // Update-DR. trst_n cannot meet recovery to that edge, so those flops take a copy of it that is released
+  // at the next rising edge, while the controller is still in Test-Logic-Reset.
+  logic update_rst_n;
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      update_rst_n <= 1'b0;
+    end else begin
+      update_rst_n <= 1'b1;
+    end
+  end
+
   // INSTRUCTION REGISTER
   logic [3:0] ir;
   logic [3:0] ir_shift;
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      ir <= IR_IDCODE;
       ir_shift <= 4'd0;
-    end else begin
-      if (state == TEST_LOGIC_RESET) begin
-        ir <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        ir <= ir_shift;
-      end
-      if (state == CAPTURE_IR) begin
-        ir_shift <= 4'b0001;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[3:1]};
-      end
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  always_ff @(negedge tck or negedge update_rst_n) begin
+    if (!update_rst_n) begin
+      ir <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
     end
   end
 
@@ -150,8 +166,8 @@ module cls_tap #(
     .out (start_ack_sync)
   );
 
-  always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(negedge tck or negedge update_rst_n) begin
+    if (!update_rst_n) begin
       start_request <= 1'b0;
     end else if (start_ack_sync) begin
       start_request <= 1'b0;

@@ -1,7 +1,7 @@
 // Clock-side half of the request and acknowledge handshakes between tck and clk.
 module cls_tap_bridge (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        reset_open,                // core reset and its pipe to the engines under way
 
   // BIST START FROM THE TAP
   input  logic        start_request,             // from tck, not yet synchronized
@@ -32,7 +32,10 @@ module cls_tap_bridge (
   assign tap_start = start_request_sync && !start_ack;
 
   // STATUS
-  // The held word changes only when both sides of the handshake are low.
+  // The request rises once the acknowledge is low and falls once it is high, and the held word loads only
+  // when both are low. A core reset does not touch the request, because the TAP may already have seen it and
+  // still capture the held word. Through a core reset the held word loads 0, so the TAP never sees the
+  // controller's bits cleared beside engine fail bits that wait in the reset pipe.
   logic status_ack_sync;
 
   cls_sync u_status_sync (
@@ -42,18 +45,12 @@ module cls_tap_bridge (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_request <= 1'b0;
-    end else if (!status_request && !status_ack_sync) begin
-      status_request <= 1'b1;
-    end else if (status_request && status_ack_sync) begin
-      status_request <= 1'b0;
-    end
+    status_request <= !status_ack_sync;
   end
 
   always_ff @(posedge clk) begin
     if (!status_request && !status_ack_sync) begin
-      status_hold <= status;
+      status_hold <= reset_open ? '0 : status;
     end
   end
 

@@ -652,7 +652,7 @@ module coati_cls (
 
   cls_tap_bridge u_tap_bridge (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .reset_open     (reset_open),
     .start_request  (tap_start_request),
     .start_ack      (tap_start_ack),
     .tap_start      (tap_start),

@@ -5,7 +5,7 @@ PYTHON ?= python3
 VENV := build/venv
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: all ci venv model-test bench-engine bench-top early-engine early-top
+.PHONY: all ci venv model-test bench-engine bench-top early-engine early-top assertions
 
 all: ci
 
@@ -34,6 +34,10 @@ bench-engine:
 
 bench-top:
 	signoff run signoff/coati_cls.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(SIGNOFF_CI)/coati_cls_bench
+
+# The TAP crossing's and the TAP's assertions, bound into the RTL, which the bench itself may not reach.
+assertions:
+	ASSERTIONS_WORK=build/own/assertions bash scripts/assertions.sh
 
 # SIGNOFF: EARLY CHECKS ON THE PLACED ENGINE AND THE STITCHED TOP
 early-engine: cls_engine-place

@@ -239,7 +239,7 @@ specification", section Minimum reset lengths), with the reset's clock running.
 ======================  =======  ===================
 reset                   clock    minimum length
 ======================  =======  ===================
-rst_n                   clk      1 cycle (1.1 ns)
+rst_n                   clk      6 cycles (6.7 ns)
 axi_aresetn             clk_axi  1 cycle (2.2 ns)
 rst_n with axi_aresetn  clk      both together for 1
                                  cycle, at power-on

@@ -491,7 +491,6 @@ trst_n         others      Keys, results, AXI4-Lite and a BIST run are unaffecte
 After any reset, a master that raises valid in the first cycle after the reset
 ends is held by ready until the logic behind the port is out of reset, and
 nothing is lost. For the AXI4-Lite slave and rst_n, the reset ends when the
-slave's own copy of it rises, at the fourth clk_axi edge after the release. An
-access taken around a short rst_n pulse, before that copy falls, can close while
-it is low and is then answered with SLVERR. The minimum length of each reset is given
+slave's own copy of it rises, at the fourth clk_axi edge after the release.
+With rst_n held for its minimum length the readies are 0 before the release. The minimum length of each reset is given
 in the specification (section Resets).

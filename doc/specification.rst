@@ -837,8 +837,10 @@ Minimum reset lengths
 ======================  =======  ====================================  ==================
 reset                   clock    what must be cleared                  minimum length
 ======================  =======  ====================================  ==================
-rst_n                   clk      the top at once (asynchronous), the   1 cycle of clk
-                                 engines behind the 2-stage pipe       (1.1 ns)
+rst_n                   clk      the top at once (asynchronous), the   6 cycles of clk
+                                 engines behind the 2-stage pipe, and  (6.7 ns, 3 cycles
+                                 the AXI4-Lite readies behind the      of clk_axi)
+                                 slave's two flops on clk_axi
 axi_aresetn             clk_axi  the slave's held transfers and        1 cycle of clk_axi
                                  responses                             (2.2 ns)
 trst_n                  tck      the TAP (asynchronous)                1 cycle of tck
@@ -849,7 +851,11 @@ rst_n with axi_aresetn  clk      the divider phase flop                both toge
 
 A synchronized copy stays low until the second edge after the release, so a
 reset of one cycle gives every flop behind it at least two reset edges (the
-engines' copy is only delayed by the pipe, not shortened). The gates are forced
+engines' copy is only delayed by the pipe, not shortened). rst_n is longer
+because the AXI4-Lite slave's copy falls only at the second or third
+``clk_axi`` edge after the assertion. Held for 3 cycles of ``clk_axi``, the
+readies are 0 before the pin is released, so a master that raises valid after
+the release waits for ready. The gates are forced
 open from the first ``clk`` edge after the assertion, so the engines see those
 edges. The release of ``trst_n`` must meet recovery to the next rising edge of
 ``tck``, so ``tms`` is held at 1 across it.

@@ -676,7 +676,8 @@ simulation of closure-signoff-2, each from four starting states (random seeds
      - ``+test=bist_tap``
      - refusal with ingress open and during a commit, an accepted run read
        through the TAP and AXI4-Lite, roots invalid afterwards, the default
-       action word kept through the run
+       action word kept through the run, and a start with ``tck`` stopped low
+       after the falling edge in Update-DR (bist_busy within 300 STATUS reads)
      - pass
    * - BIST over AXI4-Lite
      - ``+test=bist_axi``
@@ -686,7 +687,8 @@ simulation of closure-signoff-2, each from four starting states (random seeds
    * - stuck bit, rule bank
      - ``+test=bist_fault +stuck_macro=u_engine2.u_rule_bank1. +stuck_bit=5
        +fail_bit=21``
-     - fail bit 21 alone, in BIST_FAIL and BIST_STATUS
+     - fail bit 21 alone, in BIST_FAIL and BIST_STATUS, and BIST_STATUS
+       through rst_n at each step of the status handshake
      - pass
    * - stuck bit, rule bank
      - ``+test=bist_fault +stuck_macro=u_engine0.u_rule_bank2. +stuck_bit=100
@@ -704,6 +706,24 @@ simulation of closure-signoff-2, each from four starting states (random seeds
      - ``scripts/scan_capture/run.sh cls_engine``
      - the same with 128 patterns through the engine's 8 chains
      - PASS, 327,936 bits
+
+The bist_fault runs stop ``tck`` after a run with fail bits, move the status
+handshake one step per ``tck`` pulse and assert rst_n before and after each of
+the six steps. The word that the TAP then captures must be the run's word or 0,
+never a mix, and the next read must give 0. Every run also watches the AXI4-Lite
+ready and response outputs between ``axi_aclk`` edges, and the resets run
+asserts rst_n alone in steps of a 24th of the ``clk`` period over five
+``clk_axi`` cycles around 960 writes and reads of ROOT_LO, at the minimum
+length and at 12 cycles. An
+access that closes while the slave's copy of the reset is low must get SLVERR
+with rdata 0 and change nothing, an OKAY read must return the pattern or 0, and
+every access taken must get one response. The bench cannot reach inside the
+design, so ``make assertions`` (``scripts/assertions.sh``) builds it with
+``tb/coati_cls_assertions.sv`` bound into ``cls_tap_bridge`` and ``cls_tap``
+and runs bist_fault, bist_tap, resets and tap. It asserts that status_request
+falls only after the synchronized acknowledge, that status_hold is stable while
+either is high, and that the instruction register holds the shifted code in
+Update-IR, which it has only if it was loaded at the falling edge.
 
 The scan shift check passed on the final netlists of closure-signoff-2, then
 against a committed description. Both scan checks passed at both levels on
@@ -812,8 +832,9 @@ before the DEFAULT_HI write whose result comes after it.
        after the three resets together. After a word pair on a live tree,
        rst_n asserts with keys running. Both registers must then read 0 and
        misses carry 0, and a new pair is applied. rst_n then asserts in each of
-       the six cycles of a DEFAULT_HI write. A write that the reset meets
-       returns SLVERR and changes nothing, and at least one must be met.
+       the six cycles of a DEFAULT_HI write. A write that closes while the
+       AXI4-Lite slave's copy of the reset is low returns SLVERR and changes
+       nothing, and at least one must be met.
    * - ``+test=bist_tap``
      - A word is written before the TAP's accepted start and reads back
        during the run. A DEFAULT_LO write during the run is taken and held.

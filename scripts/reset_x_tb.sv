@@ -147,9 +147,9 @@ module reset_x_tb;
   end
 
   // RESETS
-  // Each reset is held for exactly its minimum length: rst_n one clk cycle, axi_aresetn one clk_axi
-  // cycle, both together one clk cycle, trst_n one tck cycle with tms high. +unknown_reset=NAME leaves
-  // that reset unknown throughout, which must fail.
+  // Each reset is held for exactly its minimum length: rst_n six clk cycles, axi_aresetn one clk_axi
+  // cycle, trst_n one tck cycle with tms high. +unknown_reset=NAME leaves that reset unknown
+  // throughout, which must fail.
   realtime assert_time;
   string unknown_reset = "";
 
@@ -160,7 +160,7 @@ module reset_x_tb;
     fork
       if (unknown_reset != "rst_n") begin
         rst_n = 1'b0;
-        #(CLK_PERIOD);
+        #(6 * CLK_PERIOD);
         rst_n = 1'b1;
       end
       if (unknown_reset != "axi_aresetn") begin

@@ -4,7 +4,7 @@ module coati_cls_tb;
 
   // RESET LENGTHS
   // Each reset is applied at exactly its minimum length.
-  localparam int RST_CYCLES = 1;        // rst_n, clk cycles
+  localparam int RST_CYCLES = 6;        // rst_n, clk cycles
   localparam int AXI_RST_CYCLES = 1;    // axi_aresetn, clk_axi cycles
   localparam int TRST_CYCLES = 1;       // trst_n, tck cycles
 
@@ -70,12 +70,16 @@ module coati_cls_tb;
     end
   end
 
-  // tck runs at 20 ns from an odd offset, with no relation to clk.
+  // tck runs at 20 ns from an odd offset, with no relation to clk. Clearing tck_run stops it low at its next
+  // falling edge, and tck_manual leaves it to a test that pulses it by hand.
+  bit tck_run = 1;
+  bit tck_manual = 0;
+
   initial begin
     #3.7;
     forever begin
       #10;
-      tck = ~tck;
+      if (!tck_manual && (tck_run || tck)) tck = ~tck;
     end
   end
 
@@ -240,6 +244,31 @@ module coati_cls_tb;
     repeat (count) @(posedge tck);
   endtask
 
+  // Stops tck low at its next falling edge, or at once if it is already low and stopped.
+  task automatic tck_stop();
+    tck_run = 0;
+    if (tck) @(negedge tck);
+  endtask
+
+  // Hands tck back to the free-running clock, which toggles it no sooner than 10 ns after a manual pulse.
+  task automatic tck_resume();
+    #10;
+    tck_manual = 0;
+    tck_run = 1;
+  endtask
+
+  // One cycle by hand: TMS and TDI are set while tck is low, TDO is read just before the rising edge.
+  task automatic tck_pulse(bit tms_value, bit tdi_value, output bit tdo_value);
+    u_tap.tms = tms_value;
+    u_tap.tdi = tdi_value;
+    #9;
+    tdo_value = tdo;
+    #1;
+    tck = 1'b1;
+    #10;
+    tck = 1'b0;
+  endtask
+
   // RESETS
   // Each reset is asserted just after an edge of its own clock and held for its minimum length.
   // Keys in flight are dropped and every later key misses until a commit.
@@ -308,35 +337,84 @@ module coati_cls_tb;
     join
     u_keys.armed = 1;
     u_tap.armed = 1;
+    u_axi.armed = 1;
     clocks(4);
   endtask
 
   // AXI READY THROUGH RESETS
-  // awready, wready and arready fall as soon as rst_n or axi_aresetn asserts, and rise no earlier than the
-  // second axi_aclk edge after both are released. In the scan modes the resets come straight from the pins, and
-  // the ready outputs may rise with the release.
-  int aclk_since_reset = 0;
+  // awready, wready and arready fall as soon as axi_aresetn asserts and rise no earlier than the second axi_aclk
+  // edge after its release. rst_n alone reaches them through two flops on clk_axi, so they are 0 from the third
+  // axi_aclk edge after it asserts until at least the fourth edge after its release. In the scan modes the
+  // resets come straight from the pins, and the ready outputs may rise with the release.
+  int aclk_edges = 0;                       // rising edges of axi_aclk since time 0
+  int aclk_since_axi_reset = 0;
+  int core_fall_edge = 0;                   // aclk_edges when rst_n last fell and rose
+  int core_rise_edge = 0;
+  realtime aclk_rise_time = -1.0;
+  realtime axi_reset_time = -1.0;
 
-  always @(posedge axi_aclk) if (rst_n && axi_aresetn) aclk_since_reset++;
+  always @(posedge axi_aclk) begin
+    aclk_edges++;
+    aclk_rise_time = $realtime;
+    if (axi_aresetn) aclk_since_axi_reset++;
+  end
 
-  always @(negedge rst_n or negedge axi_aresetn) begin
-    aclk_since_reset = 0;
+  always @(negedge axi_aresetn) begin
+    aclk_since_axi_reset = 0;
+    axi_reset_time = $realtime;
     #0.01;
     if (u_keys.armed && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
-      fail($sformatf("AXI ready %b just after a reset asserted", {axi_awready, axi_wready, axi_arready}));
+      fail($sformatf("AXI ready %b just after axi_aresetn asserted", {axi_awready, axi_wready, axi_arready}));
     end
   end
 
+  // A fall or rise in the time step of an axi_aclk edge counts from that edge on.
+  always @(negedge rst_n) begin
+    #0.001;
+    core_fall_edge = aclk_edges;
+  end
+
+  always @(posedge rst_n) begin
+    #0.001;
+    core_rise_edge = aclk_edges;
+  end
+
+  function automatic bit axi_ready_held();
+    bit core_held;
+    core_held = aclk_edges - core_fall_edge >= 3 && (!rst_n || aclk_edges - core_rise_edge < 4);
+    return !axi_aresetn || aclk_since_axi_reset < 2 || core_held;
+  endfunction
+
   always @(posedge clk) begin
     #0.3;
-    if (u_keys.armed && !test_mode && (!rst_n || !axi_aresetn || aclk_since_reset < 2) && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
-      fail($sformatf("AXI ready %b in reset or %0d axi_aclk edges after it", {axi_awready, axi_wready, axi_arready}, aclk_since_reset));
+    if (u_keys.armed && !test_mode && axi_ready_held() && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+      fail($sformatf("AXI ready %b in reset: %0d axi_aclk edges after rst_n fell, %0d after it rose, %0d after axi_aresetn",
+                     {axi_awready, axi_wready, axi_arready}, aclk_edges - core_fall_edge, aclk_edges - core_rise_edge,
+                     aclk_since_axi_reset));
+    end
+  end
+
+  // AXI OUTPUTS ONLY AT AXI_ACLK EDGES
+  // The ready outputs and responses move only in the time step of a rising axi_aclk edge, or when axi_aresetn
+  // asserts. The master samples them before each edge, which would not see a change between edges.
+  always @(axi_awready or axi_wready or axi_arready or axi_bvalid or axi_bresp or axi_rvalid or axi_rresp or axi_rdata) begin
+    if (u_keys.armed && !test_mode && $realtime != aclk_rise_time && $realtime != axi_reset_time) begin
+      fail($sformatf("AXI outputs moved between axi_aclk edges (last at %0.3f ns): ready %b, B %b %b, R %b %b %h",
+                     aclk_rise_time, {axi_awready, axi_wready, axi_arready}, axi_bvalid, axi_bresp, axi_rvalid,
+                     axi_rresp, axi_rdata));
     end
   end
 
   realtime bvalid_time = -1.0;              // last rise of axi_bvalid
+  int bvalid_edge = 0;                      // aclk_edges at the last rise of axi_bvalid and axi_rvalid
+  int rvalid_edge = 0;
 
-  always @(posedge axi_bvalid) bvalid_time = $realtime;
+  always @(posedge axi_bvalid) begin
+    bvalid_time = $realtime;
+    bvalid_edge = aclk_edges;
+  end
+
+  always @(posedge axi_rvalid) rvalid_edge = aclk_edges;
 
   // RESULT HOLD
   // res_hit, res_tag and res_action change only at an edge that raises res_valid, or at the first clk edge

@@ -27,6 +27,7 @@ module coati_cls_tb_axi (
   int writes = 0;
   int reads = 0;
   bit in_use = 0;
+  bit armed = 0;                        // set once the first reset has been applied
 
   initial begin
     awvalid = 1'b0;
@@ -55,6 +56,31 @@ module coati_cls_tb_axi (
   task automatic sample();
     #(2.0 * period_ns - 0.25);
   endtask
+
+  // TRANSFERS AT THE EDGE
+  // The master decides from its sample before the edge, the slave from the ports at the edge. Both must agree
+  // on every transfer, and every access the master counts as taken gets exactly one response.
+  logic aw_at_edge = 1'b0;
+  logic w_at_edge = 1'b0;
+  logic ar_at_edge = 1'b0;
+  logic b_at_edge = 1'b0;
+  logic r_at_edge = 1'b0;
+  int   writes_open = 0;              // taken by the master's count and not yet answered
+  int   reads_open = 0;
+  bit   b_stray = 0;
+  bit   r_stray = 0;
+
+  always @(posedge aclk) begin
+    aw_at_edge = awvalid && awready;
+    w_at_edge = wvalid && wready;
+    ar_at_edge = arvalid && arready;
+    b_at_edge = bvalid && bready;
+    r_at_edge = rvalid && rready;
+    if (armed && bvalid === 1'b1 && writes_open == 0 && !b_stray) fail("B with no write taken and unanswered");
+    if (armed && rvalid === 1'b1 && reads_open == 0 && !r_stray) fail("R with no read taken and unanswered");
+    b_stray = bvalid === 1'b1 && writes_open == 0;
+    r_stray = rvalid === 1'b1 && reads_open == 0;
+  end
 
   // WRITE
   // Address, data and strobes are inverted while their valid is low, so the slave must take them at the
@@ -103,11 +129,17 @@ module coati_cls_tb_axi (
       if (b_seen) resp = bresp;
       if (aw_done && w_done && b_wait > 0) b_wait--;
       next_edge();
+      if ({aw_seen, w_seen, b_seen} !== {aw_at_edge, w_at_edge, b_at_edge}) begin
+        fail($sformatf("write %h: the master took AW W B %b before the edge, the edge shows %b", addr,
+                       {aw_seen, w_seen, b_seen}, {aw_at_edge, w_at_edge, b_at_edge}));
+      end
       if (aw_seen) aw_done = 1;
       if (w_seen) w_done = 1;
       if (b_seen) b_done = 1;
+      writes_open = aw_done && w_done && !b_done;
       cycles++;
     end
+    writes_open = 0;
     awvalid = 1'b0;
     awaddr = ~addr;
     wvalid = 1'b0;
@@ -127,6 +159,7 @@ module coati_cls_tb_axi (
   task automatic read_full(input logic [11:0] addr, input int r_delay, output logic [31:0] data,
                            output logic [1:0] resp);
     bit ar_done;
+    bit ar_seen;
     bit r_done;
     bit r_seen;
     bit r_valid_before;
@@ -160,11 +193,18 @@ module coati_cls_tb_axi (
         data = rdata;
         resp = rresp;
       end
-      if (arvalid && arready) ar_done = 1;
+      ar_seen = arvalid && arready;
       next_edge();
+      if ({ar_seen, r_seen} !== {ar_at_edge, r_at_edge}) begin
+        fail($sformatf("read %h: the master took AR R %b before the edge, the edge shows %b", addr, {ar_seen, r_seen},
+                       {ar_at_edge, r_at_edge}));
+      end
+      if (ar_seen) ar_done = 1;
       if (r_seen) r_done = 1;
+      reads_open = ar_done && !r_done;
       cycles++;
     end
+    reads_open = 0;
     arvalid = 1'b0;
     araddr = ~addr;
     rready = 1'b0;

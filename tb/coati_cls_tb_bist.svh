@@ -64,6 +64,8 @@ task automatic run_bist_tap();
   logic [31:0] status;
   logic [36:0] bits;
   logic [3:0] captured;
+  logic [63:0] out;
+  int reads;
   int tree;
 
   start_case("small");
@@ -127,6 +129,26 @@ task automatic run_bist_tap();
   committed = -1;
   load_through(tree);
   send_batch_keys(tree, 3000);
+
+  // BIST_CTRL updates on the falling edge in Update-DR, so the run starts with tck stopped low right after it
+  set_ingress(0);
+  clocks(10);
+  u_tap.load_ir(u_tap.IR_BIST_CTRL, captured);
+  u_tap.walk(5, tms_path("10011"), 64'h8, out);
+  tck_stop();
+  u_tap.tms = 1'b0;
+  reads = 0;
+  do begin
+    read_status(status);
+    reads++;
+  end while (!status[BIST_BUSY] && reads < 300);
+  if (!status[BIST_BUSY]) fail($sformatf("no BIST run in %0d STATUS reads with tck stopped in Update-DR", reads));
+  if (!status[BIST_OWNER]) fail($sformatf("STATUS %h with tck stopped in Update-DR: owner is not the TAP", status));
+  $display("tck stopped in Update-DR: bist_busy after %0d STATUS reads", reads);
+  tck_resume();
+  roots_invalid();
+  bist_wait_axi(status);
+  if (!status[BIST_OWNER] || status[BIST_FAIL_ANY]) fail($sformatf("STATUS %h after the run started in Update-DR", status));
 endtask
 
 // BIST THROUGH AXI4-LITE
@@ -227,6 +249,105 @@ task automatic run_bist_axi();
   foreach (offsets[i]) race_starts(offsets[i]);
 endtask
 
+// BIST STATUS THROUGH RST_N
+// tck is stopped and then pulsed by hand. Two pulses with trst_n held leave the TAP's request synchronizer at 1
+// and its acknowledge at 0, so from the release the status handshake moves one step per pulse and the TAP
+// takes its copy at pulses 1, 7, 13 and so on. The IR load takes pulses 1 to 11, and idle pulses move pulse
+// 12 + steps to each step of the handshake. rst_n is asserted lead_ns before that pulse, which then starts a
+// BIST_STATUS read, or 0.6 ns after it, before the clk side has answered it, with the read one pulse later.
+// A lead of about 3.5 clk cycles puts the copy taken at pulse 13 between the reset of the controller's bits
+// and that of the engine fail bits two cycles later.
+task automatic tck_walk(string path, logic [63:0] tdi_bits, output logic [63:0] tdo_bits);
+  bit bit_out;
+  tdo_bits = '0;
+  for (int i = 0; i < path.len(); i++) begin
+    tck_pulse(path[i] == "1", tdi_bits[i], bit_out);
+    tdo_bits[i] = bit_out;
+  end
+endtask
+
+task automatic status_reset_trial(int steps, bit early, real lead_ns, logic [47:0] run_word);
+  logic [31:0] status;
+  logic [47:0] captured;
+  logic [47:0] later;
+  logic [63:0] out;
+  bit bit_out;
+  string path;
+  string label;
+
+  // Fresh run with the stuck bit
+  axi_write(BIST_CTRL, 32'h1);
+  bist_wait_axi(status);
+  u_tap.bist_status(captured);
+  if (captured !== run_word) fail($sformatf("BIST_STATUS %h after the run, want %h", captured, run_word));
+
+  // Handshake from a known step
+  tck_stop();
+  tck_manual = 1;
+  #60;
+  trst_n = 1'b0;
+  #20;
+  tck_walk("11", 64'h0, out);
+  trst_n = 1'b1;
+  tck_walk("01100000110", 64'h120, out);
+  if (out[8:5] !== 4'b0001) fail($sformatf("IR capture %b by hand", out[8:5]));
+  path = "";
+  for (int i = 0; i < steps; i++) path = {path, "0"};
+  tck_walk(path, 64'h0, out);
+
+  // rst_n at the pulse
+  if (early) begin
+    label = $sformatf("rst_n 0.6 ns after status pulse %0d", 12 + steps);
+  end else begin
+    label = $sformatf("rst_n %0.2f ns before status pulse %0d", lead_ns, 12 + steps);
+  end
+  #10;
+  u_tap.tms = !early;
+  @(posedge clk);
+  #0.05;
+  fork
+    begin
+      if (early) begin
+        tck = 1'b1;
+        #0.6;
+      end
+      core_reset_assert();
+      repeat (RST_CYCLES) @(posedge clk);
+      #0.05;
+      rst_n = 1'b1;
+      u_keys.flushing = 0;
+    end
+    begin
+      if (early) begin
+        #10;
+        tck = 1'b0;
+        u_tap.tms = 1'b1;
+        #10;
+      end else begin
+        #(lead_ns);
+      end
+      tck = 1'b1;
+      #10;
+      tck = 1'b0;
+    end
+  join
+
+  // Capture-DR, the shift, Update-DR and Run-Test/Idle
+  tck_walk("00", 64'h0, out);
+  captured = '0;
+  for (int i = 0; i < 48; i++) begin
+    tck_pulse(i == 47, 1'b0, bit_out);
+    captured[i] = bit_out;
+  end
+  tck_walk("10", 64'h0, out);
+  u_tap.at_reset = 0;
+  tck_resume();
+  if (captured !== run_word && captured !== '0) fail($sformatf("%s: BIST_STATUS %h, a mix of %h and 0", label, captured, run_word));
+  u_tap.bist_status(later);
+  if (later !== '0) fail($sformatf("%s: BIST_STATUS %h after the reset, want 0", label, later));
+  $display("%s: BIST_STATUS %h, then %h", label, captured, later);
+endtask
+
 // BIST WITH A STUCK BIT
 task automatic run_bist_fault();
   string macro_name;
@@ -235,6 +356,8 @@ task automatic run_bist_fault();
   logic [47:0] tap_status;
   logic [36:0] bits;
   logic [36:0] want;
+  logic [47:0] run_word;
+  real leads [3] = '{2.8, 3.9, 5.0};
 
   if (!$value$plusargs("stuck_macro=%s", macro_name) || !$value$plusargs("fail_bit=%d", fail_bit)) begin
     fail("bist_fault needs +stuck_macro and +fail_bit");
@@ -250,4 +373,13 @@ task automatic run_bist_fault();
   u_tap.bist_status(tap_status);
   if (tap_status[36:0] !== want) fail($sformatf("stuck bit in %s: BIST_STATUS fail bits %h", macro_name, tap_status[36:0]));
   $display("stuck bit in %s: fail bits %h", macro_name, bits);
+
+  // rst_n at each step of the status handshake, each time after a run of its own
+  run_word = {8'h02, 3'b000, want};
+  if (tap_status !== run_word) fail($sformatf("BIST_STATUS %h, want %h", tap_status, run_word));
+  foreach (leads[i]) status_reset_trial(1, 1'b0, leads[i], run_word);
+  for (int steps = 0; steps < 6; steps++) begin
+    if (steps != 1) status_reset_trial(steps, 1'b0, 3.9, run_word);
+    status_reset_trial(steps, 1'b1, 0.0, run_word);
+  end
 endtask

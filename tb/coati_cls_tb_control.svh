@@ -148,6 +148,89 @@ task automatic capture_mode_reset();
   axi_read_expect(CTRL, 32'h0, '1, "CTRL after a one-edge reset in capture mode");
 endtask
 
+// rst_n alone, with axi_aresetn high, at offsets of 1/24 of a clk period over five axi_aclk cycles from the
+// cycle before the master raises its valids: valids about to rise, held and ready, the access held, executing,
+// and its response waiting. An access that closes from the fourth axi_aclk edge after the assertion to the
+// fourth after the release is answered with SLVERR and rdata 0, and SLVERR changes nothing. One that closes at
+// the first or second edge gets the register file's answer. An OKAY read returns the word written or 0, never
+// a mix, and an access whose valids rise after the release is not lost.
+int sweep_trials = 0;
+int sweep_refused = 0;
+
+task automatic sweep_trial(bit is_write, int hold_cycles, real offset_ns, logic [31:0] pattern);
+  logic [31:0] data;
+  logic [31:0] after;
+  logic [1:0] resp;
+  realtime base;
+  realtime rise_time;
+  int fall_edge;
+  int rise_edge;
+  int close_edge;
+  int from_fall;
+  int from_rise;
+  string label;
+
+  if (!is_write) axi_write(ROOT_LO, pattern);
+  @(posedge axi_aclk);
+  base = $realtime + 2.0 * period_ns;
+  data = '0;
+  fork
+    if (is_write) u_axi.write(ROOT_LO, pattern, resp);
+    else u_axi.read(ROOT_LO, data, resp);
+    begin
+      #(base + offset_ns - $realtime);
+      core_reset_assert();
+      fall_edge = aclk_edges;
+      repeat (hold_cycles) @(posedge clk);
+      #0.05;
+      rst_n = 1'b1;
+      u_keys.flushing = 0;
+      rise_edge = aclk_edges;
+      rise_time = $realtime;
+    end
+  join
+  close_edge = is_write ? bvalid_edge : rvalid_edge;
+  repeat (8) @(posedge axi_aclk);
+  axi_read(ROOT_LO, after);
+
+  // Edges counted from the assertion and the release to the one that closed the access
+  from_fall = close_edge - fall_edge;
+  from_rise = close_edge - rise_edge;
+  label = $sformatf("rst_n %0.3f ns into a %s held %0d clk cycles, closed %0d axi_aclk edges after it fell and %0d after it rose",
+                    offset_ns, is_write ? "write" : "read", hold_cycles, from_fall, from_rise);
+  sweep_trials++;
+  if (resp === SLVERR) sweep_refused++;
+
+  if (resp !== OKAY && resp !== SLVERR) fail($sformatf("%s: response %b", label, resp));
+  if (resp === SLVERR && data !== 32'h0) fail($sformatf("%s: SLVERR with rdata %h", label, data));
+  if (from_fall >= 4 && from_rise <= 4 && resp !== SLVERR) begin
+    fail($sformatf("%s: response %b rdata %h, want SLVERR", label, resp, data));
+  end
+  if (from_fall >= 1 && from_fall <= 2 && resp !== OKAY) fail($sformatf("%s: response %b, want the register file's OKAY", label, resp));
+  if (from_rise > 4 && resp !== OKAY) fail($sformatf("%s: response %b after the reset", label, resp));
+  if (base + 0.1 > rise_time && resp !== OKAY) fail($sformatf("%s: valids raised after the release, response %b", label, resp));
+  if (is_write) begin
+    if (resp === SLVERR && after !== 32'h0) fail($sformatf("%s: SLVERR, yet ROOT_LO reads %h after the reset", label, after));
+    if (resp === OKAY && from_rise > 4 && after !== pattern) fail($sformatf("%s: ROOT_LO reads %h, want %h", label, after, pattern));
+  end else begin
+    if (resp === OKAY && data !== pattern && data !== 32'h0) fail($sformatf("%s: OKAY with rdata %h, want %h or 0", label, data, pattern));
+    if (resp === OKAY && from_fall <= 0 && data !== pattern) fail($sformatf("%s: rdata %h before the reset, want %h", label, data, pattern));
+    if (resp === OKAY && from_rise > 4 && data !== 32'h0) fail($sformatf("%s: rdata %h after the reset, want 0", label, data));
+  end
+endtask
+
+task automatic reset_sweep();
+  int holds [2] = '{RST_CYCLES, 12};
+  foreach (holds[h]) begin
+    for (int i = -2 * 24; i < 8 * 24; i++) begin
+      sweep_trial(1'b1, holds[h], 0.01 + i * period_ns / 24.0, {8'hA5, 8'(i), 8'(h), 8'h3C});
+      sweep_trial(1'b0, holds[h], 0.01 + i * period_ns / 24.0, {8'h5A, 8'(i), 8'(h), 8'hC3});
+    end
+  end
+  $display("rst_n sweep: %0d accesses, %0d answered with SLVERR", sweep_trials, sweep_refused);
+  if (sweep_refused == 0) fail("the rst_n sweep met no access in the reset");
+endtask
+
 // RESETS
 task automatic run_resets();
   logic [31:0] previous_status;
@@ -251,6 +334,9 @@ task automatic run_resets();
       fail($sformatf("read with rst_n in its cycle %0d: %h response %b", k, data, resp));
     end
   end
+
+  // rst_n alone at every offset of a write and a read
+  reset_sweep();
 
   // Default word through rst_n
   default_resets(tree);

@@ -54,17 +54,47 @@ always @(posedge axi_bvalid) begin
   end
 end
 
+// The core leaves reset at the second clk edge after rst_n is released, the slave's copy of rst_n at the fourth
+// axi_aclk edge.
+realtime core_out_time = -1.0;
+realtime slave_up_time = -1.0;
+int      core_releases = 0;
+
 always @(negedge rst_n) begin
   default_low = '0;
   default_word = '0;
   default_due = 0;
   u_keys.miss_action = '0;
+  core_out_time = 1.0e12;
+  slave_up_time = 1.0e12;
 end
 
-// A full-strobe write may be refused only when rst_n asserted after its address was offered. One that executed
-// at this edge with rst_n asserting just after it is cleared by that reset.
+always @(posedge rst_n) begin
+  repeat (2) @(posedge clk);
+  if (rst_n) core_out_time = $realtime;
+end
+
+// The count runs in its own thread because rst_n may assert and be released again within the four edges. An
+// edge in the time step of the release is not counted.
+always @(posedge rst_n) begin
+  core_releases++;
+  fork
+    begin
+      automatic int release_number = core_releases;
+      #0.001;
+      repeat (4) @(posedge axi_aclk);
+      if (core_releases == release_number && rst_n) slave_up_time = $realtime;
+    end
+  join_none
+end
+
+// A full-strobe write may be refused when rst_n asserted after its address was offered, or when it closed at
+// an edge from an assertion of rst_n up to the rise of the slave's copy. One that executed at this edge with
+// rst_n asserting just after it is cleared by that reset, and so is one answered OKAY at an edge while the core
+// was in reset, before the slave's copy of the reset fell.
 task automatic default_execute(realtime edge_time);
   bit strobes_full;
+  bit slave_down;                       // closed while the slave's copy of rst_n may be low
   strobes_full = seen_wstrb == 4'hF;
   default_edge = u_keys.cycle;
   default_writes++;
@@ -74,10 +104,12 @@ task automatic default_execute(realtime edge_time);
   if (axi_bresp === OKAY && !strobes_full) begin
     fail($sformatf("write %h to %h with WSTRB %b accepted", seen_wdata, seen_awaddr, seen_wstrb));
   end
-  if (axi_bresp !== OKAY && strobes_full && !(reset_time > seen_aw_time)) begin
+  slave_down = edge_time >= reset_time && edge_time <= slave_up_time;
+  if (axi_bresp !== OKAY && strobes_full && !(reset_time > seen_aw_time) && !slave_down) begin
     fail($sformatf("write %h to %h refused with response %b", seen_wdata, seen_awaddr, axi_bresp));
   end
   if (axi_bresp !== OKAY || !strobes_full || reset_time >= edge_time) return;
+  if (edge_time <= core_out_time) return;
   if (seen_awaddr == DEFAULT_LO) begin
     default_low = seen_wdata;
   end else begin

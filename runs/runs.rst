@@ -373,6 +373,36 @@ sign-off's DRC verdict. Area is the die outline.
      - 0
      - pass
      - 224.424 x 367.47
+   * - `exploration-2.1 <release_2_1.rst>`_ (both)
+     - 081273f and the first repair
+     - both
+     - sign-off (not recorded; bench, rtl and their followers failed on a bench and RTL in progress), flat timing
+     - +17.3 engine, +18.5 top
+     - 0
+     - +3.1 both
+     - 0
+     - pass
+     - as release 2.0
+   * - `release-2.1 <release_2_1.rst>`_ (engine)
+     - b58e4de
+     - cls_engine
+     - sign-off
+     - +17.3
+     - 0
+     - +3.1
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `release-2.1 <release_2_1.rst>`_ (top)
+     - b58e4de
+     - coati_cls
+     - sign-off (FAIL: clk port skew at FF)
+     - +31.4
+     - 0
+     - +5.7
+     - 0
+     - pass
+     - 224.424 x 367.47
 
 The top-tree-experiment was an incremental build of the top from its tree stage
 in the clone of 3f1c68f; only its clock arrivals were read (the skew figure in
@@ -380,7 +410,7 @@ the record of closure-signoff-2), and it was stopped in the ECO.
 
 The pictures of the latest placement of each level are ``cls_engine_placement.png``
 and ``coati_cls_placement.png`` beside this file, from ``make LEVEL-image``; the routed
-pictures (``*_routed.png``) are of release-1.3 for both levels, from ``flow/common/image.tcl``
+pictures (``*_routed.png``) are of release-2.1 for both levels, from ``flow/common/image.tcl``
 with ``FLOW_IMAGE=routed``. The
 worst-path excerpts in the records come from ``scripts/worst_paths.tcl`` on the
 repaired database, and the overflow from ``global_route`` on the same database in a

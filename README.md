@@ -19,62 +19,102 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 2.0 is the base layout for the next tape-out: release 1.4's default
-action on a miss is part of the sources, both levels carry clusters of spare
-cells for metal-only changes, the top's port buffers stand at its ports, and
-the clock nets above the leaves are routed with twice the default spacing
-(section Release 2.0, and "Release 2.0: a base for metal-only changes",
-[doc/release_2_0.rst](doc/release_2_0.rst)). One uninterrupted
-`make signoff NUM_CORES=8` from an empty `build/` at d903c36 built both
-levels in 2 h 55 min (run release-2.0,
-[runs/release_2_0.rst](runs/release_2_0.rst)): **SIGNOFF PASS cls_engine and
-SIGNOFF PASS coati_cls**, each with the locked limits compared, and
-`signoff run --release` passes at both levels on the same databases. Of its
-20 steps, 18 passed. Flat timing and the abstract check failed on the spares'
-open outputs, which both counted as drivers without parasitics; with that
-fixed (72f56a5) both pass on the same databases, the abstract check with
-its most optimistic view difference at +6.1 ps (release 1.3: +9.4 ps).
-Release 2.0 is not finished: the top's `clk` and `tck` ports are still 106.3
-and 146.9 um from their first cells (`signoff/pending`), and the
-uninterrupted run has to pass in full at the commit that closes that.
+Release 2.1 is release 2.0 with three repairs of the top's RTL (the AXI4-Lite
+slave and the TAP's status word under `rst_n`, and the TAP's update edge) and
+with the register-by-register proof and the skew checks at full strength
+(section Release 2.1). One `make signoff NUM_CORES=8` from an empty `build/`,
+in a clone beside the locked limits, built both levels again (run release-2.1,
+[runs/release_2_1.rst](runs/release_2_1.rst)). **SIGNOFF PASS cls_engine**,
+with the lock compared, on an engine identical to release 2.0's. The top is
+**not signed off**: **SIGNOFF FAIL coati_cls**, 28 checks passed and
+`clocks` failed on the `clk` port skew at FF, 58.6 ps against 55.55 ps in the
+func, capture, mbist and tap modes (51.3 ps at SS). The late end is the result
+egress behind one leaf of the action branch. The miss now stands in
+`signoff/pending`, under which the command reads SIGNOFF OPEN, and it needs a
+new top layout. Every other check of the top passed, among them `rtl` and
+`equiv` without the `[[retimed]]` entry. Of the run's 20 steps, 16 passed,
+the top's sign-off, flat timing and the top's clock coupling failed, and the
+abstract check had not ended when this was written. Flat timing and the top's
+clock coupling failed on one leaf buffer of the top's ungated branch whose
+output net has no load and no wire. Flat timing's figures are otherwise within
+their limits, skew across the hierarchy at 99.2 ps with the SRAM clock pins.
+Both stand in `signoff/pending` too. `signoff run --release` passes on the
+engine (29 checks). CI (`.ci/run` in a clean clone with an empty HOME) passed
+at 5962d20 in 25 min 46 s, at the lowest priority beside the release run; the
+later commits add only files outside the build and documents.
 
-The RTL is frozen again at commit 7ecc7cd, which folded release 1.4's patches
-into `rtl/` and `tb/`. `make signoff` at c9bff3e rebuilds releases 1.3 and 1.4
-(the run release-1.4), and at 9a9e443 release 1.3 alone (the run
-release-1.3); on main it builds release 2.0.
+The RTL is frozen again at b58e4de, the last commit that changed it.
+`make signoff` at c9bff3e rebuilds releases 1.3 and 1.4 (the run
+release-1.4), and at 9a9e443 release 1.3 alone (the run release-1.3); on main
+it builds release 2.1.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | release-2.0, sign-off bench |
-| latency without contention | at most 62 cycles | 43 cycles as the specification counts them, from the cycle that takes the key to the cycle with res_valid = 1 (FIGURE latency_cycles counts the 42 edges between them) | release-2.0, sign-off bench |
-| clock | 900 MHz (1.111 ns) at SS | setup +17.3 ps engine, +13.4 ps top (sign-off), +8.4 ps flat, every mode | release-2.0 |
-| hold at SS and FF | not negative | +3.1 ps engine, +2.7 ps top (sign-off); +6.6 ps SS, +3.1 ps FF flat (+2.7 in shift) | release-2.0 |
-| slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 299.9 ps engine, 288.0 ps top, against 320 ps | release-2.0 |
-| cells as placed | about 94,300 (19,300 per engine, 17,100 top), spares apart | 95,163 (4 x 19,291 + 17,999); 20,919 and 13,601 at synthesis | release-2.0, spare report |
-| spare cells | clusters with flops, inverters, buffers, NAND2, NOR2, AOI, OAI and XOR; at least 1.5% of each level's cells; a whole cluster within 30 um of every cell | engine 390 spares in 26 clusters (1.97%), top 675 in 45 (3.58%), with 104 and 180 tie cells; largest distance 24.43 and 24.19 um | release-2.0, spare report |
-| top's ports | first cell or driver within 10 um of the pin | 931 of 933 within 4.8 um; `clk` 106.3 um and `tck` 146.9 um from their clock roots (open) | release-2.0, boundary_pins.tcl |
-| clock nets above the leaves | twice the default spacing | rule on 12 engine and 66 top nets, 0 route violations; coupling 95.1 to 38.4 fF (engine), 219.0 to 123.8 fF (top) | release-2.0, clock coupling |
-| engine utilization | 54% of the core less banks and halos | 54.9% (2,767 of 5,038 um², spares included) | release-2.0, targets |
-| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²), as release 1.3 | release-2.0 |
-| channels between engines | at most 12 um | 11.90 um | release-2.0, targets |
-| skew within an engine | at most 80 ps | 37.9 ps (flat) | release-2.0 |
-| skew across the hierarchy | at most 100 ps | 98.4 ps at SS, 73.6 ps at FF (flat timing) | release-2.0 |
-| port skew at the top | `clk` at most 55.6 ps | 44.8 ps (func, SS) | release-2.0, sign-off clocks |
-| SLVT share | at most 25% | 13.8% (engine 16.3%, top 3.1%), spares included | release-2.0, targets |
-| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 0.837%; March C- window 0.320% and 1.305%; 1.25 x heavier: 0.40%, 1.63%, 2.03% together | release-2.0, signoff-power, targets |
-| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 394 to 395 flops (0.13%), 37 lockups; shift and capture checks pass against the scan stage's own description | release-2.0 |
-| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in the sign-off's gate simulation of both levels | release-2.0 |
-| coverage | 90% of lines and branches | top 99.76% / 99.75%, engine 100% / 100% | release-2.0 |
-| mutants | 26 of 30, 14 of 20 in control | top 26 / 17; engine 30 / 20 with the engine bench, 29 / 17 by the top's bench alone (--release) | release-2.0, release-2.0 --release |
-| DRC, LVS, routing | clean | clean on both levels | release-2.0 |
-| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 11.2% (2.06 of 18.37 mW) | release-2.0, targets |
+| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | release-2.1, sign-off bench |
+| latency without contention | at most 62 cycles | 43 cycles as the specification counts them, from the cycle that takes the key to the cycle with res_valid = 1 (FIGURE latency_cycles counts the 42 edges between them) | release-2.1, sign-off bench |
+| clock | 900 MHz (1.111 ns) at SS | setup +17.3 ps engine, +31.4 ps top (sign-off), +17.3 ps flat, every mode | release-2.1 |
+| hold at SS and FF | not negative | +3.1 ps engine, +5.7 ps top (sign-off); +13.3 ps SS, +3.1 ps FF flat | release-2.1 |
+| slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 299.9 ps engine, 315.9 ps top, against 320 ps | release-2.1 |
+| cells as placed | about 94,300 (19,300 per engine, 17,100 top), spares apart | 94,458 (4 x 19,291 + 17,294); 20,919 and 13,674 at synthesis | release-2.1, spare report |
+| spare cells | clusters with flops, inverters, buffers, NAND2, NOR2, AOI, OAI and XOR; at least 1.5% of each level's cells; a whole cluster within 30 um of every cell | engine 390 spares in 26 clusters (1.97%), top 675 in 45 (3.72%), with 104 and 180 tie cells; largest distance 24.43 and 24.19 um | release-2.1, spare report |
+| top's ports | first cell or driver within 10 um of the pin | 931 of 933 within 4.6 um; `clk` 111.99 um from its clock root and `tck` 56.79 um from a repair buffer (open) | release-2.1, boundary_pins.tcl |
+| clock nets above the leaves | twice the default spacing | rule on 12 engine nets, coupling 38.38 fF; the top's coupling step failed on a loadless leaf net (open) | release-2.1, clock coupling |
+| engine utilization | 54% of the core less banks and halos | 54.9% (2,767 of 5,038 um², spares included) | release-2.1, targets |
+| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²), as release 1.3 | release-2.1 |
+| channels between engines | at most 12 um | 11.90 um | release-2.1, targets |
+| skew within an engine | at most 80 ps | 46.8 ps with the SRAM clock pins (flat) | release-2.1 |
+| skew across the hierarchy | at most 100 ps | 99.2 ps at SS, 94.0 ps at FF, with the 37 SRAM clock pins (flat timing; the step failed on the loadless leaf, open) | release-2.1 |
+| port skew at the top | `clk` at most 55.6 ps | 51.3 ps at SS, **58.6 ps at FF** (open) | release-2.1, sign-off clocks |
+| SLVT share | at most 25% | 13.8% (engine 16.3%, top 2.9%), spares included | release-2.1, targets |
+| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 0.727%; March C- window 0.320% and 1.327%; 1.25 x heavier: 0.40%, 1.66%, 2.06% together | release-2.1, signoff-power, targets |
+| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 394 to 395 flops (0.13%), 37 lockups; shift and capture checks pass against the scan stage's own description | release-2.1 |
+| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in the sign-off's gate simulation of both levels | release-2.1 |
+| coverage | 90% of lines and branches | top 99.76% / 99.75%, engine 100% / 100% | release-2.1 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 / 17; engine 29 / 20 with the engine bench, 29 / 17 by the top's bench alone (--release) | release-2.1, engine --release |
+| DRC, LVS, routing | clean | clean on both levels | release-2.1 |
+| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 11.6% (2.14 of 18.37 mW) | release-2.1, targets |
 
 Timing through the SRAMs rests on their typical-only views with a 10% derate, so
 it is an estimate, and so is power and IR, since the SRAMs' power is the figure
-their views and the locked limits give. The margins that shrank against
-release 1.3 are named with what is known of their causes in the run record
-(section Margins that shrank): skew across the hierarchy is 1.6 ps from its
-limit, and flat hold at FF stays at +2.7 to +3.1 ps.
+their views and the locked limits give. Skew across the hierarchy, now with
+the SRAM clock pins, is 0.8 ps from its limit at SS, and flat hold at FF stays
+at +3.1 ps.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with three repairs of the top's RTL, laid out again
+with two sign-off checks restored to their full strength. The engine's RTL and
+flow did not change, and its layout came out identical to release 2.0's.
+
+- The AXI4-Lite slave sees the core reset only through two flops on `clk_axi`
+  (`cls_axi_slave`, `core_up`). Its ready outputs and responses change only at
+  `axi_aclk` edges, so master and slave agree on every transfer when `rst_n`
+  asserts alone. An access that closes while that copy is low never reaches
+  the register file and is answered SLVERR with rdata 0. The readies fall at
+  the second or third `clk_axi` edge after the assertion, so `rst_n`'s minimum
+  length is now 6 `clk` cycles (6.7 ns), and the integration notes say how the
+  chip takes key_ready, which still falls at once.
+- The `clk` side of the TAP crossing keeps its handshake through `rst_n`: the
+  status request follows the synchronized acknowledge and has no reset, and
+  the held word loads 0 while the reset and its pipe are under way. The TAP
+  reads the run's status, then 0, never a mix.
+- The TAP loads its instruction register and the BIST_CTRL start request on the
+  falling edge of `tck` in Update-IR and Update-DR, as IEEE 1149.1 does, with a
+  copy of `trst_n` released at the rising edge for those flops. A start is now
+  requested with `tck` stopped low in Update-DR.
+- The top's configuration has no `[[retimed]]` entry. It listed the action
+  table's per-generation match counter as a BIST address counter, with the
+  merged BIST command copies and the recoded BIST state, and the command
+  proves all of them register by register (`rtl` and `equiv` pass).
+- Flat timing counts the 37 SRAM clock pins as sinks in both skew checks, in
+  every mode and corner, and fails unless all 37 have an arrival.
+
+Each repair has a bench check that failed before it (runs/release_2_1.rst,
+section The bench before the layout). The bench cannot reach inside the
+design, so `make assertions` binds the handshake and instruction-register
+assertions into the RTL in a build of its own (`scripts/assertions.sh`,
+`tb/coati_cls_assertions.sv`). It runs outside CI and `make signoff`, and
+passed at 5962d20 in all four runs.
 
 ## Release 2.0
 
@@ -149,8 +189,10 @@ spacing violations at the top's clock pins, each fixed before the release run.
 ## Release 1.4
 
 This section describes release 1.4 as `make signoff` builds it at c9bff3e.
-On main its patches are part of `rtl/` and `tb/`, and the ECO's targets,
-configuration and patches are gone.
+On main its patches are part of `rtl/` and `tb/`. The ECO's scripts, patches,
+configuration and power runs (`eco/default_action/`, `flow/eco.mk`,
+`scripts/default_run/`, `signoff/coati_cls_eco.toml`) stay in the tree,
+outside the build and CI, and run at c9bff3e.
 
 Release 1.4 adds a programmable default action on a miss: two registers,
 DEFAULT_LO (0x024) and DEFAULT_HI (0x028), hold a 64-bit word that every result
@@ -451,9 +493,11 @@ machine, and 16 minutes 8 seconds at 6d06aa8 with nothing else running.
 ## RTL freeze
 
 The RTL was frozen at commit 64b94a5. Release 2.0 lifted the freeze for one
-change, the fold of release 1.4's patches into `rtl/`, and the RTL is frozen
-again at 7ecc7cd, the last commit that changed it. From here on an RTL change
-needs a reason from a report, a review finding or a failing test. With the RTL frozen, the engine outline follows from 54% utilization of
+change, the fold of release 1.4's patches into `rtl/` (7ecc7cd), and release
+2.1 for three repairs of the top (b58e4de: the AXI4-Lite slave and the TAP's
+status word under rst_n, and the TAP's update edge), each with a failing test
+first. The RTL is frozen again at b58e4de, the last commit that changed it. An
+RTL change needs a reason from a report, a review finding or a failing test. With the RTL frozen, the engine outline follows from 54% utilization of
 its free area and the die from the engines. The locked limits carry both as
 `die_area_um2` goals: the engine at most 15,880 um² and the top at most
 83,750 um².
@@ -481,7 +525,7 @@ rtl/common   wrappers for the SRAMs, clock gates and synchronizers
 rtl/engine   cls_engine and its units
 rtl/top      coati_cls and its units
 models       simulation models of the three SRAM macro types
-tb           self-checking top-level testbench (twelve runs)
+tb           self-checking top-level testbench (twelve runs), assertions bound by make assertions
 model        Python reference model, table builder and case generator
 tests        model tests (tests/model) and generated test cases (tests/cases)
 constraints  SDC by level and mode (ps and fF)
@@ -491,6 +535,7 @@ signoff      sign-off configurations; *.limits.toml are the locked limits
 designs      design descriptions that sign-off reads
 runs         runs table, run records, layout pictures
 doc          specification, interface, design review, integration notes
+eco          release 1.4's ECO scripts and patches, which run at c9bff3e
 ```
 
 ## Tools
@@ -562,6 +607,12 @@ beside the checkout; in a clone elsewhere it reports the lock item N/A and
 still passes, as the first two sign-off runs of release-1.4 did, so read the
 lock line of each run.
 
+`make assertions` builds the top's bench with `tb/coati_cls_assertions.sv`
+bound into the TAP crossing and the TAP, which the bench itself may not reach,
+and runs the bist_fault, bist_tap, resets and tap runs (`scripts/assertions.sh`,
+about 20 minutes, most of it compiling). It fails on an assertion, a failed run
+or a checker that saw nothing, and runs outside CI and `make signoff`.
+
 `make handoff` delivers both levels under `build/handoff/`, each with its spare
 map (`LEVEL.spares`). Where the engine's views must stay those of an earlier
 hand-off, the hand-off compares its GDS with that one's record by record
@@ -613,24 +664,34 @@ The runs mutants-1 and mutants-2 are `signoff run signoff/LEVEL.toml --only lock
 
 ## Open items
 
-`signoff/pending` holds one row of the project's own:
+`signoff/pending` holds one row of the command's and three of the project's
+own, all from the top's layout in run release-2.1. Each needs a new top
+layout.
 
-- `top_clock_ports`: the top's `clk` and `tck` pins reach their first cells,
-  the roots of the top's and the TAP's trees, over 106.3 and 146.9 um of port
-  net, against the release's 10 um (run release-2.0); every other port of the
-  top has its buffer within 4.8 um. A trial on the branch `clock-roots` puts
-  the clk root beside its pin, but legalization moved the buffer beside the
-  tck pin 58.7 um among the AXI4-Lite port buffers. It has not been routed or
-  signed off.
+- `coati_cls:clocks:port_skew/*/FF/clk`: the `clk` port skew at FF is 58.6 ps
+  against 55.55 ps (51.3 ps at SS). The late end is the result egress behind
+  `clkbuf_leaf_11_action_clk`, whose stage takes 90.2 ps at FF. The top's
+  tree balances its branches at SS only.
+- `flat_timing` and `clock_coupling`: `clkbuf_leaf_13_clkbuf_free_net`, a leaf
+  buffer of the ungated `clk` branch, drives a net with no load and no wire,
+  so both steps find a driver without parasitics. It also serves no function.
+- `top_clock_ports`: the top's `clk` pin reaches its first cell, the root of
+  the top's tree, over 111.99 um of port net, and `tck` a repair buffer over
+  56.79 um, against the release's 10 um; every other port of the top has its
+  buffer within 4.6 um. An earlier trial that put the clk root beside its pin
+  was not kept.
 
 These weaknesses are known and not closed:
 
-- The top's sign-off margins shrank against release 1.3 (run record
-  release-2.0, section Margins that shrank): setup from +27.7 to +13.4 ps,
-  hold from +3.6 to +2.7 ps, and the `clk` port skew from 25.0 to 44.8 ps of
-  55.6 ps. Hold repair adds 2,090 buffers at the top against 1,407, most on the
-  key inputs and between registers. Their causes are traced only as far as
-  the record says.
+- Skew across the hierarchy, with the SRAM clock pins, is 0.8 ps from its
+  limit at SS (99.2 ps), between a spine register and an action bank's clock
+  pin. Hold repair at the top was not counted again in this release.
+- The bench cannot reach inside the design, so the instruction register's
+  falling-edge update is seen only by `make assertions`, which runs outside CI
+  and `make signoff`. The bench's edge monitors are zero-delay: they show an
+  output that changes between `axi_aclk` edges, not metastability itself.
+  The bench's one AXI4-Lite master is sequential, so it reaches the window in
+  which SLVERR is mandatory only with rst_n falling before its valids rise.
 - The spare flops' clock pins are tied, as the release asks, so a metal-only
   change that needs a register also needs a clock wire from the nearest leaf
   of its branch: beside the result registers the `action_clk` branch is within

@@ -798,9 +798,9 @@ and the slave agree on every transfer.
   ``rst_n`` is released, which is never before the core's own release. Every
   access that the slave closes while its copy of the core reset is low is
   answered with SLVERR and rdata 0 and never reaches the register file. One
-  that closes before that copy falls gets
-  the register file's answer, and the reset then clears what it wrote. A
-  response already waiting is held until taken.
+  that closes before that copy falls gets the register file's answer, and the
+  reset then clears what it wrote. A response already waiting is held until
+  taken.
 - The ``clk`` side of the TAP crossing keeps its handshake running through
   ``rst_n``, so a status word that the TAP may still capture stays held until
   the acknowledge has fallen. From the first ``clk`` edge after the assertion

@@ -2,7 +2,8 @@ release-2.1: the RTL repairs and the restored sign-off checks in one layout
 =========================================================================
 
 ``make signoff NUM_CORES=8`` ran in a fresh clone of b58e4de beside the
-locked limits, with an empty ``build/``, from 08:05 on 2026-12-27. b58e4de
+locked limits, with an empty ``build/``, from 08:05 to 12:04 on 2026-12-27
+(3 h 59 min). b58e4de
 holds the RTL of the three repairs (the AXI4-Lite slave's copy of the core
 reset, the TAP's held status word, the TAP's falling-edge updates), the top's
 configuration without its ``[[retimed]]`` entry and the flat timing script
@@ -37,7 +38,8 @@ to date.
    cls_engine-clock-coupling  passed  CLOCK COUPLING: 12 nets, 38.38 fF of coupling in all
    coati_cls-clock-coupling   FAILED  CLOCK COUPLING FAIL: 1 nets not in build/coati_cls/8_final.spef: clknet_leaf_13_clkbuf_free_net
    handoff-coati_cls          passed  HANDOFF PASS: both levels in build/handoff, from 1590a60+changes (the run's own runs/signoff.csv record), 613 s
-   abstract-check             (running from 11:53; not ended when this record was written)
+   abstract-check             FAILED  ABSTRACT FAIL: 20 sessions failed (1 driver short of parasitics, clkbuf_leaf_13_clkbuf_free_net/Y), 458 s
+   16 passed, 4 failed, 0 open
 
 ``signoff run signoff/cls_engine.toml --release`` with its own ``--out`` on
 the same engine database gave SIGNOFF PASS cls_engine, 29 passed. The top's
@@ -63,7 +65,7 @@ wire-heavy ends up late at FF. We did not trace why this leaf's input wire came
 out longer in this build.
 
 Flat timing failed in all ten sessions on one driver without parasitics, and
-the clock coupling step on the same net:
+the clock coupling step and the abstract check's 20 sessions on the same net:
 
 .. code-block:: text
 
@@ -76,7 +78,7 @@ database: one pin on the net, no wire). The exploration layout had no such
 buffer. Apart from that driver the flat sessions are within their limits
 (``runs/release_2_1/flat_timing.txt``).
 
-All three stand in ``signoff/pending`` with their figures. Each needs a new top
+All of them stand in ``signoff/pending`` with their figures. Each needs a new top
 layout: the leaf's wire, and the loadless buffer removed.
 
 Exploration before the run

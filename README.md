@@ -32,13 +32,13 @@ func, capture, mbist and tap modes (51.3 ps at SS). The late end is the result
 egress behind one leaf of the action branch. The miss now stands in
 `signoff/pending`, under which the command reads SIGNOFF OPEN, and it needs a
 new top layout. Every other check of the top passed, among them `rtl` and
-`equiv` without the `[[retimed]]` entry. Of the run's 20 steps, 16 passed,
-the top's sign-off, flat timing and the top's clock coupling failed, and the
-abstract check had not ended when this was written. Flat timing and the top's
-clock coupling failed on one leaf buffer of the top's ungated branch whose
-output net has no load and no wire. Flat timing's figures are otherwise within
-their limits, skew across the hierarchy at 99.2 ps with the SRAM clock pins.
-Both stand in `signoff/pending` too. `signoff run --release` passes on the
+`equiv` without the `[[retimed]]` entry. The run took 3 h 59 min. Of its 20
+steps, 16 passed and 4 failed: the top's sign-off, flat timing, the top's
+clock coupling and the abstract check. The last three failed on one leaf
+buffer of the top's ungated branch whose output net has no load and no wire.
+Flat timing's figures are otherwise within their limits, skew across the
+hierarchy at 99.2 ps with the SRAM clock pins. All of them stand in
+`signoff/pending` too. `signoff run --release` passes on the
 engine (29 checks). CI (`.ci/run` in a clean clone with an empty HOME) passed
 at 5962d20 in 25 min 46 s, at the lowest priority beside the release run; the
 later commits add only files outside the build and documents.
@@ -672,9 +672,10 @@ layout.
   against 55.55 ps (51.3 ps at SS). The late end is the result egress behind
   `clkbuf_leaf_11_action_clk`, whose stage takes 90.2 ps at FF. The top's
   tree balances its branches at SS only.
-- `flat_timing` and `clock_coupling`: `clkbuf_leaf_13_clkbuf_free_net`, a leaf
-  buffer of the ungated `clk` branch, drives a net with no load and no wire,
-  so both steps find a driver without parasitics. It also serves no function.
+- `flat_timing`, `clock_coupling` and `abstract_check`:
+  `clkbuf_leaf_13_clkbuf_free_net`, a leaf buffer of the ungated `clk` branch,
+  drives a net with no load and no wire, so the three steps find a driver
+  without parasitics. It also serves no function.
 - `top_clock_ports`: the top's `clk` pin reaches its first cell, the root of
   the top's tree, over 111.99 um of port net, and `tck` a repair buffer over
   56.79 um, against the release's 10 um; every other port of the top has its

@@ -6,8 +6,56 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+proc new_buffer {name master_name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# PORT BUFFERS
+# Each clock port drives one buffer beside its pin, and the buffer drives the
+# rest of the port's net. Without them the tree builder's wire repair put
+# tck's first buffer 57 um from its pin, and clk reached the root buffer at
+# the middle of the die over 112 um of port net.
+set core [$block getCoreArea]
+foreach port {clk tck} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffered_net [new_buffer clkbuf_port_$port $clock_root_buffer $x $y $port_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  set port_buffer_net($port) $buffered_net
+  set port_buffer_location($port) [list $x $y]
+}
+
 # ROOT SPLIT
-set root_net [[$block findBTerm clk] getNet]
+set root_net $port_buffer_net(clk)
 set branch_drivers {}
 set free_sinks {}
 foreach iterm [$root_net getITerms] {
@@ -32,18 +80,6 @@ foreach iterm $branch_drivers {
 set trunk_x [expr {$sum_x / [llength $branch_drivers]}]
 set trunk_y [expr {$sum_y / [llength $branch_drivers]}]
 
-proc new_buffer {name master_name x y input_net} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $net
-  return $net
-}
-
 # The ungated flops hang on a buffer of their own beside the clock gates.
 set free_net [new_buffer clkbuf_free $clock_buffer $trunk_x $trunk_y $root_net]
 foreach iterm $free_sinks {
@@ -66,15 +102,57 @@ $root_buffer setPlacementStatus PLACED
 [$root_buffer findITerm A] connect $root_net
 [$root_buffer findITerm Y] connect $trunk_net
 
+# RESULT EGRESS
+# The result registers share the action gate with the action table, 100 um
+# to the south of them. In one tree the level-1 net of the action branch
+# reached both, and its wire made the result registers 60 ps later than the
+# action table at both corners, which broke the clk port skew at FF. They get
+# a tree of their own behind a buffer beside the gate, balanced as a branch
+# of its own.
+set egress_sinks {}
+set action_gate ""
+foreach inst [$block getInsts] {
+  if {![string match u_result_egress.* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      if {$action_gate ne "" && $action_gate ne [$driver getInst]} {
+        error "result registers behind more than one clock gate"
+      }
+      lappend egress_sinks $iterm
+      set action_gate [$driver getInst]
+    }
+  }
+}
+if {$action_gate eq ""} {
+  error "no result registers behind a clock gate"
+}
+# The buffer waits on the trunk while the trees are built and joins the gate
+# after them. On the gate's net the tree builder took it for a macro and put
+# it behind two buffers of a tree of its own.
+lassign [$action_gate getLocation] x y
+set egress_net [new_buffer clkbuf_egress $clock_root_buffer $x $y $trunk_net]
+foreach iterm $egress_sinks {
+  $iterm disconnect
+  $iterm connect $egress_net
+}
+lappend branch_drivers [[$block findInst clkbuf_egress] findITerm A]
+puts "CTS [llength $egress_sinks] result registers on clkbuf_egress behind [$action_gate getName]"
+
 # BRANCH TREES
-set branch_nets [list $free_net]
+set branch_nets [list $free_net $egress_net]
 foreach iterm $branch_drivers {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend branch_nets [[$inst findITerm GCLK] getNet]
   }
 }
-lappend branch_nets [[$block findBTerm tck] getNet]
+lappend branch_nets $port_buffer_net(tck)
 # Escaped names of nets inside generate blocks are not found by the tree
 # builder, so every branch net takes a plain name.
 set tree_nets {}
@@ -88,15 +166,10 @@ puts "CTS branch trees on [join $tree_nets {, }]"
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# LEAF BUFFERS
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+# The tree builder moves the driver of a tree's net towards its sinks, and it
+# took the tck port buffer 51 um from its pin. It returns beside the pin.
+lassign $port_buffer_location(tck) x y
+[$block findInst clkbuf_port_tck] setLocation $x $y
 
 # FAR SINKS
 # A register far from its leaf buffer takes a buffer of its own beside it,
@@ -135,6 +208,42 @@ foreach net [$block getNets] {
 }
 puts "CTS $far_count far registers on buffers of their own"
 
+# EMPTY LEAVES
+# A leaf whose registers all took buffers of their own drives nothing, and
+# its net has no wire for extraction. It goes with its net.
+set empty_count 0
+while {1} {
+  set empty {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set loaded 1
+      }
+    }
+    if {!$loaded} {
+      lappend empty [$driver getInst] $net
+    }
+  }
+  if {[llength $empty] == 0} {
+    break
+  }
+  foreach {inst net} $empty {
+    puts "CTS [$inst getName] removed, no load on [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr empty_count
+  }
+}
+puts "CTS $empty_count clock buffers without a load removed"
+
 # GATE OUTPUTS
 # The tree builder puts a branch's first buffer among the branch's sinks, so
 # each ICGx1 drove that wire itself: the action gate's output had 58 ps of slew
@@ -171,6 +280,26 @@ foreach iterm $branch_drivers {
   $output connect $gate_net
   [$buffer findITerm A] connect $gate_net
   [$buffer findITerm Y] connect $branch_net
+
+  # The result egress tree and the rest of the action branch hang side by
+  # side on the gate's buffer, each with its own delay in front. The tree
+  # builder had moved the egress buffer to its sinks, which left the gate to
+  # drive 71 um of wire, so it returns beside the gate. On the
+  # gate's own output, with two large buffers, a delay buffer in front of
+  # either made both branches earlier.
+  if {$gate eq $action_gate} {
+    set egress_buffer [$block findInst clkbuf_egress]
+    $egress_buffer setLocation $x $y
+    set egress_input [$egress_buffer findITerm A]
+    foreach load [$branch_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend branch_drivers $load
+        puts "CTS clkbuf_egress and [[$load getInst] getName] side by side on $name"
+      }
+    }
+    $egress_input disconnect
+    $egress_input connect $branch_net
+  }
 }
 puts "CTS $gate_buffer_count gate outputs on buffers beside their gates"
 

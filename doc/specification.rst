@@ -649,7 +649,7 @@ Clocks and modes
    ========  =========================  =======================================================
    clock     period                     source
    ========  =========================  =======================================================
-   clk       1.111 ns (10 ns in shift)  port, root buffer at the die centre
+   clk       1.111 ns (10 ns in shift)  port, buffer at the pin, root buffer at the die centre
    clk_axi   2.222 ns                   generated from clk by a clock gate enabled every other
                                         cycle
    axi_aclk  2.222 ns                   clk_axi forwarded to the output port on the west edge
@@ -709,9 +709,10 @@ registers around them.
 
 The top cannot use the builder's own balancing, which stacks every gated branch
 on the engines' insertion delay. We build one tree per branch instead: one below
-each of the nine clock gates and one for the ungated flops, which move to a
-buffer of their own beside the gates. The port drives one root buffer there,
-and delay buffers (``BUFx2``, LVT like the tree, 18 to 35 ps each at SS) in
+each of the nine clock gates, one for the ungated flops, which move to a buffer
+of their own beside the gates, and one for the result registers. The ``clk``
+port drives a ``BUFx16f`` beside its pin, which drives one root buffer at the
+gates, and delay buffers (``BUFx2``, LVT like the tree, 18 to 35 ps each at SS) in
 front of each branch bring the middle of its sinks' late arrivals at SS up to
 that of the latest branch. The middle, not the mean, is balanced because the
 skew limit binds the earliest and latest sinks, and the late arrival at SS is
@@ -732,7 +733,18 @@ top's own logic drive a ``BUFx16f`` beside them in the same way: driving their
 branch's first wire themselves, they were slow and the routed branches left the
 estimate by up to 40 ps. A register that the builder left more than 40 um from
 its leaf buffer gets a buffer of its own, fed from the net above that leaf so
-that it stays at the leaf's depth.
+that it stays at the leaf's depth, and a leaf buffer left with no load is
+removed.
+
+The result registers share the action gate with the action table but sit about
+100 um to the north of it, along the result ports. In one tree with the action
+table they were clocked 60 ps after it at both corners, which took the ``clk``
+port skew at FF to 58.6 ps (run release-2.1). They now hang on a buffer of
+their own beside the action gate's buffer, next to the root of the action
+table's tree, and each of the two trees gets its own delay buffers. The builder
+moves the driver of each tree's net towards its sinks, so this buffer and the
+``tck`` port buffer are put back in their places after the trees are built.
+``tck`` drives the TAP's tree through a ``BUFx16f`` beside its pin as well.
 
 Hold is repaired in sessions of one corner. With both corners loaded, the
 generated AXI clocks take the slow corner's source latency at the fast corner

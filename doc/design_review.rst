@@ -334,8 +334,9 @@ netlist with spares. Five faults were found.
        abstract-check``, ``scan_out`` timing in shift mode at sign-off. Run
        release-2.0: 931 of the top's 933 ports have their buffer within
        4.8 um (``scan_out`` included), and the clock ports ``clk`` and
-       ``tck`` are 106.3 and 146.9 um from their clock roots (open item
-       ``top_clock_ports``).
+       ``tck`` were 106.3 and 146.9 um from their clock roots. Run
+       release-2.1-2: each clock port drives a buffer beside its pin, and
+       all 933 ports have their first cell within 4.74 um.
    * - R5
      - A spare flop at the top serves only a clock branch with a sink near it,
        and the plan gives a cluster none. On release 1.3's top, the 7

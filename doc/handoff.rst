@@ -607,9 +607,11 @@ Open items
   (0.89 to 1.44 fF), so their delays are extrapolated below the table.
 - In release 1.3 the top's port buffers stood up to 297 um from its ports (the
   ``scan_out`` buffers beside the engines, up to 60.4 fF of port net). In
-  release 2.0 every port but ``clk`` and ``tck`` has its buffer within 4.8 um
-  (run release-2.0); those two reach their clock roots over 106.3 and
-  146.9 um, and the views carry those wires as lumped capacitance.
+  release 2.0 every port but ``clk`` and ``tck`` had its buffer within 4.8 um
+  (run release-2.0), and those two reached their clock roots over 106.3 and
+  146.9 um. In release 2.1 both clock ports drive a buffer beside their pin,
+  and all 933 ports have their first cell or driver within 4.74 um (run
+  release-2.1-2).
 - ``axi_aclk`` keeps ``write_timing_model``'s single arc from ``clk``, used for
   both early and late timing.
 

@@ -156,12 +156,13 @@ Clocks
 The chip supplies two clocks, and the block forwards a third.
 
 - ``clk``, the core clock, 1.111 ns (900 MHz) and 10 ns in scan shift, enters
-  on M6 at the west edge (y = 185.62 um in R0) and drives one root buffer at the
-  die centre. Its mean arrival at the top's registers is 323.2 ps after the
-  pin at SS, 248.6 ps at TT and 206.6 ps at FF (closure-signoff-2, as the top's
-  views were written).
-- ``tck``, at most 50 MHz (20 ns), is asynchronous to ``clk``. Its mean arrival
-  at the TAP's port registers was 175.0 ps at SS in final-signoff.
+  on M6 at the west edge (y = 185.62 um in R0) and drives a buffer beside the
+  pin, which drives one root buffer at the die centre. Its mean arrival at the
+  top's port registers is 322.5 ps after the pin at SS, 247.0 ps at TT and
+  204.7 ps at FF (release-2.1-2, as the top's views were written).
+- ``tck``, at most 50 MHz (20 ns), is asynchronous to ``clk``. It drives a
+  buffer beside its pin, and its mean arrival at the TAP's port registers is
+  136.1 ps at SS (release-2.1-2).
 - ``axi_aclk`` is an output. It is ``clk`` divided by two inside the block
   (``clk_axi``) and is the clock of the AXI4-Lite master. It rises with every
   other rising edge of ``clk`` and is high for 0.556 ns of its 2.222 ns period,

@@ -403,6 +403,36 @@ sign-off's DRC verdict. Area is the die outline.
      - 0
      - pass
      - 224.424 x 367.47
+   * - `tree-egress-exploration <release_2_1_2.rst>`_ (top)
+     - 5923374 before the tck buffer was put back (copy of release-2.1's build)
+     - coati_cls on the release-2.1 engine
+     - sign-off (parasitics, clocks, slack, electrical only)
+     - +20.9
+     - 0
+     - +3.6 (flat +3.1)
+     - 0
+     - not run
+     - 224.424 x 367.47
+   * - `release-2.1-2 <release_2_1_2.rst>`_ (engine)
+     - 5923374 to a2f72ac
+     - cls_engine
+     - sign-off
+     - +17.3
+     - 0
+     - +3.1
+     - 0
+     - pass
+     - 88.512 x 176.64
+   * - `release-2.1-2 <release_2_1_2.rst>`_ (top)
+     - 5923374 to a2f72ac
+     - coati_cls
+     - sign-off
+     - +22.5
+     - 0
+     - +1.3 (flat +1.3)
+     - 0
+     - pass
+     - 224.424 x 367.47
 
 The top-tree-experiment was an incremental build of the top from its tree stage
 in the clone of 3f1c68f; only its clock arrivals were read (the skew figure in
@@ -410,7 +440,7 @@ the record of closure-signoff-2), and it was stopped in the ECO.
 
 The pictures of the latest placement of each level are ``cls_engine_placement.png``
 and ``coati_cls_placement.png`` beside this file, from ``make LEVEL-image``; the routed
-pictures (``*_routed.png``) are of release-2.1 for both levels, from ``flow/common/image.tcl``
+pictures (``*_routed.png``) are of release-2.1-2 for both levels, from ``flow/common/image.tcl``
 with ``FLOW_IMAGE=routed``. The
 worst-path excerpts in the records come from ``scripts/worst_paths.tcl`` on the
 repaired database, and the overflow from ``global_route`` on the same database in a

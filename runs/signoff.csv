@@ -21,19 +21,19 @@ coati_cls,bench_cycles_per_key,5
 coati_cls,bench_latency_cycles,42
 coati_cls,bench_window_end_ns,18156.5
 coati_cls,bench_window_start_ns,15934.5
-coati_cls,cell_area_um2,2453.86
+coati_cls,cell_area_um2,2435.4
 coati_cls,core_area_um2,81195.3
 coati_cls,die_area_um2,82469.1
 coati_cls,excepted_endpoints,5528
 coati_cls,exceptions,25
-coati_cls,hold_slack_ns,0.005688
+coati_cls,hold_slack_ns,0.001293
 coati_cls,max_delays_ns,3.333
 coati_cls,period_ns,1.111
-coati_cls,power_mw,142.036
-coati_cls,setup_slack_ns,0.031376
+coati_cls,power_mw,142.043
+coati_cls,setup_slack_ns,0.022502
 coati_cls,synth_cells,13674
 coati_cls,timed_endpoints,34518
-coati_cls,wire_length_um,301343
+coati_cls,wire_length_um,299512
 coati_cls_eco,bench_cycles,25217
 coati_cls_eco,bench_cycles_per_key,5
 coati_cls_eco,bench_latency_cycles,42

@@ -20,28 +20,25 @@ are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Release 2.1 is release 2.0 with three repairs of the top's RTL (the AXI4-Lite
-slave and the TAP's status word under `rst_n`, and the TAP's update edge) and
-with the register-by-register proof and the skew checks at full strength
-(section Release 2.1). One `make signoff NUM_CORES=8` from an empty `build/`,
-in a clone beside the locked limits, built both levels again (run release-2.1,
-[runs/release_2_1.rst](runs/release_2_1.rst)). **SIGNOFF PASS cls_engine**,
-with the lock compared, on an engine identical to release 2.0's. The top is
-**not signed off**: **SIGNOFF FAIL coati_cls**, 28 checks passed and
-`clocks` failed on the `clk` port skew at FF, 58.6 ps against 55.55 ps in the
-func, capture, mbist and tap modes (51.3 ps at SS). The late end is the result
-egress behind one leaf of the action branch. The miss now stands in
-`signoff/pending`, under which the command reads SIGNOFF OPEN, and it needs a
-new top layout. Every other check of the top passed, among them `rtl` and
-`equiv` without the `[[retimed]]` entry. The run took 3 h 59 min. Of its 20
-steps, 16 passed and 4 failed: the top's sign-off, flat timing, the top's
-clock coupling and the abstract check. The last three failed on one leaf
-buffer of the top's ungated branch whose output net has no load and no wire.
-Flat timing's figures are otherwise within their limits, skew across the
-hierarchy at 99.2 ps with the SRAM clock pins. All of them stand in
-`signoff/pending` too. `signoff run --release` passes on the
-engine (29 checks). CI (`.ci/run` in a clean clone with an empty HOME) passed
-at 5962d20 in 25 min 46 s, at the lowest priority beside the release run; the
-later commits add only files outside the build and documents.
+slave and the TAP's status word under `rst_n`, and the TAP's update edge), the
+register-by-register proof and the skew checks at full strength, and a new
+clock tree at the top (section Release 2.1). Both levels are signed off. One
+`make signoff NUM_CORES=8` from an empty `build/`, in a clone beside the locked
+limits, built both levels again (run release-2.1-2,
+[runs/release_2_1_2.rst](runs/release_2_1_2.rst)) and passed all 20 steps:
+**SIGNOFF PASS cls_engine** (28 checks) and **SIGNOFF PASS coati_cls**
+(29 checks), both with the lock compared, and flat timing, power, the scan
+checks, the hand-off and the abstract check. `signoff run --release` passes
+on both levels (29 and 30 checks). The engine is identical to release 2.0's.
+The run took 3 h 28 min. The first layout of release 2.1 (run release-2.1,
+[runs/release_2_1.rst](runs/release_2_1.rst)) failed the top's `clk` port skew
+at FF (58.6 ps against 55.55 ps) and had a clock leaf buffer without a load;
+the top's tree now gives the result registers a tree of their own (21.0 to
+23.2 ps) and removes such buffers, and `clk` and `tck` each drive a buffer
+beside their pin. Nothing is open, so `signoff/pending` is gone. CI (`.ci/run` in a clean clone
+with an empty HOME) passed at a2f72ac in 26 min 41 s, at the lowest priority
+beside the release run; the later commits change only documents, run records and
+`signoff/pending`.
 
 The RTL is frozen again at b58e4de, the last commit that changed it.
 `make signoff` at c9bff3e rebuilds releases 1.3 and 1.4 (the run
@@ -50,35 +47,34 @@ it builds release 2.1.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | release-2.1, sign-off bench |
-| latency without contention | at most 62 cycles | 43 cycles as the specification counts them, from the cycle that takes the key to the cycle with res_valid = 1 (FIGURE latency_cycles counts the 42 edges between them) | release-2.1, sign-off bench |
-| clock | 900 MHz (1.111 ns) at SS | setup +17.3 ps engine, +31.4 ps top (sign-off), +17.3 ps flat, every mode | release-2.1 |
-| hold at SS and FF | not negative | +3.1 ps engine, +5.7 ps top (sign-off); +13.3 ps SS, +3.1 ps FF flat | release-2.1 |
-| slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 299.9 ps engine, 315.9 ps top, against 320 ps | release-2.1 |
-| cells as placed | about 94,300 (19,300 per engine, 17,100 top), spares apart | 94,458 (4 x 19,291 + 17,294); 20,919 and 13,674 at synthesis | release-2.1, spare report |
-| spare cells | clusters with flops, inverters, buffers, NAND2, NOR2, AOI, OAI and XOR; at least 1.5% of each level's cells; a whole cluster within 30 um of every cell | engine 390 spares in 26 clusters (1.97%), top 675 in 45 (3.72%), with 104 and 180 tie cells; largest distance 24.43 and 24.19 um | release-2.1, spare report |
-| top's ports | first cell or driver within 10 um of the pin | 931 of 933 within 4.6 um; `clk` 111.99 um from its clock root and `tck` 56.79 um from a repair buffer (open) | release-2.1, boundary_pins.tcl |
-| clock nets above the leaves | twice the default spacing | rule on 12 engine nets, coupling 38.38 fF; the top's coupling step failed on a loadless leaf net (open) | release-2.1, clock coupling |
-| engine utilization | 54% of the core less banks and halos | 54.9% (2,767 of 5,038 um², spares included) | release-2.1, targets |
-| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²), as release 1.3 | release-2.1 |
-| channels between engines | at most 12 um | 11.90 um | release-2.1, targets |
-| skew within an engine | at most 80 ps | 46.8 ps with the SRAM clock pins (flat) | release-2.1 |
-| skew across the hierarchy | at most 100 ps | 99.2 ps at SS, 94.0 ps at FF, with the 37 SRAM clock pins (flat timing; the step failed on the loadless leaf, open) | release-2.1 |
-| port skew at the top | `clk` at most 55.6 ps | 51.3 ps at SS, **58.6 ps at FF** (open) | release-2.1, sign-off clocks |
-| SLVT share | at most 25% | 13.8% (engine 16.3%, top 2.9%), spares included | release-2.1, targets |
-| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 0.727%; March C- window 0.320% and 1.327%; 1.25 x heavier: 0.40%, 1.66%, 2.06% together | release-2.1, signoff-power, targets |
-| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 394 to 395 flops (0.13%), 37 lockups; shift and capture checks pass against the scan stage's own description | release-2.1 |
-| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in the sign-off's gate simulation of both levels | release-2.1 |
-| coverage | 90% of lines and branches | top 99.76% / 99.75%, engine 100% / 100% | release-2.1 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 / 17; engine 29 / 20 with the engine bench, 29 / 17 by the top's bench alone (--release) | release-2.1, engine --release |
-| DRC, LVS, routing | clean | clean on both levels | release-2.1 |
-| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 11.6% (2.14 of 18.37 mW) | release-2.1, targets |
+| classification rate | at most 8 cycles per key per engine | 5.00 (FIGURE cycles_per_key) | release-2.1-2, sign-off bench |
+| latency without contention | at most 62 cycles | 43 cycles as the specification counts them, from the cycle that takes the key to the cycle with res_valid = 1 (FIGURE latency_cycles counts the 42 edges between them) | release-2.1-2, sign-off bench |
+| clock | 900 MHz (1.111 ns) at SS | setup +17.3 ps engine, +22.5 ps top (sign-off), +17.3 ps flat, every mode | release-2.1-2 |
+| hold at SS and FF | not negative | +3.1 ps engine, +1.3 ps top (sign-off, shift at FF); +8.6 ps SS, +1.3 ps FF flat | release-2.1-2 |
+| slew, capacitance, fanout | within the kit's limits | clean at both levels; worst slew 299.9 ps engine, 298.9 ps top, against 320 ps | release-2.1-2 |
+| cells as placed | about 94,300 (19,300 per engine, 17,100 top), spares apart | 94,178 (4 x 19,291 + 17,014); 20,919 and 13,674 at synthesis | release-2.1-2, spare report |
+| spare cells | clusters with flops, inverters, buffers, NAND2, NOR2, AOI, OAI and XOR; at least 1.5% of each level's cells; a whole cluster within 30 um of every cell | engine 390 spares in 26 clusters (1.97%), top 675 in 45 (3.78%), with 104 and 180 tie cells; largest distance 24.43 and 24.19 um | release-2.1-2, spare report |
+| top's ports | first cell or driver within 10 um of the pin | all 933 within 4.74 um; `clk` 1.20 um and `tck` 1.34 um from their port buffers | release-2.1-2, boundary_pins.tcl |
+| clock nets above the leaves | twice the default spacing | rule on 12 engine nets and 76 top nets, coupling 38.38 and 125.36 fF | release-2.1-2, clock coupling |
+| engine utilization | 54% of the core less banks and halos | 54.9% (2,767 of 5,038 um², spares included) | release-2.1-2, targets |
+| outline | engine at most 15,880 um², die at most 83,750 um² | 88.512 x 176.64 um (15,635 um²), 224.424 x 367.47 um (82,469 um²), as release 1.3 | release-2.1-2 |
+| channels between engines | at most 12 um | 11.90 um | release-2.1-2, targets |
+| skew within an engine | at most 80 ps | 46.8 ps with the SRAM clock pins (flat) | release-2.1-2 |
+| skew across the hierarchy | at most 100 ps | 81.0 ps at SS, 65.5 ps at FF, with the 37 SRAM clock pins (flat timing) | release-2.1-2 |
+| port skew at the top | `clk` at most 55.6 ps | 23.2 ps at SS, 22.3 ps at TT, 22.5 ps at FF | release-2.1-2, sign-off clocks |
+| SLVT share | at most 25% | 13.8% (engine 16.3%, top 3.0%), spares included | release-2.1-2, targets |
+| static IR | 3% at 1.25 times peak: 0.5% engine, 1.9% top at peak | functional 0.149% and 0.727%; March C- window 0.320% and 1.327%; 1.25 x heavier: 0.40%, 1.66%, 2.06% together | release-2.1-2, signoff-power, targets |
+| scan | 32 chains within 5% of the mean, lockups at branch and partition changes | 394 to 395 flops (0.13%), 37 lockups; shift and capture checks pass against the scan stage's own description | release-2.1-2 |
+| MBIST | March C- on all 37 macros through TAP and AXI4-Lite, on the final netlist | passes in the sign-off's gate simulation of both levels | release-2.1-2 |
+| coverage | 90% of lines and branches | top 99.76% / 99.75%, engine 100% / 100% | release-2.1-2 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 / 17; engine 30 / 20 with the engine bench, 29 / 17 by the top's bench alone (--release) | release-2.1-2, engine --release |
+| DRC, LVS, routing | clean | clean on both levels | release-2.1-2 |
+| idle and MBIST power | idle cells at most 15% of full load; MBIST against functional | idle cells 11.7% (2.15 of 18.38 mW) | release-2.1-2, targets |
 
 Timing through the SRAMs rests on their typical-only views with a 10% derate, so
 it is an estimate, and so is power and IR, since the SRAMs' power is the figure
-their views and the locked limits give. Skew across the hierarchy, now with
-the SRAM clock pins, is 0.8 ps from its limit at SS, and flat hold at FF stays
-at +3.1 ps.
+their views and the locked limits give. The top's hold at FF is +1.3 ps in
+shift mode, on a `key_data` input whose hold budget is 0 ps.
 
 ## Release 2.1
 
@@ -108,6 +104,15 @@ flow did not change, and its layout came out identical to release 2.0's.
   proves all of them register by register (`rtl` and `equiv` pass).
 - Flat timing counts the 37 SRAM clock pins as sinks in both skew checks, in
   every mode and corner, and fails unless all 37 have an arrival.
+- The top's clock tree gives the 296 result registers a tree of their own. They
+  share the action gate with the action table, 100 um to the south, and in one
+  tree they were clocked 60 ps after it, which broke the `clk` port skew at FF
+  in the first layout (58.6 ps against 55.55 ps). Their tree and the action
+  table's now hang side by side on the gate's buffer, each with its own delay
+  buffers, and the port skew is 22 to 23 ps at every corner. `clk` and `tck`
+  each drive a `BUFx16f` beside their pin, so every port of the top has its
+  first cell within 4.74 um, and a clock leaf buffer that the tree leaves
+  without a load is removed.
 
 Each repair has a bench check that failed before it (runs/release_2_1.rst,
 section The bench before the layout). The bench cannot reach inside the
@@ -138,7 +143,7 @@ takes it unchanged.
 - Port buffers. Every port buffer of the top stands beside its pin, as the
   engine's have since release 1.3, and the scan stage places the top's
   `scan_out` buffers beside their ports too. The clock ports `clk` and `tck`
-  have no port buffer; their roots are still far from them (Open items).
+  had no port buffer in release 2.0; release 2.1 adds them.
 - Clock nets. Every clock net above the leaves, and the clock port nets, are
   routed with twice the default spacing on M4 and above (the top's clock port
   nets keep the default on M6, their pin layer).
@@ -664,29 +669,14 @@ The runs mutants-1 and mutants-2 are `signoff run signoff/LEVEL.toml --only lock
 
 ## Open items
 
-`signoff/pending` holds one row of the command's and three of the project's
-own, all from the top's layout in run release-2.1. Each needs a new top
-layout.
-
-- `coati_cls:clocks:port_skew/*/FF/clk`: the `clk` port skew at FF is 58.6 ps
-  against 55.55 ps (51.3 ps at SS). The late end is the result egress behind
-  `clkbuf_leaf_11_action_clk`, whose stage takes 90.2 ps at FF. The top's
-  tree balances its branches at SS only.
-- `flat_timing`, `clock_coupling` and `abstract_check`:
-  `clkbuf_leaf_13_clkbuf_free_net`, a leaf buffer of the ungated `clk` branch,
-  drives a net with no load and no wire, so the three steps find a driver
-  without parasitics. It also serves no function.
-- `top_clock_ports`: the top's `clk` pin reaches its first cell, the root of
-  the top's tree, over 111.99 um of port net, and `tck` a repair buffer over
-  56.79 um, against the release's 10 um; every other port of the top has its
-  buffer within 4.6 um. An earlier trial that put the clk root beside its pin
-  was not kept.
+Nothing is open, so `signoff/pending` is gone: every miss of run release-2.1
+passed in run release-2.1-2.
 
 These weaknesses are known and not closed:
 
-- Skew across the hierarchy, with the SRAM clock pins, is 0.8 ps from its
-  limit at SS (99.2 ps), between a spine register and an action bank's clock
-  pin. Hold repair at the top was not counted again in this release.
+- The top's hold margin at FF is +1.3 ps in shift mode, on a `key_data` input
+  with a 0 ps hold budget (sign-off and flat timing agree). Hold repair at the
+  top was not counted again in this release.
 - The bench cannot reach inside the design, so the instruction register's
   falling-edge update is seen only by `make assertions`, which runs outside CI
   and `make signoff`. The bench's edge monitors are zero-delay: they show an
@@ -695,8 +685,10 @@ These weaknesses are known and not closed:
   which SLVERR is mandatory only with rst_n falling before its valids rise.
 - The spare flops' clock pins are tied, as the release asks, so a metal-only
   change that needs a register also needs a clock wire from the nearest leaf
-  of its branch: beside the result registers the `action_clk` branch is within
-  8 um, the ungated `clk` branch 73 to 146 um away (design review, row R5).
+  of its branch. Beside the result registers that is a leaf of the action
+  gate's result tree, which release 2.1 split from the action table's, and the
+  ungated `clk` branch is 73 to 146 um away (design review, row R5, measured
+  on release 2.0).
 - Four of the top's clusters stand in the east channel between the engines,
   which holds no functional cell; the grid covers every row.
 - The metal-only change of the next release needs a flow stage of its own:

@@ -36,9 +36,9 @@ at FF (58.6 ps against 55.55 ps) and had a clock leaf buffer without a load;
 the top's tree now gives the result registers a tree of their own (21.0 to
 23.2 ps) and removes such buffers, and `clk` and `tck` each drive a buffer
 beside their pin. Nothing is open, so `signoff/pending` is gone. CI (`.ci/run` in a clean clone
-with an empty HOME) passed at a2f72ac in 26 min 41 s, at the lowest priority
-beside the release run; the later commits change only documents, run records and
-`signoff/pending`.
+with an empty HOME) passed at bc8ac08 in 17 min 10 s on an otherwise idle
+machine, and at a2f72ac in 26 min 41 s at the lowest priority beside the
+release run.
 
 The RTL is frozen again at b58e4de, the last commit that changed it.
 `make signoff` at c9bff3e rebuilds releases 1.3 and 1.4 (the run

@@ -33,7 +33,7 @@ on both levels (29 and 30 checks). The engine is identical to release 2.0's.
 The run took 3 h 28 min. The first layout of release 2.1 (run release-2.1,
 [runs/release_2_1.rst](runs/release_2_1.rst)) failed the top's `clk` port skew
 at FF (58.6 ps against 55.55 ps) and had a clock leaf buffer without a load;
-the top's tree now gives the result registers a tree of their own (21.0 to
+the top's tree now gives the result registers a tree of their own (`clk` port skew 22.3 to
 23.2 ps) and removes such buffers, and `clk` and `tck` each drive a buffer
 beside their pin. Nothing is open, so `signoff/pending` is gone. CI (`.ci/run` in a clean clone
 with an empty HOME) passed at bc8ac08 in 17 min 10 s on an otherwise idle
